@@ -19,12 +19,23 @@ if {[check_antennas -report_file $out_dir/9_antenna.txt]} {
   utl::error FLW 50 "antenna violations after global routing, see 9_antenna.txt"
 }
 
-# FILL
-# Fillers and decaps go in before detailed routing, since decaps placed
-# after it can break spacing to the wires over them.
-filler_placement $filler_cells
+# HOLD REPAIR
+# Hold met at the tree's placement estimate is short with routed wires
+# (up to 49 ps at FF on the engine), so it is repaired again at both
+# corners on the global-route parasitics, and the new buffers are routed
+# incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/9_congestion_incremental.rpt
+write_guides $out_dir/9_route.guide
 global_connect
 check_placement -verbose
+
+# Fillers and decaps go in after detailed routing (route stage): the
+# router's memory grows with every shape in a worker's window, and the
+# fillers' rails add about a tenth to it.
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -10,4 +10,10 @@ detailed_route -output_drc $out_dir/10_route_drc.rpt -droute_end_iter $detailed_
 if {[check_antennas -report_file $out_dir/10_antenna.txt]} {
   utl::error FLW 51 "antenna violations after detailed routing, see 10_antenna.txt"
 }
+# FILL
+# Fillers and decaps of every flavour fill the rows after routing; they
+# carry only the rails, which join the grid by abutment.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
 write_db $out_dir/10_route.odb
