@@ -14,6 +14,20 @@ FLOW_COMMON := flow/settings/asap7.tcl flow/scripts/load.tcl
 SIGNOFF := signoff run -j $(THREADS)
 PYTHON_EXE ?= python3
 
+# CONTENT STAMPS
+# Stages depend on a hash stamp of each source instead of the source, so a
+# checkout that only moves dates reruns nothing. Every call of make updates
+# the stamps before it reads the rules, and a stamp is rewritten only when
+# its hash changed. Doing this at parse time lets make -n schedule exactly
+# what a real run would.
+STAMPS := $(BUILD)/stamps
+SOURCES := $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP) $(wildcard flow/scripts/*.tcl flow/settings/*.tcl constraints/*.sdc scripts/*.tcl scripts/*.py)
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+$(shell bash scripts/stamp_sources.sh $(STAMPS) $(SOURCES))
+ifneq ($(.SHELLSTATUS),0)
+$(error content stamps not written in $(STAMPS))
+endif
+
 .PHONY: engine top synth views pictures congestion feeds ci signoff clean-flow
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -26,9 +40,9 @@ pictures: $(ENGINE)/2_floorplan.png $(ENGINE)/7_placed.png $(TOP)/2_floorplan.pn
 congestion: $(ENGINE)/7_congestion.log
 
 # SYNTHESIS
-$(ENGINE)/synth.v: $(RTL_COMMON) $(RTL_ENGINE)
-$(TOP)/synth.v: $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP)
-$(BUILD)/%/synth.v: flow/scripts/synth.tcl flow/settings/%.tcl flow/settings/asap7.tcl
+$(ENGINE)/synth.v: $(call stamp,$(RTL_COMMON) $(RTL_ENGINE))
+$(TOP)/synth.v: $(call stamp,$(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP))
+$(BUILD)/%/synth.v: $(call stamp,flow/scripts/synth.tcl flow/settings/%.tcl flow/settings/asap7.tcl)
 	mkdir -p $(@D)
 	DESIGN=$* OUT_DIR=$(@D) yosys -c flow/scripts/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
@@ -36,31 +50,31 @@ $(BUILD)/%/synth.v: flow/scripts/synth.tcl flow/settings/%.tcl flow/settings/asa
 run_openroad = DESIGN=$* OUT_DIR=$(@D) ENGINE_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/$(1).tcl > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; exit 1)
 
 $(TOP)/2_floorplan.odb: $(ENGINE_VIEWS)
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v flow/scripts/floorplan.tcl flow/scripts/engine_macros.tcl flow/scripts/top_macros.tcl constraints/%_func.sdc $(FLOW_COMMON)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/synth.v $(call stamp,flow/scripts/floorplan.tcl flow/scripts/engine_macros.tcl flow/scripts/top_macros.tcl constraints/%_func.sdc $(FLOW_COMMON))
 	$(call run_openroad,floorplan)
-$(BUILD)/%/3_scan_swap.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/scan_swap.tcl
+$(BUILD)/%/3_scan_swap.odb: $(BUILD)/%/2_floorplan.odb $(call stamp,flow/scripts/scan_swap.tcl)
 	$(call run_openroad,scan_swap)
-$(BUILD)/%/4_pdn.odb: $(BUILD)/%/3_scan_swap.odb flow/scripts/pdn.tcl
+$(BUILD)/%/4_pdn.odb: $(BUILD)/%/3_scan_swap.odb $(call stamp,flow/scripts/pdn.tcl)
 	$(call run_openroad,pdn)
-$(BUILD)/%/5_global_place.odb: $(BUILD)/%/4_pdn.odb flow/scripts/global_place.tcl
+$(BUILD)/%/5_global_place.odb: $(BUILD)/%/4_pdn.odb $(call stamp,flow/scripts/global_place.tcl)
 	$(call run_openroad,global_place)
-$(BUILD)/%/6_scan_stitch.odb: $(BUILD)/%/5_global_place.odb flow/scripts/scan_stitch.tcl
+$(BUILD)/%/6_scan_stitch.odb: $(BUILD)/%/5_global_place.odb $(call stamp,flow/scripts/scan_stitch.tcl)
 	$(call run_openroad,scan_stitch)
-$(BUILD)/%/7_placed.odb: $(BUILD)/%/6_scan_stitch.odb flow/scripts/place.tcl
+$(BUILD)/%/7_placed.odb: $(BUILD)/%/6_scan_stitch.odb $(call stamp,flow/scripts/place.tcl)
 	$(call run_openroad,place)
 
 # CLOCK TREE TO GDS
 # Hold is repaired at the slow and the fast corner together. The final
 # reports take all three.
-$(BUILD)/%/8_cts.odb: $(BUILD)/%/7_placed.odb flow/scripts/cts.tcl flow/scripts/port_arrival.tcl flow/scripts/stage_report.tcl
+$(BUILD)/%/8_cts.odb: $(BUILD)/%/7_placed.odb $(call stamp,flow/scripts/cts.tcl flow/scripts/port_arrival.tcl flow/scripts/stage_report.tcl)
 	CORNERS="SS FF" $(call run_openroad,cts)
-$(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb flow/scripts/global_route.tcl
+$(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb $(call stamp,flow/scripts/global_route.tcl)
 	CORNERS="SS FF" $(call run_openroad,global_route)
-$(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb flow/scripts/route.tcl
+$(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts/route.tcl)
 	$(call run_openroad,route)
-$(BUILD)/%/final.odb: $(BUILD)/%/10_route.odb flow/scripts/final.tcl
+$(BUILD)/%/final.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/final.tcl)
 	CORNERS="SS TT FF" $(call run_openroad,final)
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb scripts/stream_gds.py
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(call stamp,scripts/stream_gds.py)
 	$(PYTHON_EXE) scripts/stream_gds.py $(@D)/final.def $@ --top $* --lefs $(@D)/final.lefs --gds $$(cat $(@D)/final.gdslist) --allow-empty "$$(cat $(@D)/final.empty)" > $(@D)/stream_gds.log 2>&1 || (tail -20 $(@D)/stream_gds.log; exit 1)
 
 # HAND-OFF VIEWS
@@ -68,7 +82,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb scripts/stream_gds.py
 # timing model is written in a session of its own. VIEW_STAGE=7_placed
 # gives first-pass views from the placed database instead.
 VIEW_STAGE ?= final
-$(ENGINE_VIEWS) &: $(ENGINE)/$(VIEW_STAGE).odb flow/scripts/abstract.tcl
+$(ENGINE_VIEWS) &: $(ENGINE)/$(VIEW_STAGE).odb $(call stamp,flow/scripts/abstract.tcl)
 	for corner in SS TT FF; do \
 	  CORNER=$$corner STAGE=$(VIEW_STAGE) DESIGN=intra_engine OUT_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/abstract.tcl > $(ENGINE)/abstract_$$corner.log 2>&1 || { tail -20 $(ENGINE)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -80,11 +94,11 @@ $(ENGINE)/final.v $(ENGINE)/final.spef $(ENGINE)/final.sdc: $(ENGINE)/final.odb
 # A stage's database is written as DEF and drawn with the kit's LEFs and
 # layer colours. Global routing on the placed database gives the
 # congestion, outside CI.
-$(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/write_def.tcl scripts/layout_picture.py
+$(BUILD)/%.png: $(BUILD)/%.odb $(call stamp,flow/scripts/write_def.tcl scripts/layout_picture.py)
 	DESIGN=$(*D) OUT_DIR=$(@D) STAGE=$(*F) ENGINE_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/write_def.tcl > $(@D)/write_def_$(*F).log 2>&1 || (tail -20 $(@D)/write_def_$(*F).log; exit 1)
 	$(PYTHON_EXE) scripts/layout_picture.py $(@D)/$(*F).def $@ --lefs $(@D)/$(*F).lefs
 
-$(BUILD)/%/7_congestion.log: $(BUILD)/%/7_placed.odb flow/scripts/congestion.tcl
+$(BUILD)/%/7_congestion.log: $(BUILD)/%/7_placed.odb $(call stamp,flow/scripts/congestion.tcl)
 	DESIGN=$* OUT_DIR=$(@D) ENGINE_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/congestion.tcl > $@ 2>&1 || (tail -20 $@; mv $@ $@.failed; exit 1)
 
 # CONTINUOUS INTEGRATION
@@ -112,7 +126,7 @@ ci:
 # SUPPLY FEEDS
 # The top's feed points for the IR check, from its grid. The file is
 # committed, so this runs again whenever the grid or the outline changes.
-feeds: $(TOP)/4_pdn.odb scripts/feed_points.tcl
+feeds: $(TOP)/4_pdn.odb $(call stamp,scripts/feed_points.tcl)
 	DESIGN=intra_top DATABASE=$(TOP)/4_pdn.odb OUTPUT=signoff/intra_top_feeds.toml ENGINE_DIR=$(ENGINE) openroad -exit -no_init scripts/feed_points.tcl
 
 # SIGN-OFF
@@ -179,8 +193,8 @@ $(CHECKS)/kit_cells.v:
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $(wildcard $(foreach group,SEQ INVBUF AO OA SIMPLE,$(foreach vt,LVT RVT SLVT,$(KIT_LIBERTY)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))); write_verilog -noattr $@"
 
-$(CHECKS)/intra_engine.v: $(FINAL_intra_engine) scripts/write_netlist.tcl
-$(CHECKS)/intra_top.v: $(FINAL_intra_top) scripts/write_netlist.tcl
+$(CHECKS)/intra_engine.v: $(FINAL_intra_engine) $(call stamp,scripts/write_netlist.tcl)
+$(CHECKS)/intra_top.v: $(FINAL_intra_top) $(call stamp,scripts/write_netlist.tcl)
 $(CHECKS)/intra_engine.v $(CHECKS)/intra_top.v:
 	mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ openroad -exit -no_init scripts/write_netlist.tcl > $(@:.v=_netlist.log) 2>&1 || (tail -20 $(@:.v=_netlist.log); exit 1)
