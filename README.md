@@ -120,7 +120,10 @@ gives first-pass views from the placed engine), `make signoff` (every level
 from an empty folder, the full `signoff run` of both and `make own-checks`),
 `make own-checks`, `make feeds` (the top's supply feed points), `make
 pictures` and `make congestion`. `THREADS` sets the thread count (8 by
-default).
+default). Stages are redone when the content of their RTL, scripts, settings
+or constraints changes, not their dates. Every call of make keeps a hash
+stamp of each source in `$(BUILD)/stamps` and rewrites it only when the
+content changes, so a checkout that only moves dates reruns nothing.
 
 ## Tools
 
