@@ -42,6 +42,24 @@ source flow/scripts/stage_report.tcl
 stage_report 11_final
 source flow/scripts/port_arrival.tcl
 write_port_arrival [port_registers] $out_dir/11_final_port_clock.txt
+# FUNCTIONAL SLACK
+# The flow leaves scan_en and test_mode free, and their wide fanout then
+# leads the report above. Sign-off holds both constant in each mode, so
+# the functional figures are taken with both at 0.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set handle [open $out_dir/11_final_functional.txt w]
+foreach name $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -scene $name] : {}}]
+  set line [format "11_final functional %s: setup WNS %.1f ps, TNS %.1f ns, hold WNS %.1f ps" $name \
+    [sta::worst_slack {*}$scene -max] [expr {[sta::total_negative_slack {*}$scene -max] / 1000.0}] \
+    [sta::worst_slack {*}$scene -min]]
+  puts $line
+  puts $handle $line
+}
+close $handle
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} >> $out_dir/11_final_functional.txt
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
