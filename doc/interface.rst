@@ -158,9 +158,9 @@ Command stream
 
 Each block is one command beat (``cmd_head`` = 1) followed directly by its
 residual beats (``cmd_head`` = 0). A block of width w and height h has w·h/8
-residual beats. Blocks arrive in decoding order. The residuals of a block are in
-raster order, eight to a beat, residual k of a beat in ``cmd_data[16k+15:16k]``
-as a two's complement number.
+residual beats. Blocks arrive in decoding order (see Decoding order). The
+residuals of a block are in raster order, eight to a beat, residual k of a
+beat in ``cmd_data[16k+15:16k]`` as a two's complement number.
 
 .. list-table:: Command beat fields
    :header-rows: 1
@@ -232,6 +232,36 @@ stream stays framed. ``stat_error`` bits stay set until ``core_rst_n``. A
 ``mip_mode`` above the range of its size class is not a command error. Such a
 block is taken and reconstructed with its framing, but its samples are not
 specified.
+
+Decoding order
+~~~~~~~~~~~~~~
+
+The blocks of a CTU must arrive in the order in which H.266 decodes an intra
+CTU with separate luma and chroma trees (the syntax structures
+``dual_tree_implicit_qt_split`` and ``coding_tree``):
+
+- The four 64x64 units of the CTU follow in z-order (upper left, upper right,
+  lower left, lower right). A unit below the picture's bottom edge is left
+  out, and a unit across it ends at the edge.
+- A unit sends all of its luma blocks first, then all of its chroma blocks.
+  Each chroma block is a Cb block followed directly by the Cr block at the
+  same position and of the same size.
+- The luma blocks of a unit are the leaves of one coding tree over the unit,
+  and its chroma blocks the leaves of one coding tree over its chroma area
+  (32x32 samples at 4:2:0), each in the tree's order. A node is a leaf or is
+  split horizontally or vertically into two halves, or into a quarter, a
+  half and a quarter, and its parts follow top to bottom or left to right. A
+  quad split gives the order of a horizontal split followed by vertical
+  splits of both halves.
+
+An engine's CTUs follow left to right along each of its rows, and its rows
+in increasing order.
+
+The engine does not check the order. A stream in any other order is taken
+with its framing and raises no command error, but the reconstructed samples
+and the above-line records are undefined from the first CTU that breaks it.
+For example, a 16x16 region whose right 8x16 half comes ahead of its lower
+left 8x8 quadrant gives wrong samples.
 
 Reconstruction stream
 ~~~~~~~~~~~~~~~~~~~~~

@@ -580,6 +580,10 @@ downsampled lines at the unit's edges. Reconstruction writes both stores and
 reference fetch reads them. The four 256x128 SRAMs carry only the residual
 ring.
 
+The rules below on the last blocks, the block two back and the readers of
+an entry hold only for the decoding order of the interface specification
+(section Decoding order). The engine does not check that order.
+
 Neighbor banks
 ^^^^^^^^^^^^^^
 
@@ -1195,7 +1199,8 @@ Verification
 
 The reference model (``model/``) implements this specification and the
 interface specification. The generator writes every test case from fixed seeds
-into ``tests/cases/``, for the engine and for the top. Each level has a
+into ``tests/cases/``, for the engine and for the top, and refuses a CTU whose
+blocks break the decoding order before it decodes or writes any of it. Each level has a
 self-checking SystemVerilog testbench that feeds the command streams and
 compares every reconstruction beat, and the above-line store at the end,
 against the model. The top's bench runs all four engines.

@@ -308,6 +308,106 @@ def interlock_allows(row, column, progress, width_ctus, engines=4):
     return previous_row == row - 1 and finished >= min(column + 2, width_ctus)
 
 
+# DECODING ORDER
+# Each 64x64 unit of a CTU, in z-order and clipped at the picture's bottom
+# edge, sends the leaves of its luma coding tree, then those of its chroma
+# tree, each chroma leaf as Cb and then Cr at the same place and size. A
+# node splits into halves or into quarter, half and quarter, horizontally or
+# vertically, and its children follow in order. A quad split gives the same
+# order as a horizontal split and two vertical ones, so it needs no case of
+# its own.
+
+class DecodingOrderError(ValueError):
+    pass
+
+
+def tree_splits(x, y, width, height):
+    splits = []
+    if height >= 8:
+        half = height // 2
+        splits.append([(x, y, width, half), (x, y + half, width, half)])
+    if width >= 8:
+        half = width // 2
+        splits.append([(x, y, half, height), (x + half, y, half, height)])
+    if height >= 16:
+        quarter = height // 4
+        splits.append([(x, y, width, quarter), (x, y + quarter, width, 2 * quarter),
+                       (x, y + 3 * quarter, width, quarter)])
+    if width >= 16:
+        quarter = width // 4
+        splits.append([(x, y, quarter, height), (x + quarter, y, 2 * quarter, height),
+                       (x + 3 * quarter, y, quarter, height)])
+    return splits
+
+
+# Returns the index after the leaves that fill the region, or None. The
+# leaves that fill a region are fixed by its area, so the first split that
+# fits is the only answer.
+def parse_tree(leaves, start, region, memo):
+    key = (start, region)
+    if key in memo:
+        return memo[key]
+    x, y, width, height = region
+    end = None
+    if start < len(leaves):
+        leaf_x, leaf_y, leaf_width, leaf_height = leaves[start]
+        if leaves[start] == region:
+            end = start + 1
+        elif (leaf_x, leaf_y) == (x, y) and leaf_width <= width and leaf_height <= height:
+            for parts in tree_splits(x, y, width, height):
+                index = start
+                for part in parts:
+                    index = parse_tree(leaves, index, part, memo)
+                    if index is None:
+                        break
+                if index is not None:
+                    end = index
+                    break
+    memo[key] = end
+    return end
+
+
+def check_decoding_order(blocks, picture_height):
+    first = blocks[0]
+    where = "CTU (%d, %d)" % (first.ctu_row, first.ctu_col)
+    rows = min(CTU_SIZE, picture_height - first.ctu_row * CTU_SIZE)
+    index = 0
+    for unit_y in (0, 64):
+        for unit_x in (0, 64):
+            if unit_y >= rows:
+                continue
+            unit_rows = min(64, rows - unit_y)
+            unit = "%s, unit (%d, %d)" % (where, unit_x, unit_y)
+
+            luma = []
+            while index < len(blocks) and blocks[index].comp == 0:
+                block = blocks[index]
+                luma.append((block.x0, block.y0, block.width, block.height))
+                index += 1
+            if parse_tree(luma, 0, (unit_x, unit_y, 64, unit_rows), {}) != len(luma):
+                raise DecodingOrderError("%s: its %d luma blocks, from block %d of the CTU, are not the leaves of a coding "
+                                         "tree in decoding order" % (unit, len(luma), index - len(luma)))
+
+            chroma = []
+            start = index
+            while index < len(blocks) and blocks[index].comp != 0:
+                first_half = blocks[index]
+                second_half = blocks[index + 1] if index + 1 < len(blocks) else None
+                place = (first_half.x0, first_half.y0, first_half.width, first_half.height)
+                if (first_half.comp != 1 or second_half is None or second_half.comp != 2
+                        or (second_half.x0, second_half.y0, second_half.width, second_half.height) != place):
+                    raise DecodingOrderError("%s: block %d of the CTU is not a Cb block followed by the Cr block at its "
+                                             "place and size" % (unit, index))
+                chroma.append(place)
+                index += 2
+            region = (unit_x // 2, unit_y // 2, 32, unit_rows // 2)
+            if parse_tree(chroma, 0, region, {}) != len(chroma):
+                raise DecodingOrderError("%s: its %d chroma blocks, from block %d of the CTU, are not the leaves of a coding "
+                                         "tree in decoding order" % (unit, len(chroma), start))
+    if index != len(blocks):
+        raise DecodingOrderError("%s: block %d of the CTU lies outside the order of the units" % (where, index))
+
+
 # CASE REPLAY
 
 def ctus_of_stream(stream):

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import intra_model as im
 import formats
 from picture import (Block, Picture, CTU_SIZE, ABOVE_WORDS, store_record, interlock_allows,
-                     replay_case)
+                     replay_case, check_decoding_order)
 from tables import MIP_MODES
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -155,7 +155,9 @@ def chroma_directional(rng, block):
 # Within every 64x64 unit the luma blocks come first, then the unit's chroma
 # blocks, Cb before Cr for each chroma block. plan(unit_x, unit_y) returns the
 # unit's luma leaves and chroma leaves (in chroma samples), each a tuple
-# (x, y, width, height, settings) where settings fills in the block.
+# (x, y, width, height, settings) where settings fills in the block. A CTU
+# whose blocks are not in the decoding order of a coding tree is refused
+# before any of it is decoded or written.
 
 def build_ctu(column, row, plan, picture_height):
     blocks = []
@@ -176,6 +178,7 @@ def build_ctu(column, row, plan, picture_height):
                 second = Block(**{**first.__dict__, "comp": 2})
                 blocks += [first, second]
     blocks[-1].ctu_last = True
+    check_decoding_order(blocks, picture_height)
     return blocks
 
 

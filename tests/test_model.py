@@ -8,7 +8,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import intra_model as im
 import formats
-from picture import Block, Picture, interlock_allows, record_to_words, words_to_record
+from picture import (Block, Picture, DecodingOrderError, check_decoding_order, interlock_allows,
+                     record_to_words, words_to_record)
 from tables import CUBIC_FILTER, GAUSSIAN_FILTER, INTRA_PRED_ANGLE, MIP_MODES
 
 SIZES = [(1 << a, 1 << b) for a in range(2, 7) for b in range(2, 7)]
@@ -338,6 +339,55 @@ def test_interlock_rule():
     progress[0] = (4, 0)
     assert interlock_allows(1, 4, progress, 5)
     assert interlock_allows(1, 0, [(0, 1), (1, 0), (2, 0), (3, 0)], 1)
+
+
+# DECODING ORDER
+# One CTU of row 0 in a picture 72 rows high, so its lower units hold 8
+# rows. The upper left 16x16 region of unit (0, 0) is split as given.
+
+def order_ctu(first_region):
+    blocks = []
+    for unit_y, rows in ((0, 64), (64, 8)):
+        for unit_x in (0, 64):
+            if (unit_x, unit_y) == (0, 0):
+                luma = first_region + [(16, 0, 16, 16), (0, 16, 32, 16), (0, 32, 32, 32), (32, 0, 32, 64)]
+            else:
+                luma = [(unit_x, unit_y, 32, rows), (unit_x + 32, unit_y, 32, rows)]
+            blocks += [Block(0, x, y, im.log2(w), im.log2(h)) for x, y, w, h in luma]
+            for comp in (1, 2):
+                blocks.append(Block(comp, unit_x // 2, unit_y // 2, 5, im.log2(rows // 2)))
+    blocks[-1].ctu_last = True
+    return blocks
+
+
+def refused(blocks):
+    try:
+        check_decoding_order(blocks, 72)
+    except DecodingOrderError:
+        return True
+    return False
+
+
+def test_decoding_order():
+    quad = [(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8), (8, 8, 8, 8)]
+    ternary = [(0, 0, 4, 16), (4, 0, 8, 8), (4, 8, 8, 4), (4, 12, 8, 4), (12, 0, 4, 16)]
+    assert not refused(order_ctu(quad))
+    assert not refused(order_ctu(ternary))
+
+    # The right 8x16 half ahead of the lower left quadrant
+    assert refused(order_ctu([(0, 0, 8, 8), (8, 0, 8, 16), (0, 8, 8, 8)]))
+
+    # Quadrants by column are a vertical split, a jump across them is no tree
+    assert not refused(order_ctu([quad[0], quad[2], quad[1], quad[3]]))
+    assert refused(order_ctu([quad[0], quad[3], quad[1], quad[2]]))
+
+    # Cr ahead of Cb, and a unit's chroma ahead of its luma
+    blocks = order_ctu(quad)
+    blocks[8], blocks[9] = blocks[9], blocks[8]
+    assert refused(blocks)
+    blocks = order_ctu(quad)
+    blocks[6:8], blocks[8:10] = blocks[8:10], blocks[6:8]
+    assert refused(blocks)
 
 
 def main():
