@@ -487,7 +487,7 @@ an unmapped address return 0, and writes to it are ignored.
      - ``PROGRESS.ROWS_DONE`` [5:0]
      - RO
      - 0
-     - CTU rows finished in the running or last picture
+     - CTU rows that enabled engines finished in the running or last picture (the rows of a disabled engine are not counted)
 
 Status and error inputs come from ``core_clk`` through two-flop synchronizers,
 so a register reads a core event two to three ``fabric_clk`` cycles after it.
@@ -550,7 +550,9 @@ configuration, after any picture that the earlier start began has ended.
 once and releases at the second ``core_clk`` rising edge after ``core_rst_n``
 rises. From the assertion, every ``cmd{e}_ready`` and ``rec{e}_valid`` is low and
 ``ERROR.CORE_RESET`` is set. All engines, slices, the arbiter and the interlock
-return to reset, and beats in flight are lost.
+return to reset, and beats in flight are lost. The above-line store is not
+cleared, so a picture started after the reset reads the records that earlier
+pictures left.
 
 After the release every ``cmd{e}_ready`` and ``rec{e}_valid`` stays low through
 the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises, so the first

@@ -1250,7 +1250,7 @@ against the model. The top's bench runs all four engines.
      - command errors, MIP modes above their size class's range (no error, framing only), and an unsupported chroma format
    * - top
      - ``workload``
-     - four engines on CTUs of 4x4 blocks, printing ``FIGURE ctu_cycles``
+     - four engines on CTUs of 4x4 blocks, printing ``FIGURE ctu_cycles``, with every dependent 4x4 pair of every engine checked against 8 cycles
    * - top
      - ``interlock``
      - a picture of at least nine rows with engines stalled by different amounts
@@ -1259,7 +1259,7 @@ against the model. The top's bench runs all four engines.
      - every register, AHB access at full rate, a start during a running picture
    * - top
      - ``core_reset``
-     - ``core_rst_n`` alone in mid-traffic, with a beat on every stream in the first cycle after release, then once with ``test_mode`` high
+     - ``core_rst_n`` alone in mid-traffic, with a beat on every stream in the first cycle after release, then once with ``test_mode`` high, then a start held through a reset that begins a picture with engine 0 disabled, whose row 1 starts at once from the records that the picture before the reset left
    * - top
      - ``fabric_reset``
      - ``fabric_rst_n`` alone during a picture, with a NONSEQ in the first cycle after release

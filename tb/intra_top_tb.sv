@@ -505,10 +505,20 @@ module intra_top_tb;
     end
   endtask
 
+  // The rows of a disabled engine count as finished for the interlock, but
+  // not in PROGRESS.ROWS_DONE.
+  function automatic int enabled_rows();
+    int rows = 0;
+    for (int r = 0; r < height; r++)
+      if (engine_en[r % 4])
+        rows++;
+    return rows;
+  endfunction
+
   task automatic end_picture(logic [31:0] errors);
     u_ahb.wait_field(STATUS, 32'hf1, 32'h0, 400, "STATUS once every row has finished");
     picture_running = 1'b0;
-    u_ahb.expect_field(PROGRESS, 32'h3f, 32'(height), "PROGRESS.ROWS_DONE at the end of the picture");
+    u_ahb.expect_field(PROGRESS, 32'h3f, 32'(enabled_rows()), "PROGRESS.ROWS_DONE at the end of the picture");
     u_ahb.expect_read(ERROR, errors, "ERROR at the end of the picture");
   endtask
 
@@ -536,6 +546,9 @@ module intra_top_tb;
           fail($sformatf("engine %0d has no two CTUs of one row, so ctu_cycles is not measured", e));
         if (engine_en[e] && issue_pairs[e] == 0)
           fail($sformatf("engine %0d has no dependent 4x4 blocks, so issue_interval is not measured", e));
+        if (issue_interval[e] > 8)
+          fail($sformatf("engine %0d issued a dependent 4x4 block %0d cycles after the block before it, over 8",
+                         e, issue_interval[e]));
         if (ctu_cycles[e] > worst_ctu)
           worst_ctu = ctu_cycles[e];
         if (issue_interval[e] > worst_issue)
@@ -663,6 +676,7 @@ module intra_top_tb;
     wait_streams(1'b0);
     end_picture(32'h0);
     test_mode_reset();
+    start_row_after_reset();
   endtask
 
   // In test mode the synchronizer is bypassed, so core_rst_n alone must hold
@@ -696,6 +710,39 @@ module intra_top_tb;
     program_picture();
     -> start_streams;
     start_picture();
+    wait_streams(1'b0);
+    end_picture(32'h0);
+    phase = "";
+  endtask
+
+  // A start held through a core reset begins a picture whose row 0 engine is
+  // disabled, so engine 1 starts row 1 as soon as the reset ends, from the
+  // records that the picture before the reset left. Its first above-line
+  // reads then meet the engine's own store initialization after reset.
+  task automatic start_row_after_reset();
+    phase = " (row 1 started at the end of a core reset)";
+    load_case("top/records");
+    program_picture();
+    -> start_streams;
+    start_picture();
+    wait_streams(1'b0);
+    end_picture(32'h0);
+
+    load_case("top/no_engine0");
+    #(period_ns * 0.6);
+    core_rst_n = 1'b0;
+    u_ahb.wait_field(ERROR, CORE_RESET_BIT, CORE_RESET_BIT, 10, "ERROR.CORE_RESET during core reset");
+    program_picture();
+    u_ahb.write(CTRL, {24'h0, engine_en, 4'h1});
+    -> start_streams;
+    repeat (4)
+      @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    u_ahb.wait_field(CTRL, 32'h1, 32'h0, 200, "start held through core reset taken");
+    picture_running = 1'b1;
+    rows_done_seen = 0;
+    u_ahb.write(ERROR, CORE_RESET_BIT);
     wait_streams(1'b0);
     end_picture(32'h0);
     phase = "";

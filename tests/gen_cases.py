@@ -327,8 +327,9 @@ def top_case(name, seed, width_ctus, height, plan_for, engines=0xF):
 # seeded from above_init alone, so this also shows that the top edge of
 # every CTU needs nothing beyond the above-line records.
 
-def replay_check(folder, expected):
-    streams, above_words, width_ctus, height_ctus = formats.read_case(folder)
+def replay_check(folder, expected, above_words=None):
+    streams, case_words, width_ctus, height_ctus = formats.read_case(folder)
+    above_words = above_words or case_words
     results = [[] for _ in streams]
     owner = {}
     for engine, stream in enumerate(streams):
@@ -886,6 +887,75 @@ def case_top_restart():
     return top_case("restart", 1401, 1, 8, start_plan, engines=0x1)
 
 
+# Two pictures two CTUs wide around a core reset. The first runs row 0 alone,
+# 8 samples high, on engine 0 and leaves its bottom rows in the above-line
+# records. The second has engine 0 disabled, so its row 0 counts as finished
+# and engine 1 starts row 1 as soon as the reset ends, from those records.
+# Each CTU of row 1 ends at its top right in a 16x8 block with mode 66, which
+# reads the record of the next column.
+def case_top_no_engine0():
+    rng = random.Random(1701)
+    width_ctus = 2
+    first = Picture(width_ctus, 8)
+    command = []
+    reconstruction = []
+    stream = []
+    for column in range(width_ctus):
+        blocks = build_ctu(column, 0, start_plan(rng, column, 0), 8)
+        reconstruction += decode_ctu(first, blocks, rng, DEFAULT_POLICY)
+        for block in blocks:
+            command += formats.command_lines(block)
+        stream += blocks
+    folder = prepare_folder(os.path.join("top", "records"))
+    formats.write_lines(os.path.join(folder, "params.hex"),
+                        ["%x" % value for value in [width_ctus, 1, 1, 0x1, len(command), len(reconstruction)] + [0] * 6])
+    formats.write_lines(os.path.join(folder, "cmd0.hex"), command)
+    formats.write_lines(os.path.join(folder, "rec0.hex"), reconstruction)
+    for engine in (1, 2, 3):
+        formats.write_lines(os.path.join(folder, "cmd%d.hex" % engine), [])
+        formats.write_lines(os.path.join(folder, "rec%d.hex" % engine), [])
+    replay_check(folder, [reconstruction, [], [], []])
+    summary("top/records", stream, command, reconstruction, ", %d CTUs of row 0 on engine 0" % width_ctus)
+
+    records = [first.record(column, 0) for column in range(width_ctus)]
+    store = [0] * ABOVE_WORDS
+    for column, samples in enumerate(records):
+        store_record(store, column, samples)
+    height = CTU_SIZE + 8
+    second = Picture(width_ctus, height)
+    second.seed_above(1, records)
+
+    def row_plan(rng, column):
+        def luma(block):
+            if block.x0 + block.width == CTU_SIZE:
+                block.mode = 66
+            else:
+                luma_mix(rng, block, mrl=False)
+        return lambda unit_x, unit_y: ([leaf + (luma,) for leaf in tile(unit_x, unit_y, UNIT, 8, 16, 8)],
+                                       [leaf + ((lambda block: chroma_directional(rng, block)),)
+                                        for leaf in tile(unit_x // 2, unit_y // 2, UNIT // 2, 4, 8, 4)])
+
+    command = []
+    reconstruction = []
+    stream = []
+    for column in range(width_ctus):
+        blocks = build_ctu(column, 1, row_plan(rng, column), height)
+        reconstruction += decode_ctu(second, blocks, rng, DEFAULT_POLICY)
+        for block in blocks:
+            command += formats.command_lines(block)
+        stream += blocks
+    folder = prepare_folder(os.path.join("top", "no_engine0"))
+    formats.write_lines(os.path.join(folder, "params.hex"),
+                        ["%x" % value for value in [width_ctus, 2, 1, 0x2, 0, 0, len(command), len(reconstruction)]
+                         + [0] * 4])
+    for engine in range(4):
+        formats.write_lines(os.path.join(folder, "cmd%d.hex" % engine), command if engine == 1 else [])
+        formats.write_lines(os.path.join(folder, "rec%d.hex" % engine), reconstruction if engine == 1 else [])
+    replay_check(folder, [[], reconstruction, [], []], store)
+    summary("top/no_engine0", stream, command, reconstruction,
+            ", %d CTUs of row 1 on engine 1, from the records of top/records" % width_ctus)
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -904,6 +974,7 @@ CASE_LIST = {
     "top/wide": case_top_wide,
     "top/handshake": case_top_handshake,
     "top/restart": case_top_restart,
+    "top/no_engine0": case_top_no_engine0,
 }
 
 
