@@ -106,3 +106,17 @@ Each of them decodes a 16x16 region with its right 8x16 half ahead of its
 lower left 8x8 quadrant, an order that no coding tree gives, so they were not
 followed further. None of the bench's own cases reaches the changed
 condition except ``engine/mrl_left``.
+
+The interface specification now states the decoding order that the engine
+needs (section Decoding order) and leaves the samples of any other order
+undefined, so these six cases lie outside the supported input. The case
+generator holds every CTU it builds to that order and refuses the rest
+before it decodes or writes anything. A plan with that 16x16 region, built
+as the six cases were, now stops with::
+
+    picture.DecodingOrderError: CTU (1, 0), unit (0, 0): its 7 luma blocks, from block 0 of the CTU,
+      are not the leaves of a coding tree in decoding order
+
+Regenerating every case with the check in place left every case file
+unchanged, and the model's self-check (``tests/test_model.py``) holds a
+refused and an accepted order of each kind.
