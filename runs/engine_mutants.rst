@@ -204,3 +204,50 @@ lock,design,bench,goals,coverage,mutants -j 6``) passes every item: mutants
 The same three mutants survive. The lines of reference fetch moved, so
 mutant 105 above is now drawn as 107 (``reference_fetch.sv`` line 1736), and
 mutant 3 stands at line 1452 of the prediction array.
+
+Mutant 25, a further search
+---------------------------
+
+We searched again for a case that reaches mutant 25, with the engine RTL
+copied outside the repository and two prints added: one when the entries of
+the stage move to the spill, and one when a read matches a spill slot (4 to
+7). The first two kinds ran under the settings of ``modes``, of ``modes``
+with 50% command gaps and its own seed, and of ``backpressure``, the third
+under those of ``workload`` and of ``modes`` with 30% gaps. Every
+reconstruction and above-line check passed. The ``workload`` settings end
+with a failure on one CTU, because that run needs two CTUs of a row to
+measure ``ctu_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 14 16
+
+   * - cases (one CTU of row 1 each)
+     - cases
+     - runs
+     - spills
+     - spill matches
+   * - random trees of luma blocks 4 to 16, some with a vertical split first, lines 1 and 2 on 80% of the blocks below the top row
+     - 96
+     - 281
+     - 1,123
+     - 0
+   * - 32x8 strips: a tall region, then a band that starts with a 4x4 writer over a band that starts with its reader
+     - 7
+     - 21
+     - 1
+     - 0
+   * - dense trees of 4x4 blocks with some 8x4 and 4x8, defaults and 30% gaps
+     - 24
+     - 48
+     - 88
+     - 0
+
+So the spill is used often, but no read ever met a spilled word. The
+specification's rules explain part of it. A reader that depends on the
+block between through the stores waits until that block counts as written,
+and a block with entries still in the stage counts as written only once
+the spill is empty. Where the block between is 4x4 and the reader is 4x4
+too, the entry is left out. We did not show that the remaining orders are
+unreachable, so the mutant stays an open survivor. No case was added, and
+the engine's score is unchanged (28 of 30 and 19 of 20 in ``final_eng``).

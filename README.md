@@ -44,7 +44,7 @@ which holds the same RTL as the head.
 | frame time (542 CTU times) | at most 7,500,000 cycles | 7.20 and 7.15 million | as above | |
 | coverage, lines and branches | at least 90% each | engine 99.7% and 99.7%, top 99.6% and 99.4% | `final_eng`, `final_top` | `f4d06c6` |
 | mutants, engine | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (three survivors, run record of the engine's mutants) | `final_eng` | `f4d06c6` |
-| mutants, top | 26 of 30, 14 of 20 in control | 26 of 30 with the 39-column extra bench (25 by the main bench alone, which binds at a release), 17 of 20 in control | `final_top` | `f4d06c6` |
+| mutants, top | 26 of 30, 14 of 20 in control | 26 of 30 with the 39-column extra bench (25 by the main bench alone, which binds at a release), 19 of 20 in control (run record of the top's mutants) | `top_mut_25e4631` | `25e4631` |
 | project checks | pass | scan shift through all chains, reset X, SLVT and clock pass on the engine's trial tree and the placed top, the floorplan check passes at the top and is open on the engine's listed utilization, flat timing fails without SPEF | `project_checks_fc2960e` | `fc2960e` |
 | DRC, LVS, IR drop, power, full `signoff run` | per the limits | not run, no level is routed | | |
 
@@ -87,15 +87,12 @@ reads them until sign-off times the routed levels.
 - The top's scan chains hop between the strips and the spine; a stitch by
   column is not written. Hold after global route is short at the engine, and
   that stage has no hold repair yet.
-- Six probe cases that decode the right 8x16 half of a 16x16 region before
-  its lower-left 8x8 quadrant give wrong samples, on `fc2960e` and on the
-  present RTL alike. No coding tree gives that order, so we take it to be outside the
-  supported input, but the interface specification does not yet say so
-  (run record of the left depth fix).
 - Mutant survivors without a better test: three at the engine (one shown
-  equivalent by proof, one by argument, one reachable but not reached by any
-  case, run record of the engine's mutants) and six in the engine logic seen
-  from the top (`final_top`), whose tests are not written.
+  equivalent by proof, one by argument, and mutant 25, which a further
+  search of 127 cases did not reach, run record of the engine's mutants)
+  and four in the engine logic seen from the top (two that change no output
+  by argument, one that changes latency only, and one that no stimulus
+  reached, run record of the top's mutants).
 - Revision B does not fit the neighbor store map as built: at 4:2:2 the map
   needs 320 more words of the downsampled-luma pair.
 - The MIP weight table is a stand-in (see the model's notes), so MIP is
