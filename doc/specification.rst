@@ -1198,12 +1198,12 @@ Verification
 ------------
 
 The reference model (``model/``) implements this specification and the
-interface specification. The generator writes every test case from fixed seeds
-into ``tests/cases/``, for the engine and for the top, and refuses a CTU whose
-blocks break the decoding order before it decodes or writes any of it. Each level has a
-self-checking SystemVerilog testbench that feeds the command streams and
-compares every reconstruction beat, and the above-line store at the end,
-against the model. The top's bench runs all four engines.
+interface specification. The generator writes every test case from fixed
+seeds into ``tests/cases/``, for the engine and for the top, and refuses a
+CTU whose blocks break the decoding order before it decodes or writes any of
+it. Each level has a self-checking SystemVerilog testbench that feeds the
+command streams and compares every reconstruction beat, and the above-line
+store at the end, against the model. The top's bench runs all four engines.
 
 .. list-table::
    :header-rows: 1

@@ -896,6 +896,8 @@ def case_top_restart():
 def case_top_no_engine0():
     rng = random.Random(1701)
     width_ctus = 2
+
+    # row 0 alone
     first = Picture(width_ctus, 8)
     command = []
     reconstruction = []
@@ -917,6 +919,7 @@ def case_top_no_engine0():
     replay_check(folder, [reconstruction, [], [], []])
     summary("top/records", stream, command, reconstruction, ", %d CTUs of row 0 on engine 0" % width_ctus)
 
+    # row 1 from the records of row 0
     records = [first.record(column, 0) for column in range(width_ctus)]
     store = [0] * ABOVE_WORDS
     for column, samples in enumerate(records):
