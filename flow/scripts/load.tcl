@@ -77,3 +77,46 @@ proc load_checkpoint {name {parasitics ""}} {
   }
   read_constraints func
 }
+
+# The core's columns between the instances of the given masters, west to
+# east, as spans in database units. A level without them is one column.
+proc block_columns {block masters} {
+  set core [$block getCoreArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax]]
+    }
+  }
+  set columns {}
+  set west [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    if {$left > $west} {
+      lappend columns [list $west $left]
+    }
+    set west [expr {max($west, $right)}]
+  }
+  if {$west < [$core xMax]} {
+    lappend columns [list $west [$core xMax]]
+  }
+  return $columns
+}
+
+# The index of the column whose span holds x, or else of the nearest one
+proc column_of {columns x} {
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach column $columns {
+    lassign $column left right
+    set distance [expr {$x < $left ? $left - $x : ($x > $right ? $x - $right : 0)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}

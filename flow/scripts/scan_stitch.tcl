@@ -69,12 +69,37 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Walks flops in strips of the strip height, alternately east and west,
+# from south to north or, with descending set, from north to south.
+proc snake {placed strip descending} {
+  set keyed {}
+  foreach item $placed {
+    lassign $item inst x y
+    set row [expr {$y / $strip}]
+    lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+  }
+  set direction [expr {$descending ? "-decreasing" : "-increasing"}]
+  set order {}
+  foreach item [lsort -integer $direction -index 2 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $item 0]
+  }
+  return $order
+}
+
 # ORDER BY LOCATION
-# Each clock's flops are cut by height into as many groups as it has
-# chains, and each group is walked in strips, alternately east and west.
 # A synchronizer's second stage follows its first directly, so no chain
 # ends on a first stage and the first stage feeds nothing but the second.
-set strip [expr {round($scan_strip_height * [$block getDbUnitsPerMicron])}]
+#
+# With scan_order rows, each clock's flops are cut by height into as many
+# groups as it has chains, and each group is snaked from south to north.
+# With scan_order columns, the core is cut into columns at the hardened
+# blocks, and the flops of each column are walked north up its west half
+# and back south down its east half. The columns follow from west to east,
+# and that walk is cut into chains of equal length. A chain then leaves a
+# column only at its south end, through the rows south of the blocks and
+# beside the scan pins, and never hops across a block.
+set units [$block getDbUnitsPerMicron]
+set strip [expr {round($scan_strip_height * $units)}]
 set stitched 0
 foreach {clock chains} $scan_chains {
   if {![dict exists $flops $clock]} {
@@ -98,26 +123,44 @@ foreach {clock chains} $scan_chains {
       lappend placed [list $inst $x $y]
     }
   }
-  set placed [lsort -integer -index 2 $placed]
   set count [llength $placed]
-  set index 0
-  foreach chain $chains {
-    set first [expr {$index * $count / [llength $chains]}]
-    set last [expr {($index + 1) * $count / [llength $chains] - 1}]
-    incr index
-    set keyed {}
-    foreach item [lrange $placed $first $last] {
-      lassign $item inst x y
-      set row [expr {$y / $strip}]
-      lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+  set orders {}
+  if {$scan_order eq "rows"} {
+    set placed [lsort -integer -index 2 $placed]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+      set first [expr {$index * $count / [llength $chains]}]
+      set last [expr {($index + 1) * $count / [llength $chains] - 1}]
+      lappend orders [snake [lrange $placed $first $last] $strip 0]
     }
-    set order {}
-    foreach item [lsort -integer -index 2 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $item 0]
+  } elseif {$scan_order eq "columns"} {
+    set columns [block_columns $block $block_masters]
+    set by_column {}
+    foreach item $placed {
+      dict lappend by_column [column_of $columns [lindex $item 1]] $item
     }
+    set walk {}
+    foreach index [lsort -integer [dict keys $by_column]] {
+      set members [lsort -integer -index 1 [dict get $by_column $index]]
+      set half [expr {[llength $members] / 2}]
+      lappend walk {*}[snake [lrange $members 0 [expr {$half - 1}]] $strip 0]
+      lappend walk {*}[snake [lrange $members $half end] $strip 1]
+    }
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+      set first [expr {$index * $count / [llength $chains]}]
+      set last [expr {($index + 1) * $count / [llength $chains] - 1}]
+      lappend orders [lrange $walk $first $last]
+    }
+  } else {
+    utl::error FLW 25 "scan_order $scan_order is neither rows nor columns"
+  }
 
-    # STITCH
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # STITCH
+  foreach chain $chains order $orders {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    lassign [$scan_in getFirstPinLocation] found x y
+    set longest 0
+    set length 0
     foreach inst $order {
       set chain_members [list $inst]
       if {[dict exists $followers $inst]} {
@@ -126,13 +169,19 @@ foreach {clock chains} $scan_chains {
       foreach member $chain_members {
         [$member findITerm SI] connect $previous
         set previous [[$member findITerm QN] getNet]
+        lassign [centre $member] next_x next_y
+        set longest [expr {max($longest, abs($next_x - $x) + abs($next_y - $y))}]
+        lassign [list $next_x $next_y] x y
         incr stitched
+        incr length
       }
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     $scan_out disconnect
     $scan_out connect $previous
-    utl::info FLW 23 "chain $chain on $clock stitched"
+    lassign [$scan_out getFirstPinLocation] found next_x next_y
+    set longest [expr {max($longest, abs($next_x - $x) + abs($next_y - $y))}]
+    utl::info FLW 23 [format "chain %s on %s stitched, %d flops, longest hop %.1f um" $chain $clock $length [expr {double($longest) / $units}]]
   }
 }
 utl::info FLW 24 "$stitched scan flops stitched"

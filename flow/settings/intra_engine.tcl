@@ -71,8 +71,10 @@ set block_masters {}
 set block_grid_connect {}
 
 # SCAN
-# Chain numbers by clock, walked in strips of the given height.
+# Chain numbers by clock, cut by height and walked in strips of the given
+# height.
 set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+set scan_order rows
 set scan_strip_height 4.32
 
 # PLACEMENT

@@ -147,8 +147,11 @@ set block_masters {intra_engine}
 set block_grid_connect {M6 M7 {0.34 0.08}}
 
 # SCAN
-# The top's own chains are 32 to 34 on core_clk and 35 on fabric_clk.
+# The top's own chains are 32 to 34 on core_clk and 35 on fabric_clk. They
+# are walked by column (west strip, spine, east strip), since a walk by
+# rows hopped across the engines.
 set scan_chains {core_clk {32 33 34} fabric_clk {35}}
+set scan_order columns
 set scan_strip_height 4.32
 
 # PLACEMENT
