@@ -53,7 +53,7 @@ $(BUILD)/%/7_placed.odb: $(BUILD)/%/6_scan_stitch.odb flow/scripts/place.tcl
 # Hold is repaired at the slow and the fast corner together. The final
 # reports take all three.
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/7_placed.odb flow/scripts/cts.tcl flow/scripts/port_arrival.tcl flow/scripts/stage_report.tcl
-	CORNERS="SS FF" $(call run_openroad,cts)
+	CORNERS="SS FF" VIEW_STAGE=$(VIEW_STAGE) $(call run_openroad,cts)
 $(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb flow/scripts/global_route.tcl
 	CORNERS="SS FF" $(call run_openroad,global_route)
 $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb flow/scripts/route.tcl

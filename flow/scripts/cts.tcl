@@ -6,56 +6,127 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# SRAM CLOCK PINS
+# MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, ahead
 # of the registers that talk to them. Their clock pins are taken off
 # before the tree is built and hung on the register tree after it.
-set sram_clocks {}
+#
+# At the top, an engine's clock pin otherwise counts with the insertion
+# delay that its timing model gives, so the top's tree is balanced against
+# the engine's own. First-pass views of the placed engine (VIEW_STAGE other
+# than final) time its registers from an ideal clock, while their clock
+# tree path is the placed engine's unbuffered clock net (26 ns at SS). With
+# those views the engines are hung on the register tree like the SRAMs, as
+# their arcs assume.
+set first_pass_views [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "final"}]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set hung_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $sram_masters} {
+  set master [[$inst getMaster] getName]
+  if {$master in $sram_masters} {
     set pin [$inst findITerm clk]
-    lappend sram_clocks $pin [$pin getNet]
+    lappend hung_clocks $pin [$pin getNet]
     $pin disconnect
+  } elseif {$first_pass_views && $master in $block_masters} {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] in $clock_nets} {
+        lappend hung_clocks $pin [$pin getNet]
+        $pin disconnect
+      }
+    }
   }
 }
 
+# COLUMN BRANCHES
+# At the top the registers stand in columns between the engines (the
+# strips and the spine). One H-tree over the whole die gave leaves whose
+# branch point lay beyond an engine, up to 300 ps late. Each column's
+# registers on a clock therefore get a branch buffer at their median
+# point, the builder makes one tree below each and balances the columns.
+# The buffer is not one of the tree's own cells, because the builder skips
+# a net that already holds one of those.
+set columns [block_columns $block $block_masters]
+if {[llength $columns] > 1} {
+  set branch_master [[ord::get_db] findMaster $column_branch_buffer]
+  foreach net $clock_nets {
+    set members {}
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+        lassign [$pin getAvgXY] found x y
+        dict lappend members [column_of $columns $x] [list $pin $x $y]
+      }
+    }
+    if {[dict size $members] < 2} continue
+    dict for {index pins} $members {
+      set xs [lsort -integer [lmap item $pins {lindex $item 1}]]
+      set ys [lsort -integer [lmap item $pins {lindex $item 2}]]
+      set x [lindex $xs [expr {[llength $xs] / 2}]]
+      set y [lindex $ys [expr {[llength $ys] / 2}]]
+      set buffer [odb::dbInst_create $block $branch_master clkbuf_column${index}_[$net getName]]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block clknet_column${index}_[$net getName]]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      foreach item $pins {
+        set pin [lindex $item 0]
+        $pin disconnect
+        $pin connect $branch
+      }
+      puts [format "Column branch %s: %d clock pins, buffer at %.1f %.1f um" [$branch getName] [llength $pins] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+  }
+  global_connect
+  detailed_placement
+}
+
 # CLOCK TREE
-# At the top, an engine's clock pin counts with the insertion delay that
-# its timing model gives, so the top's tree is balanced against the
-# engine's own.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
-# Leaf buffers of the tree below a net, through the tree's own buffers
-# and the delay buffers that balance it
+# Leaf buffers of the tree below a net, through the tree's own buffers,
+# the delay buffers that balance it and the buffers that repair its long
+# wires. The walk keeps a list of its own, because chains of delay buffers
+# run deeper than Tcl's nesting limit.
 proc leaf_buffers {net} {
   set leaves {}
-  set drives_sinks 0
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_buffers [$output getNet]]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_sinks 0
+    set branches 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} continue
+      set inst [$pin getInst]
+      if {[regexp {^(clkbuf_|delaybuf_|wire[0-9])} [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+            incr branches
+          }
         }
+      } else {
+        set drives_sinks 1
       }
-    } else {
-      set drives_sinks 1
     }
-  }
-  if {$drives_sinks && ![llength $leaves]} {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
+    if {$drives_sinks && !$branches && $driver ne "NULL"} {
       lappend leaves [$driver getInst]
     }
   }
   return $leaves
 }
 
-# Each SRAM joins the nearest leaf of its own clock's tree, so that it sits
-# at the registers' latency and under the gate that it had.
-foreach {pin net} $sram_clocks {
+# Each macro joins the nearest leaf of its own clock's tree, so that it
+# sits at the registers' latency and under the gate that it had.
+foreach {pin net} $hung_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance Inf
@@ -76,7 +147,7 @@ foreach {pin net} $sram_clocks {
     }
   }
   $pin connect $target
-  puts [format "SRAM clock %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] [$target getName] [expr {$best_distance / $units}]]
+  puts [format "Macro clock %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] [$target getName] [expr {$best_distance / $units}]]
 }
 
 # The tree's new cells get their supplies before any is marked dont_touch.
@@ -121,10 +192,15 @@ puts "Port register branch: [llength $port_flops] registers, [llength $branch_in
 
 # REPAIR
 # Setup repair is held to a few passes, or none, since the engine misses
-# the clock by far more than the tree stage can mend. Hold is repaired at
-# both corners, with the SRAM inputs' own hold among the checks.
+# the clock by far more than the tree stage can mend. It runs in functional
+# mode, as at placement, because the free scan enable's fanout would
+# otherwise take every pass. Hold is repaired at both corners with the test
+# controls free, so that the shift paths are repaired too, and with the
+# SRAM inputs' own hold among the checks.
 if {$cts_setup_passes > 0} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 0 -max_passes $cts_setup_passes
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
@@ -135,6 +211,8 @@ estimate_parasitics -placement
 write_port_arrival $port_flops $out_dir/8_cts_port_clock.txt
 
 # REPORTS
+# Functional mode, as at placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 source flow/scripts/stage_report.tcl
 stage_report 8_cts
 write_db $out_dir/8_cts.odb

@@ -30,6 +30,8 @@ proc write_port_arrival {flops file} {
   foreach flop $flops {
     set pin [sta::find_pin [get_full_name $flop]/CLK]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    # The top's bus registers are on fabric_clk and have no record
+    if {![dict exists $arrivals core_clk]} continue
     set row [list [get_full_name $flop]]
     foreach corner $corners {
       set found [dict filter [dict get $arrivals core_clk] key $corner]

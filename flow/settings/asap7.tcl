@@ -57,6 +57,7 @@ set clock_wire_layer M5
 # BUFx12 in LVT, the flops' flavor. Clock wires are estimated on M5.
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set column_branch_buffer BUFx16f_ASAP7_75t_L
 
 # FILL
 # Every flavor in use needs its own fillers, which continue its implant.
