@@ -19,13 +19,19 @@ if {[check_antennas -report_file $out_dir/9_antenna.txt]} {
   utl::error FLW 50 "antenna violations after global routing, see 9_antenna.txt"
 }
 
-# HOLD REPAIR
+# REPAIR ON ROUTED LENGTHS
 # Hold met at the tree's placement estimate is short with routed wires
 # (up to 49 ps at FF on the engine), so it is repaired again at both
 # corners on the global-route parasitics, and the new buffers are routed
-# incrementally.
+# incrementally. Slew and capacitance are repaired first, because a routed
+# net can be far longer than its estimate (at the top, an engine's command
+# input reached 3.6 ns of slew).
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The engines' and SRAMs' input pins have no slew limit in their views, so
+# the kit's 320 ps is set on the whole design for this repair.
+set_max_transition 320 [current_design]
+repair_design
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/9_congestion_incremental.rpt
@@ -38,6 +44,8 @@ check_placement -verbose
 # fillers' rails add about a tenth to it.
 
 # REPORTS
+# Functional mode, as at placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 source flow/scripts/stage_report.tcl
 stage_report 9_global_route

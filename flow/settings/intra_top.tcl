@@ -169,8 +169,10 @@ set clock_routing_layers {M4 M6}
 set cts_setup_passes 3
 set hold_margin 10
 
-# Global route capacity kept back per layer
-set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global route capacity kept back per layer. With 0.25 on every layer the
+# router was still in its extra rounds after 6 minutes, and the engine
+# routes with none.
+set global_route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set congestion_iterations 50
 set detailed_route_iterations 64
 
