@@ -357,6 +357,105 @@ were not kept, and their commits were not recorded.
      -
      - 169,722
      - 64.14%
+   * - ``top_place_rows`` (:doc:`top_place_stitch`)
+     - 2026-12-20
+     - ``e417d9b``
+     - placement, chains by rows, setup repair
+     - +9.85
+     - 0
+     - +31.77
+     - 0.0998
+     -
+     - 18,095
+     -
+   * - ``top_place_stitch`` (:doc:`top_place_stitch`)
+     - 2026-12-20
+     - ``3e89969``
+     - placement, chains by column
+     - +12.77
+     - 0
+     - +31.77
+     - 0.0998
+     -
+     - 17,630
+     - 9.25%
+   * - ``top_cts_insertion`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``e417d9b`` with a working stitch
+     - clock tree failed (leaf search recursion after 1,174 delay buffers)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_cts_one_tree`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``e417d9b`` with a working stitch, engines as plain sinks
+     - clock tree failed (``RSZ-0060`` in hold repair, skew 377 ps)
+     -
+     -
+     - -305
+     -
+     -
+     -
+     -
+   * - ``top_cts`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``908f253``
+     - clock tree, column branches
+     - -373.2
+     - -106.4
+     - +29.7 (FF +9.3)
+     -
+     -
+     - 20,515
+     -
+   * - ``top_groute_adjust`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``908f253``, layer adjustment 0.25
+     - global route stopped in its extra rounds after 6 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_groute_first`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``908f253``, no adjustment
+     - global route, no overflow, hold repair only
+     - -451.4
+     - -194.6
+     - +29.3 (FF -6.8)
+     - 0 (global route)
+     -
+     -
+     -
+   * - ``top_groute_nolimit`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``908f253``, slew repair without a design limit
+     - global route, no overflow, slew and hold repair
+     - -451.7
+     - -196.1
+     - +29.3 (FF -16.3)
+     - 0 (global route)
+     -
+     -
+     -
+   * - ``top_groute`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``32a4d15``
+     - global route, no overflow, slew repair at 320 ps and hold repair
+     - -314.6
+     - -191.9
+     - +25.4 (FF -8.5)
+     - 0 (global route)
+     -
+     - 22,264
+     -
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early
