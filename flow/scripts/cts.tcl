@@ -46,10 +46,13 @@ foreach inst [$block getInsts] {
 # At the top the registers stand in columns between the engines (the
 # strips and the spine). One H-tree over the whole die gave leaves whose
 # branch point lay beyond an engine, up to 300 ps late. Each column's
-# registers on a clock therefore get a branch buffer at their median
-# point, the builder makes one tree below each and balances the columns.
-# The buffer is not one of the tree's own cells, because the builder skips
-# a net that already holds one of those.
+# registers on a clock therefore get a branch buffer on the core's south
+# edge, where the clocks enter, the builder makes one tree below each and
+# balances the columns. The root level then runs along the rows south of
+# the engines. With the buffers at the columns' middle it had gone round
+# the north rows to the east strip, which came 330 ps late with routed
+# wires. The buffer is not one of the tree's own cells, because the builder
+# skips a net that already holds one of those.
 set columns [block_columns $block $block_masters]
 if {[llength $columns] > 1} {
   set branch_master [[ord::get_db] findMaster $column_branch_buffer]
@@ -64,9 +67,8 @@ if {[llength $columns] > 1} {
     if {[dict size $members] < 2} continue
     dict for {index pins} $members {
       set xs [lsort -integer [lmap item $pins {lindex $item 1}]]
-      set ys [lsort -integer [lmap item $pins {lindex $item 2}]]
       set x [lindex $xs [expr {[llength $xs] / 2}]]
-      set y [lindex $ys [expr {[llength $ys] / 2}]]
+      set y [[$block getCoreArea] yMin]
       set buffer [odb::dbInst_create $block $branch_master clkbuf_column${index}_[$net getName]]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -91,10 +93,10 @@ if {[llength $columns] > 1} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
-# Leaf buffers of the tree below a net, through the tree's own buffers,
-# the delay buffers that balance it and the buffers that repair its long
-# wires. The walk keeps a list of its own, because chains of delay buffers
-# run deeper than Tcl's nesting limit.
+# Leaf buffers of the tree below a net, through every buffer on it: the
+# tree's own, the delay buffers that balance it, the column branches and
+# those that repair its long wires. The walk keeps a list of its own,
+# because chains of delay buffers run deeper than Tcl's nesting limit.
 proc leaf_buffers {net} {
   set leaves {}
   set pending [list $net]
@@ -105,7 +107,7 @@ proc leaf_buffers {net} {
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
       set inst [$pin getInst]
-      if {[regexp {^(clkbuf_|delaybuf_|wire[0-9])} [$inst getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
