@@ -456,6 +456,28 @@ were not kept, and their commits were not recorded.
      -
      - 22,264
      -
+   * - ``top_cts_south`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``2fe26e6``
+     - clock tree, column branches on the south edge
+     - -412.1
+     - -121.7
+     - +29.7 (FF +9.3)
+     -
+     -
+     - 20,519
+     -
+   * - ``top_groute_south`` (:doc:`top_tree_route`)
+     - 2026-12-20
+     - ``2fe26e6``
+     - global route, no overflow, slew and hold repair
+     - -286.8
+     - -119.1
+     - +10.6 (FF +9.4)
+     - 0 (global route)
+     -
+     - 21,765
+     -
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early

@@ -99,7 +99,7 @@ the kit's 320 ps set as the slew limit of the whole design. A run with the
 repair but without that limit (``top_groute_nolimit``) found 152 violations
 and left the net as it was (-451.7 ps at SS).
 
-From ``global_route.log`` of the final run::
+From ``global_route.log`` of the run with the slew limit (``top_groute``)::
 
     [INFO RSZ-0034] Found 598 slew violations.
     [INFO RSZ-0038] Inserted 992 buffers in 598 nets.
@@ -150,43 +150,115 @@ most of the rest went to the repairs with incremental routing.
      - 22,264
 
 The stage lines come from sessions with both corners loaded. In one
-session per corner, as sign-off times them, the final database gives
+session per corner, as sign-off times them, that database gives
 -314.61 ps at SS (1,199 failing endpoints, hold +25.36 ps) and +128.13 ps
 setup with -8.54 ps hold at FF (3 failing endpoints). SLVT is 5.3% of the
 cells, and 142 pins are over their Liberty slew limit at SS, most of them
 on the raw core reset's net to the port gates and its repair buffers
 (178 already at placement).
 
+Column branches on the south edge
+---------------------------------
+
+The last two runs (``top_cts_south`` and ``top_groute_south``) move the
+branch buffers. The branch buffers of the runs above stood at the median of their
+columns' clock pins. The builder then put its root level in the spine and
+took the east strip's branch up to the north rows and back to the channel,
+where its last long-wire ``BUFx24`` took 329 ps with routed wires. The
+east strip's registers came at about 920 ps against about 590 ps at the
+engines' pins, and ``rec_ready`` into engines 2 and 3 failed by -314.6
+and -259.2 ps.
+
+The branch buffers now stand on the core's south edge, where the clocks
+enter, so the root level runs along the rows south of the engines. The
+spine's leaves hung behind a long-wire buffer named ``max_length4394``,
+which the leaf search did not know, so the search now walks through every
+buffer on the clock net. In a session that stops after the tree, the
+registers of all three columns arrive at 475 to 540 ps at SS and the
+engines at 497 to 569 ps. From ``cts.log`` and ``global_route.log``::
+
+    Column branch clknet_column0_core_clk: 1056 clock pins, buffer at 4.5 0.5 um
+    port register clock SS             1510      487.5      474.7      506.2
+    port register clock FF             1510      312.1      301.2      325.4
+    [INFO RSZ-0032] Inserted 2512 hold buffers.
+    8_cts SS: setup WNS -412.1 ps, TNS -121.7 ns, hold WNS 29.7 ps
+    8_cts FF: setup WNS -31.8 ps, TNS -0.1 ns, hold WNS 9.3 ps
+    [INFO RSZ-0038] Inserted 991 buffers in 587 nets.
+    [INFO RSZ-0032] Inserted 255 hold buffers.
+    9_global_route SS: setup WNS -286.8 ps, TNS -119.1 ns, hold WNS 10.6 ps
+    9_global_route FF: setup WNS 111.5 ps, TNS 0.0 ns, hold WNS 9.4 ps
+
+The router again had no overflow (4 min 34 s), and the stage took 1,354 s.
+A first try of this global route was stopped from outside after 76 s and
+was run again unchanged. In one session per corner the final database
+gives -286.78 ps at SS (739 failing endpoints, TNS -119.0 ns) with one hold
+miss of -2.56 ps (``u_config_crossing.hold_enable[3]`` to
+``cmd_enable[3]``, from the spine to the west strip), and +159.52 ps setup
+with +6.58 ps hold at FF. It has 21,765 cells (9,027 buffers), 5.4% of
+them SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - branches
+     - SS setup WNS (ps)
+     - SS TNS (ns)
+     - SS hold (ps)
+     - FF setup WNS (ps)
+     - FF hold (ps)
+     - cells
+   * - clock tree
+     - column middle
+     - -373.2
+     - -106.4
+     - +29.7
+     - +14.6
+     - +9.3
+     - 20,515
+   * - global route
+     - column middle
+     - -314.6
+     - -191.9
+     - +25.4
+     - +88.0
+     - -8.5
+     - 22,264
+   * - clock tree
+     - south edge
+     - -412.1
+     - -121.7
+     - +29.7
+     - -31.8
+     - +9.3
+     - 20,519
+   * - global route
+     - south edge
+     - -286.8
+     - -119.1
+     - +10.6
+     - +111.5
+     - +9.4
+     - 21,765
+
 What fails
 ----------
 
-At SS the failing endpoints are, worst first:
+At SS on the final database the failing endpoints are, worst first:
 
-- ``rec_ready`` into engines 2 and 3 (-314.6 and -259.2 ps). The launching
-  ``in_ready`` flop is in the east strip, whose registers the routed clock
-  reaches at about 920 ps, against about 590 ps at the engines' pins. The
-  east strip's branch from the root runs up the spine to the north rows
-  and back down to the channel, and its last long-wire ``BUFx24`` takes
-  329 ps. At the tree's placement estimate the east strip was about 80 ps
-  late.
-- The output registers of every command and reconstruction slice (110 or
-  129 bits each, -287 to -135 ps), loaded from the engine's ``cmd_ready``
-  or ``rec_valid`` across an engine or the spine. These paths start at an
-  engine output and are timed for the first time here (see the run record
-  of the top's scan chains by column). The engine's view gives about 470
-  to 510 ps from its clock to ``cmd_ready``.
-- The slices' handshake flops (``in_ready``, ``skid_valid``,
-  ``out_valid``), down to -71 ps.
-
-The three hold misses at FF are spine slice to east strip slice paths,
-from the same late east branch.
+- The output registers of every command slice (129 bits each, -287 to
+  -189 ps), loaded under the engine's ``cmd_ready``, which crosses an
+  engine or the spine to the west strip. These paths start at an engine
+  output and are timed for the first time here (see the run record of the
+  top's scan chains by column). The engine's view gives about 470 to
+  510 ps from its clock to ``cmd_ready``.
+- The command slices' handshake flops (``in_ready``, ``skid_valid``,
+  ``out_valid``), down to -121 ps, from the same input.
+- The reconstruction slice of engine 3 (-79 ps) and its ``out_valid``.
 
 Not done
 --------
 
-- The east strip's clock branch is not balanced with routed wires. A root
-  level that runs along the channel between the engine rows, rather than
-  the one the builder chose, is the next step.
 - The slice paths from the engines' outputs need either an engine whose
   outputs leave a register directly or a spine slice on those streams.
   Neither was tried here.
