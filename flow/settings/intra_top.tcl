@@ -147,8 +147,11 @@ set block_masters {intra_engine}
 set block_grid_connect {M6 M7 {0.34 0.08}}
 
 # SCAN
-# The top's own chains are 32 to 34 on core_clk and 35 on fabric_clk.
+# The top's own chains are 32 to 34 on core_clk and 35 on fabric_clk. They
+# are walked by column (west strip, spine, east strip), since a walk by
+# rows hopped across the engines.
 set scan_chains {core_clk {32 33 34} fabric_clk {35}}
+set scan_order columns
 set scan_strip_height 4.32
 
 # PLACEMENT
@@ -166,8 +169,10 @@ set clock_routing_layers {M4 M6}
 set cts_setup_passes 3
 set hold_margin 10
 
-# Global route capacity kept back per layer
-set global_route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Global route capacity kept back per layer. With 0.25 on every layer the
+# router was still in its extra rounds after 6 minutes, and the engine
+# routes with none.
+set global_route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set congestion_iterations 50
 set detailed_route_iterations 64
 
