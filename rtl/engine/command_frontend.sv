@@ -432,7 +432,7 @@ module command_frontend (
   // PREFETCH QUEUE
   logic [87:0] prefetch_head;
 
-  stream_fifo #(.WIDTH(88), .DEPTH(3)) u_prefetch (
+  stream_fifo #(.WIDTH(88), .DEPTH(3), .HEAD_MUX(1)) u_prefetch (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

@@ -58,7 +58,7 @@ module output_stage #(
   logic [1:0]   queue_count;
   logic         load;
 
-  stream_fifo #(.WIDTH(110), .DEPTH(2)) u_queue (
+  stream_fifo #(.WIDTH(110), .DEPTH(2), .HEAD_MUX(1)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

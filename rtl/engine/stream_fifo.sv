@@ -1,7 +1,8 @@
 // Flip-flop FIFO with a registered head and occupancy for the engine's short queues.
 module stream_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit HEAD_MUX = 0          // places in a ring read through a mux
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,37 +15,45 @@ module stream_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-  // The head register is one of the DEPTH places, so readers never see a
-  // read mux, and the entries behind it sit in a ring of DEPTH - 1.
-  localparam int TAIL = (DEPTH > 1) ? DEPTH - 1 : 1;
-  localparam int POINTER = (TAIL > 1) ? $clog2(TAIL) : 1;
   localparam int COUNT = $clog2(DEPTH + 1);
 
-  logic [TAIL*WIDTH-1:0] entries;
-  logic [POINTER-1:0] read_pointer;
-  logic [POINTER-1:0] write_pointer;
-  logic               to_head;
-  logic               tail_push;
-  logic               tail_pop;
+  if (HEAD_MUX) begin : g_ring
+    // Push and pop only move one-hot pointers, and the places load from
+    // push_data alone, so a late pop never reaches the data registers.
+    // Readers see a mux of DEPTH places instead.
+    logic [DEPTH-1:0]       write_place;
+    logic [DEPTH-1:0]       read_place;
+    logic [DEPTH*WIDTH-1:0] places;
 
-  function automatic logic [POINTER-1:0] step(input logic [POINTER-1:0] pointer);
-    return (pointer == POINTER'(TAIL - 1)) ? '0 : pointer + 1'b1;
-  endfunction
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_place <= DEPTH'(1);
+        read_place <= DEPTH'(1);
+        count <= '0;
+      end else begin
+        if (push) begin
+          write_place <= DEPTH'(write_place << 1) | DEPTH'(write_place >> (DEPTH - 1));
+        end
 
-  assign to_head = push && ((count == '0) || (pop && (count == COUNT'(1))));
-  assign tail_push = push && !to_head;
-  assign tail_pop = pop && (count > COUNT'(1));
+        if (pop) begin
+          read_place <= DEPTH'(read_place << 1) | DEPTH'(read_place >> (DEPTH - 1));
+        end
 
-  // TAIL
-  // Every place loads through its own clock gate instead of an enable.
-  if (DEPTH > 1) begin : g_tail
-    for (genvar place = 0; place < TAIL; place++) begin : g_place
+        if (push && !pop) begin
+          count <= count + 1'b1;
+        end else if (pop && !push) begin
+          count <= count - 1'b1;
+        end
+      end
+    end
+
+    for (genvar place = 0; place < DEPTH; place++) begin : g_place
       logic             place_clk;
       logic [WIDTH-1:0] entry;
 
       clock_gate u_place_gate (
         .clk       (clk),
-        .enable    (tail_push && (write_pointer == POINTER'(place))),
+        .enable    (push && write_place[place]),
         .test_mode (test_mode),
         .gated_clk (place_clk)
       );
@@ -53,47 +62,104 @@ module stream_fifo #(
         entry <= push_data;
       end
 
-      assign entries[WIDTH * place +: WIDTH] = entry;
+      assign places[WIDTH * place +: WIDTH] = entry;
     end
-  end else begin : g_head_only
-    assign entries = '0;
-  end
 
-  // POINTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_pointer <= '0;
-      write_pointer <= '0;
-      count <= '0;
-    end else begin
-      if (tail_push) begin
-        write_pointer <= step(write_pointer);
-      end
-
-      if (tail_pop) begin
-        read_pointer <= step(read_pointer);
-      end
-
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
+    always_comb begin
+      head = '0;
+      for (int place = 0; place < DEPTH; place++) begin
+        head = head | (places[WIDTH * place +: WIDTH] & {WIDTH{read_place[place]}});
       end
     end
-  end
 
-  // HEAD
-  logic head_clk;
+`ifndef SYNTHESIS
+    // a full ring takes a push only beside a pop, which frees the place
+    ring_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      push |-> (count < COUNT'(DEPTH)) || pop);
+    ring_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+      pop |-> (count != '0));
+`endif
+  end else begin : g_head
+    // The head register is one of the DEPTH places, so readers never see a
+    // read mux, and the entries behind it sit in a ring of DEPTH - 1.
+    localparam int TAIL = (DEPTH > 1) ? DEPTH - 1 : 1;
+    localparam int POINTER = (TAIL > 1) ? $clog2(TAIL) : 1;
+  
+    logic [TAIL*WIDTH-1:0] entries;
+    logic [POINTER-1:0] read_pointer;
+    logic [POINTER-1:0] write_pointer;
+    logic               to_head;
+    logic               tail_push;
+    logic               tail_pop;
 
-  clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (to_head || tail_pop),
-    .test_mode (test_mode),
-    .gated_clk (head_clk)
-  );
+    function automatic logic [POINTER-1:0] step(input logic [POINTER-1:0] pointer);
+      return (pointer == POINTER'(TAIL - 1)) ? '0 : pointer + 1'b1;
+    endfunction
 
-  always_ff @(posedge head_clk) begin
-    head <= to_head ? push_data : entries[WIDTH * read_pointer +: WIDTH];
+    assign to_head = push && ((count == '0) || (pop && (count == COUNT'(1))));
+    assign tail_push = push && !to_head;
+    assign tail_pop = pop && (count > COUNT'(1));
+
+    // TAIL
+    // Every place loads through its own clock gate instead of an enable.
+    if (DEPTH > 1) begin : g_tail
+      for (genvar place = 0; place < TAIL; place++) begin : g_place
+        logic             place_clk;
+        logic [WIDTH-1:0] entry;
+
+        clock_gate u_place_gate (
+          .clk       (clk),
+          .enable    (tail_push && (write_pointer == POINTER'(place))),
+          .test_mode (test_mode),
+          .gated_clk (place_clk)
+        );
+
+        always_ff @(posedge place_clk) begin
+          entry <= push_data;
+        end
+
+        assign entries[WIDTH * place +: WIDTH] = entry;
+      end
+    end else begin : g_head_only
+      assign entries = '0;
+    end
+
+    // POINTERS
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        count <= '0;
+      end else begin
+        if (tail_push) begin
+          write_pointer <= step(write_pointer);
+        end
+
+        if (tail_pop) begin
+          read_pointer <= step(read_pointer);
+        end
+
+        if (push && !pop) begin
+          count <= count + 1'b1;
+        end else if (pop && !push) begin
+          count <= count - 1'b1;
+        end
+      end
+    end
+
+    // HEAD
+    logic head_clk;
+
+    clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (to_head || tail_pop),
+      .test_mode (test_mode),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= to_head ? push_data : entries[WIDTH * read_pointer +: WIDTH];
+    end
   end
 
   assign empty = (count == '0);
