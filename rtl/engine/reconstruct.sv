@@ -347,15 +347,97 @@ module reconstruct #(
   logic [1:0] depth_need;       // halves that the beat's depth words take
   logic       row_pending;
 
-  assign needs_column = bottom;
-  assign needs_row = row_end && (two_rows ? (group_row == 2'd2) : (group_row == 2'd3));
-  assign column_depth_words = luma && ((depth_first == 7'd1) || (depth_first == 7'd3));
+  // BEAT FLAGS
+  // What the beat at the head needs is registered from the block and the
+  // position that it will have in the next cycle, so that pred_ready starts
+  // from registers and take only picks one of three candidates. An
+  // assertion holds the flags to those of the present position.
+  typedef struct packed {
+    logic       column;         // bottom row of the block
+    logic       row;            // the beat completes four rows of the right edge
+    logic       depth;          // rows 1..3 above the bottom
+    logic [1:0] depth_halves;   // halves that the beat's depth words take
+    logic       tile;           // the beat completes tiles
+    logic       left_short;     // 4 high, column x0 - 1 comes with the block
+    logic [4:0] left_group;     // row-line group of column x0 - 1
+  } beat_flags_t;
+
+  function automatic beat_flags_t flags_of(input logic [34:0] fields, input logic [6:0] x, input logic [6:0] y);
+    beat_flags_t flags;
+    logic [6:0]  at_x0;
+    logic [6:0]  at_y0;
+    logic [6:0]  at_width;
+    logic [6:0]  at_height;
+    logic        at_two_rows;
+    logic        at_row_end;
+    logic [6:0]  at_depth;
+    logic [4:0]  group;
+    at_x0 = fields[8:2];
+    at_y0 = fields[15:9];
+    at_width = 7'd1 << fields[18:16];
+    at_height = 7'd1 << fields[21:19];
+    at_two_rows = (LANES == 8) && (fields[18:16] == 3'd2);
+    at_row_end = at_two_rows || (x + STEP >= at_width);
+    at_depth = at_height - 7'd1 - y;
+    group = at_two_rows ? at_x0[6:2] : at_x0[6:2] + x[6:2];
+
+    flags.column = at_two_rows ? (y + 7'd2 == at_height) : (y + 7'd1 == at_height);
+    flags.row = at_row_end && (at_two_rows ? (y[1:0] == 2'd2) : (y[1:0] == 2'd3));
+    flags.depth = (at_depth == 7'd1) || (at_depth == 7'd3);
+    flags.depth_halves = 2'b00;
+    if (flags.depth) begin
+      flags.depth_halves[depth_half(group, at_depth[1])] = 1'b1;
+      if (!at_two_rows && (LANES == 8)) begin
+        flags.depth_halves[depth_half(group + 5'd1, at_depth[1])] = 1'b1;
+      end
+    end
+    flags.tile = at_two_rows ? y[1] : (y[1:0] == 2'b11);
+    flags.left_short = (fields[21:19] == 3'd2);
+    flags.left_group = at_y0[6:2] + y[6:2];
+    return flags;
+  endfunction
+
+  beat_flags_t beat_flags;
+  logic [6:0]  step_x;            // position after a beat that is not the last
+  logic [6:0]  step_y;
+  logic [34:0] arriving;          // the block pushed this cycle
+
+  always_comb begin
+    step_x = beat_x;
+    step_y = beat_y;
+    if (two_rows) begin
+      step_y = beat_y + 7'd2;
+    end else if (row_end) begin
+      step_x = '0;
+      step_y = beat_y + 7'd1;
+    end else begin
+      step_x = beat_x + STEP;
+    end
+  end
+
+  assign arriving = {blk_fields[51:39], blk_fields[21:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_flags <= '0;
+    end else if (take && pred_last) begin
+      beat_flags <= flags_of(blk_valid ? arriving : info_head, 7'd0, 7'd0);
+    end else if (take) begin
+      beat_flags <= flags_of(info_head, step_x, step_y);
+    end else begin
+      beat_flags <= flags_of((blk_valid && info_empty) ? arriving : info_head, beat_x, beat_y);
+    end
+  end
+
+  assign needs_column = beat_flags.column;
+  assign needs_row = beat_flags.row;
+  assign column_depth_words = luma && beat_flags.depth;
   assign row_depth_words = luma && needs_row;
   assign slots_free = !(needs_column && (column_write_valid != 2'b00))
                    && !(needs_row && row_write_valid)
-                   && !(column_depth_words && ((depth_pending & depth_need) != 2'b00))
+                   && !(column_depth_words && ((depth_pending & beat_flags.depth_halves) != 2'b00))
                    && !(row_depth_words && row_pending)
-                   && !(luma && tile_due && ((tile_pending != 2'b00) || tile_coming))
+                   && !(luma && beat_flags.tile && ((tile_pending != 2'b00) || tile_coming))
                    && !(luma && !left_ready);
 
   assign pred_ready = (state == BEATS) && !info_empty && residual_valid && beat_space && slots_free
@@ -406,13 +488,9 @@ module reconstruct #(
       if (pred_last) begin
         beat_x <= '0;
         beat_y <= '0;
-      end else if (two_rows) begin
-        beat_y <= beat_y + 7'd2;
-      end else if (row_end) begin
-        beat_x <= '0;
-        beat_y <= beat_y + 7'd1;
       end else begin
-        beat_x <= beat_x + STEP;
+        beat_x <= step_x;
+        beat_y <= step_y;
       end
     end
   end
@@ -640,7 +718,7 @@ module reconstruct #(
     end
   end
 
-  assign depth_load = (take && column_depth_words) ? depth_need : 2'b00;
+  assign depth_load = (take && column_depth_words) ? beat_flags.depth_halves : 2'b00;
 
   for (genvar half = 0; half < 2; half++) begin : g_depth_slot
     logic        depth_clk;
@@ -837,8 +915,8 @@ module reconstruct #(
   logic [4:0]  left_needed;
   logic [39:0] left_samples;
 
-  assign left_needed = y0[6:2] + beat_y[6:2];
-  assign left_ready = (log2h == 3'd2) || (left_word_valid && (left_word_group == left_needed));
+  assign left_needed = beat_flags.left_group;
+  assign left_ready = beat_flags.left_short || (left_word_valid && (left_word_group == left_needed));
   assign left_samples = (log2h == 3'd2) ? left_group[39:0] : left_word;
   assign left_read = (state == BEATS) && luma && (log2h != 3'd2) && !left_ready && !left_pending;
   assign left_read_group = left_needed;
@@ -1790,5 +1868,17 @@ module reconstruct #(
   end
 
   assign busy = !info_empty || beat_valid || entry_busy || (spill_valid != 2'b00);
+
+`ifndef SYNTHESIS
+  // the registered beat flags are those of the present block and position
+  beat_flags_current : assert property (@(posedge clk) disable iff (!rst_n)
+    !info_empty |-> (beat_flags.column == bottom)
+                 && (beat_flags.row == (row_end && (two_rows ? (group_row == 2'd2) : (group_row == 2'd3))))
+                 && (beat_flags.depth == ((depth_first == 7'd1) || (depth_first == 7'd3)))
+                 && (!beat_flags.depth || (beat_flags.depth_halves == depth_need))
+                 && (beat_flags.tile == tile_due)
+                 && (beat_flags.left_short == (log2h == 3'd2))
+                 && (beat_flags.left_group == y0[6:2] + beat_y[6:2]));
+`endif
 
 endmodule
