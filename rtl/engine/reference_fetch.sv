@@ -1391,7 +1391,6 @@ module reference_fetch #(
   // the corner region for e <= d and main sample e - 1 - d after it.
   logic       smooth;
   logic       flush;
-  logic       emit;
   logic       emit_normal;
   logic       single;
   logic       normal_finish;
@@ -1457,13 +1456,17 @@ module reference_fetch #(
 
   assign single = window_valid && window_first && window_last;
   assign emit_normal = (window_valid && (!window_first || window_last)) || flush;
-  assign emit = emit_normal || cross_emit;
   assign normal_finish = single || flush;
 
+  // The samples are selected by the normal window alone. A gather window
+  // is 8 or later, so its 8 entries all take cross_above and cross_left,
+  // and cross_emit only picks those and the window's clock gate.
+  logic [4:0] cross_window;
+
+  assign cross_window = 5'd8 + cross_step;
+
   always_comb begin
-    if (cross_emit) begin
-      emit_window = 5'd8 + cross_step;
-    end else if (flush) begin
+    if (flush) begin
       emit_window = window_last_step;
     end else begin
       emit_window = window_first ? 5'd0 : window_step - 5'd1;
@@ -1637,7 +1640,7 @@ module reference_fetch #(
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
-      window_load[w] = emit && (emit_window == 5'(w));
+      window_load[w] = (emit_normal && (emit_window == 5'(w))) || (cross_emit && (cross_window == 5'(w)));
     end
   end
 
