@@ -37,7 +37,7 @@ module prediction_array #(
   localparam int EXTENSION = 64;
   localparam int LINE = EXTENSION + 132;
   localparam int PAIRS = LANES / 2;
-  localparam int WINDOW_COPIES = 16;
+  localparam int WINDOW_COPIES = 32;
 
   localparam logic [2:0] ANGULAR = 3'd0;
   localparam logic [2:0] PLANAR = 3'd1;
@@ -949,16 +949,29 @@ module prediction_array #(
   // The side entry that each of the four entries repeats depends on the
   // block alone, so it is registered at blk_early. Both lines are read at
   // it, and the side is chosen last, so the block's orientation selects 40
-  // bits and not the lines.
-  logic [4:1][2:0] small_reach;
+  // bits and not the lines. Each line takes its own copy of the choice,
+  // one-hot over side entries 0 to 4, so the choice is one AND-OR deep and
+  // lies near the entries that it reads.
+  logic [4:1][4:0] above_reach;
+  logic [4:1][4:0] left_reach;
 
-  always_ff @(posedge clk) begin
-    if (blk_early) begin
-      for (int m = 1; m <= 4; m++) begin
-        logic [21:0] reach;
-        reach = (22'(early_inverse) * 22'(m) + 22'd256) >> 9;
-        small_reach[m] <= (reach > 22'd4) ? 3'd4 : reach[2:0];
+  for (genvar side = 0; side < 2; side++) begin : g_reach_copy
+    logic [4:1][4:0] reach_pick;
+
+    always_ff @(posedge clk) begin
+      if (blk_early) begin
+        for (int m = 1; m <= 4; m++) begin
+          logic [21:0] reach;
+          reach = (22'(early_inverse) * 22'(m) + 22'd256) >> 9;
+          reach_pick[m] <= (reach > 22'd4) ? 5'b10000 : 5'(1 << reach[2:0]);
+        end
       end
+    end
+
+    if (side == 0) begin : g_above
+      assign above_reach = reach_pick;
+    end else begin : g_left
+      assign left_reach = reach_pick;
     end
   end
 
@@ -966,8 +979,12 @@ module prediction_array #(
     for (int m = 1; m <= 4; m++) begin
       logic [9:0] from_above;
       logic [9:0] from_left;
-      from_above = ref_above[small_reach[m]*10 +: 10];
-      from_left = ref_left[small_reach[m]*10 +: 10];
+      from_above = '0;
+      from_left = '0;
+      for (int k = 0; k <= 4; k++) begin
+        from_above = from_above | (ref_above[k*10 +: 10] & {10{above_reach[m][k]}});
+        from_left = from_left | (ref_left[k*10 +: 10] & {10{left_reach[m][k]}});
+      end
       extension_small[m] = vertical ? from_left : from_above;
     end
     for (int m = 1; m <= EXTENSION; m++) begin
