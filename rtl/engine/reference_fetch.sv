@@ -721,22 +721,47 @@ module reference_fetch #(
   // PENDING WORD FORWARDING
   // A read of a word that reconstruction still holds takes the held word.
   // The match is made in the read cycle, since the write may land in it.
+  // Within a half, only a spilled entry (words 4 to 7) and the same entry
+  // in the entry stage (words 8 to 11) can match together, and the stage's
+  // is the newer. The pick is then one-hot, so the word is taken by AND-OR
+  // and not through a chain of twelve.
   logic [1:0]  forward;
   logic [63:0] forward_word [2];
   logic [63:0] fetch_rdata [2];
+  logic [11:0] fetch_match [2];
+  logic [11:0] forward_pick [2];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int half = 0; half < 2; half++) begin
-      forward[half] <= 1'b0;
       for (int w = 0; w < 12; w++) begin
-        if (store_fetch[half] && pending_valid[w] && (pending_half[w] == 1'(half))
-            && (pending_address[w] == fetch_address[half])) begin
-          forward[half] <= 1'b1;
-          forward_word[half] <= pending_data[w];
-        end
+        fetch_match[half][w] = store_fetch[half] && pending_valid[w] && (pending_half[w] == 1'(half))
+                            && (pending_address[w] == fetch_address[half]);
+      end
+      forward_pick[half] = fetch_match[half];
+      for (int w = 4; w < 8; w++) begin
+        forward_pick[half][w] = fetch_match[half][w] && !fetch_match[half][w + 4];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      forward[half] <= (fetch_match[half] != '0);
+      if (fetch_match[half] != '0) begin
+        logic [63:0] picked;
+        picked = '0;
+        for (int w = 0; w < 12; w++) begin
+          picked = picked | (pending_data[w] & {64{forward_pick[half][w]}});
+        end
+        forward_word[half] <= picked;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  forward_one_word : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(forward_pick[0]) && $onehot0(forward_pick[1]));
+`endif
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
