@@ -1498,6 +1498,52 @@ module reference_fetch #(
     end
   end
 
+  // The tests of the window drive every sample mux of the stage, so they
+  // are registered from the window that the stage's registers give in the
+  // next cycle. An assertion holds them to emit_window.
+  logic [4:0] above_last_window;    // window and lane of each side's last entry, see the smoothing below
+  logic [4:0] left_last_window;
+  logic       window_zero;
+  logic       above_keep_window;
+  logic       left_keep_window;
+  logic [4:0] window_next;
+  logic [4:0] above_last_next;
+  logic [4:0] left_last_next;
+
+  always_comb begin
+    logic       first_next;
+    logic [4:0] step_next;
+    logic [4:0] last_step_next;
+    first_next = assemble ? first_step : window_first;
+    step_next = assemble ? raw_step : window_step;
+    last_step_next = window_last_step;
+    above_last_next = above_last_window;
+    left_last_next = left_last_window;
+    if (read_state == READ_CORNER) begin
+      last_step_next = steps - 5'd1;
+      above_last_next = (width_groups == 5'd1) ? 5'd0 : width_groups - 5'd1;
+      left_last_next = (height_groups == 5'd1) ? 5'd0 : height_groups - 5'd1;
+    end
+    if (window_valid && window_last && !window_first) begin
+      window_next = last_step_next;
+    end else begin
+      window_next = first_next ? 5'd0 : step_next - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_zero <= (window_next == 5'd0);
+    above_keep_window <= (window_next == above_last_next);
+    left_keep_window <= (window_next == left_last_next);
+  end
+
+`ifndef SYNTHESIS
+  window_tests_current : assert property (@(posedge clk) disable iff (!rst_n)
+    (window_valid || flush) |-> (window_zero == (emit_window == 5'd0))
+                              && (above_keep_window == (emit_window == above_last_window))
+                              && (left_keep_window == (emit_window == left_last_window)));
+`endif
+
   // samples in entry order: entries -1 .. 12 of the window
   logic [9:0] earlier_above [8];    // the step before the newest
   logic [9:0] earlier_left [8];
@@ -1520,7 +1566,7 @@ module reference_fetch #(
       sequence_left[i] = '0;
     end
 
-    if (emit_window == 5'd0) begin
+    if (window_zero) begin
       // smoothing of the corner uses main sample 0 of the other side
       sequence_above[0] = other_first_left;
       sequence_left[0] = other_first_above;
@@ -1601,7 +1647,7 @@ module reference_fetch #(
       line_left[i] = '0;
     end
 
-    if (emit_window == 5'd0) begin
+    if (window_zero) begin
       line_above[0] = other_first_left;
       line_left[0] = other_first_above;
       line_above[1] = region_above[0];
@@ -1623,17 +1669,10 @@ module reference_fetch #(
   // lane 8 for g = 1, else in window g - 1, lane 4. The filter flag and these
   // positions are registered per block to keep the decode off the window path.
   logic       smooth_block;
-  logic [4:0] above_last_window;
-  logic [4:0] left_last_window;
   logic       above_last_first;   // g = 1: lane 8 of window 0
   logic       left_last_first;
   logic [9:0] bus_above [12];
   logic [9:0] bus_left [12];
-  logic       above_keep_window;
-  logic       left_keep_window;
-
-  assign above_keep_window = (emit_window == above_last_window);
-  assign left_keep_window = (emit_window == left_last_window);
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
