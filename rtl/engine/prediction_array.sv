@@ -232,6 +232,7 @@ module prediction_array #(
   logic [6:0] height;
   logic [6:0] side_size;
   logic [7:0] main_last;
+  logic [14:0] last_pick;      // one-hot place of main_last among 2N + d
   logic [6:0] sum_cycles;
   logic       near_cclm;       // every CCLM pick lies in the first eight neighbors
   logic [6:0] fill_target;     // extension entries that a negative angle reads
@@ -241,12 +242,28 @@ module prediction_array #(
   logic [6:0]         early_side_size;
   logic [2:0]         early_large_log;
   logic signed [13:0] early_reach;
+  logic [7:0]         early_main_last;
+
+  // place 3 (n - 2) + e' is 2^(n+1) + e for n = 2..6, with e' = 0, 1, 2 for e = 0, 1, 3
+  function automatic logic [14:0] place_of(input logic [7:0] last);
+    logic [14:0] pick;
+    pick = '0;
+    for (int n = 2; n <= 6; n++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (e != 2) begin
+          pick[3 * (n - 2) + ((e == 3) ? 2 : e)] = (last == 8'((2 << n) + e));
+        end
+      end
+    end
+    return pick;
+  endfunction
 
   always_comb begin
     early_width = 7'd1 << early_log2w;
     early_height = 7'd1 << early_log2h;
     early_side_size = early_vertical ? early_height : early_width;
     early_large_log = (early_log2w > early_log2h) ? early_log2w : early_log2h;
+    early_main_last = (early_vertical ? {early_width, 1'b0} : {early_height, 1'b0}) + 8'(early_distance);
     early_reach = 14'(($signed({13'd0, early_side_size} + {18'd0, early_distance}) * 20'(early_angle)) >>> 5)
                 + $signed({12'd0, early_distance});
   end
@@ -257,7 +274,8 @@ module prediction_array #(
       width <= early_width;
       height <= early_height;
       side_size <= early_side_size;
-      main_last <= (early_vertical ? {early_width, 1'b0} : {early_height, 1'b0}) + 8'(early_distance);
+      main_last <= early_main_last;
+      last_pick <= place_of(early_main_last);
       sum_cycles <= (early_large_log > 3'(LANE_LOG)) ? (7'd1 << (early_large_log - 3'(LANE_LOG))) : 7'd1;
       near_cclm <= ((early_cclm == 2'd1) && (early_log2w <= 3'd3) && (early_log2h <= 3'd3))
                 || ((early_log2w == 3'd2) && (early_log2h == 3'd2));
@@ -1032,19 +1050,18 @@ module prediction_array #(
     .window (left_window)
   );
 
-  // The last main sample sits at 2N + d, one of fifteen places.
+  // The last main sample sits at 2N + d, one of fifteen places, which the
+  // one-hot last_pick selects.
   always_comb begin
-    logic [7:0] last_place;
     logic [9:0] last_above;
     logic [9:0] last_left;
-    last_place = main_last;
     last_above = 10'd0;
     last_left = 10'd0;
     for (int n = 2; n <= 6; n++) begin
       for (int e = 0; e < 4; e++) begin
-        if ((e != 2) && (last_place == 8'((2 << n) + e))) begin
-          last_above = ref_above[((2 << n) + e)*10 +: 10];
-          last_left = ref_left[((2 << n) + e)*10 +: 10];
+        if (e != 2) begin
+          last_above = last_above | (ref_above[((2 << n) + e)*10 +: 10] & {10{last_pick[3 * (n - 2) + ((e == 3) ? 2 : e)]}});
+          last_left = last_left | (ref_left[((2 << n) + e)*10 +: 10] & {10{last_pick[3 * (n - 2) + ((e == 3) ? 2 : e)]}});
         end
       end
     end
@@ -1838,5 +1855,10 @@ module prediction_array #(
 
   assign pred_valid = held_valid || out_valid;
   assign pred_last = held_valid ? held_last : out_last;
+
+`ifndef SYNTHESIS
+  last_pick_current : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> (last_pick == place_of(main_last)));
+`endif
 
 endmodule
