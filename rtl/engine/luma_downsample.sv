@@ -3,6 +3,7 @@ module luma_downsample #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
+  input  logic                rst_n,
   input  logic                test_mode,
 
   // luma beat being taken
@@ -199,11 +200,24 @@ module luma_downsample #(
   assign chroma_x = x0_q[6:1] + {1'b0, column_base};
   assign chroma_y = (y0_q[6:1] + beat_y_q[6:1]);
 
-  assign tile_coming = beat_valid && tile_row_done;
+  // Which tiles leave is known when the beat is taken, so it is registered
+  // then and reconstruction's slot control starts from registers.
+  always_ff @(posedge clk) begin
+    tile_coming <= take && tile_due;
+    for (int t = 0; t < 2; t++) begin
+      tile_valid[t] <= take && tile_due && ((2 * t) < PAIRS) && !(two_rows && (t == 1));
+    end
+  end
+
+`ifndef SYNTHESIS
+  tiles_registered : assert property (@(posedge clk) disable iff (!rst_n)
+    (tile_coming == (beat_valid && tile_row_done))
+    && (tile_valid[0] == (beat_valid && tile_row_done))
+    && (tile_valid[1] == (beat_valid && tile_row_done && (PAIRS > 2) && !beat_two_rows)));
+`endif
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
-      tile_valid[t] = beat_valid && tile_row_done && ((2 * t) < PAIRS) && !(beat_two_rows && (t == 1));
       tile_index[t] = {chroma_y[4:1], chroma_x[4:1] + 4'(t)};
       tile_data[t] = {value[(2 * t + 1) % PAIRS], value[(2 * t) % PAIRS],
                       chroma_tap[10 * ((2 * t + 1) % PAIRS) +: 10], chroma_tap[10 * ((2 * t) % PAIRS) +: 10]};

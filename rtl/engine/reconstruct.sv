@@ -960,6 +960,7 @@ module reconstruct #(
 
   luma_downsample #(.LANES(LANES)) u_downsample (
     .clk            (clk),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .take           (take && luma),
     .samples        (clipped),
