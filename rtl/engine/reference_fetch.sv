@@ -2086,22 +2086,89 @@ module reference_fetch #(
 
   // Lane order of a beat: one row, or two rows of four. Sample j of a row
   // lies (offset + j) / 3 patches on, in column (offset + j) mod 3.
+  typedef struct packed {
+    logic [1:0] patch;
+    logic [1:0] column;
+    logic       row;
+    logic       half;
+  } lane_pick_t;
+
+  function automatic lane_pick_t [LANES-1:0] lane_picks(input logic two_rows, input logic [5:0] row,
+                                                        input logic [3:0] base, input logic [1:0] offset);
+    lane_pick_t [LANES-1:0] picks;
+    for (int j = 0; j < LANES; j++) begin
+      logic [3:0] sum;
+      sum = {2'b00, offset} + 4'(two_rows ? j % 4 : j);
+      picks[j].patch = (sum >= 4'd9) ? 2'd3 : (sum >= 4'd6) ? 2'd2 : (sum >= 4'd3) ? 2'd1 : 2'd0;
+      picks[j].column = 2'(sum - {2'b00, picks[j].patch, 1'b0} - {2'b00, picks[j].patch});
+      picks[j].row = two_rows ? (j >= 4) : row[0];
+      picks[j].half = row[1] ^ base[0] ^ picks[j].patch[0];
+    end
+    return picks;
+  endfunction
+
+  // The picks depend only on the stream's block and beat, so they are
+  // registered from the beat that the stream has in the next cycle, and the
+  // sample muxes start from registers. An assertion holds them to the
+  // present beat.
+  lane_pick_t [LANES-1:0] stream_picks;
+  lane_pick_t [LANES-1:0] stream_picks_next;
+
+  always_comb begin
+    logic [8:0] beat_next;
+    logic [2:0] log2w_next;
+    logic [5:0] y_next;
+    logic [5:0] x_next;
+    logic [3:0] patch_next;
+    logic [1:0] offset_next;
+    logic [6:0] row_next;
+    logic [2:0] segment_next;
+    logic       two_rows_next;
+    beat_next = stream_beat;
+    if (rst_n && blk_early && (blk_fields[1:0] != 2'd0) && (blk_fields[30:29] != 2'd0)) begin
+      beat_next = '0;
+    end else if (rst_n && stream_push) begin
+      beat_next = stream_beat + 1'b1;
+    end
+    log2w_next = blk_early ? blk_fields[18:16] : stream_log2w;
+    y_next = blk_early ? {1'b0, blk_fields[13:9]} : stream_y;
+    two_rows_next = (LANES == 8) && (log2w_next == 3'd2);
+    if (two_rows_next) begin
+      segment_next = '0;
+      row_next = {beat_next[5:0], 1'b0};
+    end else if (LANES == 8) begin
+      segment_next = 3'(beat_next & ((9'd1 << (log2w_next - 3'd3)) - 9'd1));
+      row_next = 7'(beat_next >> (log2w_next - 3'd3));
+    end else begin
+      segment_next = 3'(beat_next & ((9'd1 << (log2w_next - 3'd2)) - 9'd1));
+      row_next = 7'(beat_next >> (log2w_next - 3'd2));
+    end
+    x_next = {1'b0, blk_fields[6:2]} + 6'(32'(segment_next[$clog2(SEGMENTS)-1:0]) * SPAN);
+    patch_next = segment_patch[segment_next[$clog2(SEGMENTS)-1:0]];
+    offset_next = segment_offset[segment_next[$clog2(SEGMENTS)-1:0]];
+    if (blk_early) begin
+      patch_next = third(x_next);
+      offset_next = 2'(x_next - ({patch_next, 1'b0} + {2'b00, patch_next}));
+    end
+    stream_picks_next = lane_picks(two_rows_next, y_next + 6'(row_next), patch_next, offset_next);
+  end
+
+  always_ff @(posedge clk) begin
+    stream_picks <= stream_picks_next;
+  end
+
+`ifndef SYNTHESIS
+  stream_picks_current : assert property (@(posedge clk) disable iff (!rst_n)
+    stream_active |-> (stream_picks == lane_picks(stream_two_rows, stream_row, stream_base, stream_offset)));
+`endif
+
   always_comb begin
     stream_beat_data = '0;
     for (int j = 0; j < LANES; j++) begin
-      logic [3:0]  sum;
-      logic [1:0]  k;
-      logic [1:0]  c;
-      logic        r;
-      logic        half;
       logic [59:0] word;
-      sum = {2'b00, stream_offset} + 4'(stream_two_rows ? j % 4 : j);
-      k = (sum >= 4'd9) ? 2'd3 : (sum >= 4'd6) ? 2'd2 : (sum >= 4'd3) ? 2'd1 : 2'd0;
-      c = 2'(sum - {2'b00, k, 1'b0} - {2'b00, k});
-      r = stream_two_rows ? (j >= 4) : stream_row[0];
-      half = stream_row[1] ^ stream_base[0] ^ k[0];
-      word = (stream_back && (k[1] == stream_back_part)) ? store_rdata[half][59:0] : stream_patch[k];
-      stream_beat_data[10 * j +: 10] = word[10 * (3 * 32'(r) + 32'(c)) +: 10];
+      word = (stream_back && (stream_picks[j].patch[1] == stream_back_part)) ? store_rdata[stream_picks[j].half][59:0]
+                                                                             : stream_patch[stream_picks[j].patch];
+      stream_beat_data[10 * j +: 10] = word[10 * (3 * 32'(stream_picks[j].row) + 32'(stream_picks[j].column)) +: 10];
     end
   end
 
