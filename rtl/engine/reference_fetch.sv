@@ -981,23 +981,33 @@ module reference_fetch #(
   assign bypass_here[1] = bypass_valid[1] && (bypass_comp[1] == comp);
   assign left_limit = (comp == 2'd0) ? left_height : {1'b0, left_height[7:1]};
 
+  // The newer bypass entry wins. Each candidate's marker is compared before
+  // the choice, so availability waits on the bypass match and not on the
+  // chosen word.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      above_word[k] = raw_above[k];
-      left_word[k] = raw_left[k];
-      for (int b = 1; b >= 0; b--) begin
-        if (bypass_here[b] && raw_above_line[k] && (raw_above_group[k][4:0] == bypass_column_group[b])) begin
-          above_word[k] = bypass_column_word[b];
-        end
-        if (bypass_here[b] && raw_left_line[k] && (raw_left_group[k][4:0] == bypass_row_group[b])) begin
-          left_word[k] = bypass_row_word[b];
-        end
+      logic [1:0] above_hit;
+      logic [1:0] left_hit;
+      logic       above_marked;
+      logic       left_marked;
+      for (int b = 0; b < 2; b++) begin
+        above_hit[b] = bypass_here[b] && raw_above_line[k] && (raw_above_group[k][4:0] == bypass_column_group[b]);
+        left_hit[b] = bypass_here[b] && raw_left_line[k] && (raw_left_group[k][4:0] == bypass_row_group[b]);
       end
+
+      above_word[k] = above_hit[0] ? bypass_column_word[0] : above_hit[1] ? bypass_column_word[1] : raw_above[k];
+      left_word[k] = left_hit[0] ? bypass_row_word[0] : left_hit[1] ? bypass_row_word[1] : raw_left[k];
+      above_marked = above_hit[0] ? (bypass_column_word[0][45:40] == {1'b0, y_group})
+                   : above_hit[1] ? (bypass_column_word[1][45:40] == {1'b0, y_group})
+                   : (raw_above[k][45:40] == {1'b0, y_group});
+      left_marked = left_hit[0] ? (bypass_row_word[0][45:40] == {1'b0, x_group})
+                  : left_hit[1] ? (bypass_row_word[1][45:40] == {1'b0, x_group})
+                  : (raw_left[k][45:40] == {1'b0, x_group});
 
       if (raw_above_next[k]) begin
         above_available[k] = !ctu_top_row && next_column;
       end else if (raw_above_line[k]) begin
-        above_available[k] = (above_word[k][45:40] == {1'b0, y_group});
+        above_available[k] = above_marked;
       end else begin
         above_available[k] = 1'b0;
       end
@@ -1007,7 +1017,7 @@ module reference_fetch #(
       end else if (x_group == 5'd0) begin
         left_available[k] = !ctu_first_column && ({raw_left_group[k], 2'b00} < left_limit);
       end else begin
-        left_available[k] = (left_word[k][45:40] == {1'b0, x_group});
+        left_available[k] = left_marked;
       end
     end
   end
