@@ -1016,11 +1016,54 @@ module reconstruct #(
   logic        unit_start;
   logic [5:0]  tile_first;        // first and last chroma column of the tiles
   logic [5:0]  tile_last;
-  logic [3:0]  tile_patch_row;
-  logic [3:0]  tile_patch [2];    // first and last patch column
-  logic [7:0]  tile_patch_index [2];
   logic [59:0] tile_old [2];      // by half
   logic [59:0] tile_merged [2];   // by half
+
+  // The patches that the tiles touch depend only on the tiles, so they are
+  // registered as the tiles arrive, and the luma-store request starts from
+  // registers. An assertion holds them to the held tiles.
+  typedef struct packed {
+    logic [3:0] first_patch;      // first and last patch column
+    logic [3:0] last_patch;
+    logic       first_half;       // half of the first patch
+    logic [1:0] halves;
+    logic [6:0] address_0;        // by half
+    logic [6:0] address_1;
+  } tile_place_t;
+
+  function automatic tile_place_t place_of(input logic [7:0] index, input logic two);
+    tile_place_t place;
+    logic [5:0]  first;
+    logic [7:0]  patch [2];
+    first = {1'b0, index[3:0], 1'b0};
+    place.first_patch = third(first);
+    place.last_patch = third(first + (two ? 6'd3 : 6'd1));
+    patch[0] = patch_index(index[7:4], place.first_patch);
+    patch[1] = patch_index(index[7:4], place.last_patch);
+    place.first_half = patch[0][0];
+    place.halves = 2'b00;
+    place.address_0 = '0;
+    place.address_1 = '0;
+    for (int k = 0; k < 2; k++) begin
+      if ((k == 0) || (place.last_patch != place.first_patch)) begin
+        place.halves[patch[k][0]] = 1'b1;
+        if (patch[k][0]) begin
+          place.address_1 = patch[k][7:1];
+        end else begin
+          place.address_0 = patch[k][7:1];
+        end
+      end
+    end
+    return place;
+  endfunction
+
+  tile_place_t tile_place;
+
+  always_ff @(posedge clk) begin
+    if (tile_new[0]) begin
+      tile_place <= place_of(tile_new_index[0], tile_new[1]);
+    end
+  end
 
   assign tiles_clear = (tile_pending == 2'b00) && !tile_coming;
   assign tiles_settled = tiles_clear;
@@ -1032,30 +1075,21 @@ module reconstruct #(
   end
   assign tile_first = {1'b0, tile_index[0][3:0], 1'b0};
   assign tile_last = tile_first + (tile_pending[1] ? 6'd3 : 6'd1);
-  assign tile_patch_row = tile_index[0][7:4];
-  assign tile_patch[0] = third(tile_first);
-  assign tile_patch[1] = third(tile_last);
   assign tile_write = (tile_phase == 2'd2) || ((tile_phase == 2'd0) && (tile_miss == 2'b00));
   assign tile_write_done = tile_op && tile_write && store_op_done;
 
+  assign tile_halves = tile_place.halves;
+  assign tile_address[0] = tile_place.address_0;
+  assign tile_address[1] = tile_place.address_1;
+
   always_comb begin
-    tile_halves = 2'b00;
-    tile_address[0] = '0;
-    tile_address[1] = '0;
-    for (int k = 0; k < 2; k++) begin
-      tile_patch_index[k] = patch_index(tile_patch_row, tile_patch[k]);
-      if ((k == 0) || (tile_patch[1] != tile_patch[0])) begin
-        tile_halves[tile_patch_index[k][0]] = 1'b1;
-        tile_address[tile_patch_index[k][0]] = tile_patch_index[k][7:1];
-      end
-    end
     for (int half = 0; half < 2; half++) begin
       tile_miss[half] = tile_halves[half] && !(cache_valid[half] && (cache_address[half] == tile_address[half]))
                      && patch_written[{tile_address[half], 1'(half)}];
     end
     for (int half = 0; half < 2; half++) begin
       logic [3:0] q;
-      q = (tile_patch_index[0][0] == 1'(half)) ? tile_patch[0] : tile_patch[1];
+      q = (tile_place.first_half == 1'(half)) ? tile_place.first_patch : tile_place.last_patch;
       tile_merged[half] = tile_old[half];
       for (int c = 0; c < 3; c++) begin
         logic [5:0] x;
@@ -1869,6 +1903,11 @@ module reconstruct #(
   end
 
   assign busy = !info_empty || beat_valid || entry_busy || (spill_valid != 2'b00);
+
+`ifndef SYNTHESIS
+  tile_place_current : assert property (@(posedge clk) disable iff (!rst_n)
+    (tile_pending != 2'b00) |-> (tile_place == place_of(tile_index[0], tile_pending[1])));
+`endif
 
 `ifndef SYNTHESIS
   // the registered beat flags are those of the present block and position
