@@ -1489,8 +1489,30 @@ module reference_fetch #(
     end
   end
 
-  assign single = window_valid && window_first && window_last;
-  assign emit_normal = (window_valid && (!window_first || window_last)) || flush;
+  // The stage's selects drive its sample muxes and clock gates, so each is
+  // registered from the assembly step, as the stage's own registers are.
+  // An assertion holds them to those registers.
+  logic window_opening;           // window_valid && window_first
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single <= 1'b0;
+      window_opening <= 1'b0;
+      emit_normal <= 1'b0;
+    end else begin
+      single <= assemble && first_step && last_step;
+      window_opening <= assemble && first_step;
+      emit_normal <= (assemble && (!first_step || last_step)) || (window_valid && window_last && !window_first);
+    end
+  end
+
+`ifndef SYNTHESIS
+  window_selects_current : assert property (@(posedge clk) disable iff (!rst_n)
+    (single == (window_valid && window_first && window_last))
+    && (window_opening == (window_valid && window_first))
+    && (emit_normal == ((window_valid && (!window_first || window_last)) || flush)));
+`endif
+
   assign normal_finish = single || flush;
 
   // The samples are selected by the normal window alone. A gather window
@@ -1562,8 +1584,8 @@ module reference_fetch #(
   logic [9:0] other_first_above;
   logic [9:0] other_first_left;
 
-  assign other_first_above = (window_valid && window_first) ? window_above[0] : first_above;
-  assign other_first_left = (window_valid && window_first) ? window_left[0] : first_left;
+  assign other_first_above = window_opening ? window_above[0] : first_above;
+  assign other_first_left = window_opening ? window_left[0] : first_left;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
