@@ -790,8 +790,43 @@ module prediction_array #(
     pass = q_go && beat_open;
     covered = served | fits;
     complete = &covered;
-    row_end = narrow || ({1'b0, beat_x} + 7'(LANES) >= width);
-    block_end = row_end && ({1'b0, beat_y} + (narrow ? 7'd2 : 7'd1) >= height);
+  end
+
+  // The beat's place in its block is registered from the block and the
+  // beat that the sequencer will hold in the next cycle, so the sequencer's
+  // step and the loads it enables start from registers. An assertion holds
+  // the flags to the present beat.
+  function automatic logic [1:0] beat_ends(input logic [5:0] x, input logic [5:0] y, input logic [6:0] block_width,
+                                           input logic [6:0] block_height, input logic narrow_beat);
+    logic last_in_row;
+    last_in_row = narrow_beat || ({1'b0, x} + 7'(LANES) >= block_width);
+    return {last_in_row && ({1'b0, y} + (narrow_beat ? 7'd2 : 7'd1) >= block_height), last_in_row};
+  endfunction
+
+  logic [1:0] ends_next;
+
+  always_comb begin
+    logic       narrow_next;
+    logic [6:0] width_next;
+    logic [6:0] height_next;
+    narrow_next = blk_early ? ((LANES == 8) && (early_log2w == 3'd2)) : narrow;
+    width_next = blk_early ? early_width : width;
+    height_next = blk_early ? early_height : height;
+    if (!rst_n) begin
+      ends_next = beat_ends(6'd0, 6'd0, width_next, height_next, narrow_next);
+    end else if (blk_early || !(pass && complete)) begin
+      ends_next = beat_ends(beat_x, beat_y, width_next, height_next, narrow_next);
+    end else if (block_end) begin
+      ends_next = beat_ends(6'd0, 6'd0, width, height, narrow);
+    end else if (row_end) begin
+      ends_next = beat_ends(6'd0, beat_y + (narrow ? 6'd2 : 6'd1), width, height, narrow);
+    end else begin
+      ends_next = beat_ends(beat_x + 6'(LANES), beat_y, width, height, narrow);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {block_end, row_end} <= ends_next;
   end
 
   // SEQUENCER
@@ -1855,6 +1890,11 @@ module prediction_array #(
 
   assign pred_valid = held_valid || out_valid;
   assign pred_last = held_valid ? held_last : out_last;
+
+`ifndef SYNTHESIS
+  beat_ends_current : assert property (@(posedge clk) disable iff (!rst_n)
+    q_active |-> ({block_end, row_end} == beat_ends(beat_x, beat_y, width, height, narrow)));
+`endif
 
 `ifndef SYNTHESIS
   last_pick_current : assert property (@(posedge clk) disable iff (!rst_n)
