@@ -1508,12 +1508,30 @@ module reference_fetch #(
 
 `ifndef SYNTHESIS
   window_selects_current : assert property (@(posedge clk) disable iff (!rst_n)
-    (single == (window_valid && window_first && window_last))
+    (single == (window_valid && window_first && window_last)) && (single_copy == {8{single}})
     && (window_opening == (window_valid && window_first))
     && (emit_normal == ((window_valid && (!window_first || window_last)) || flush)));
 `endif
 
   assign normal_finish = single || flush;
+
+  // single selects 20 bits of each of the 8 earlier samples, which take a
+  // copy each
+  logic [7:0] single_copy;
+
+  for (genvar i = 0; i < 8; i++) begin : g_single_copy
+    logic copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= assemble && first_step && last_step;
+      end
+    end
+
+    assign single_copy[i] = copy;
+  end
 
   // The samples are selected by the normal window alone. A gather window
   // is 8 or later, so its 8 entries all take cross_above and cross_left,
@@ -1535,7 +1553,6 @@ module reference_fetch #(
   // next cycle. An assertion holds them to emit_window.
   logic [4:0] above_last_window;    // window and lane of each side's last entry, see the smoothing below
   logic [4:0] left_last_window;
-  logic       window_zero;
   logic       above_keep_window;
   logic       left_keep_window;
   logic [4:0] window_next;
@@ -1564,14 +1581,27 @@ module reference_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    window_zero <= (window_next == 5'd0);
     above_keep_window <= (window_next == above_last_next);
     left_keep_window <= (window_next == left_last_next);
   end
 
+  // The test for window 0 selects 40 bits of each of 14 sequence entries,
+  // so each entry takes its own copy, kept apart by the synthesis script.
+  logic [13:0] zero_copy;
+
+  for (genvar i = 0; i < 14; i++) begin : g_zero_copy
+    logic zero;
+
+    always_ff @(posedge clk) begin
+      zero <= (window_next == 5'd0);
+    end
+
+    assign zero_copy[i] = zero;
+  end
+
 `ifndef SYNTHESIS
   window_tests_current : assert property (@(posedge clk) disable iff (!rst_n)
-    (window_valid || flush) |-> (window_zero == (emit_window == 5'd0))
+    (window_valid || flush) |-> (zero_copy == {14{emit_window == 5'd0}})
                               && (above_keep_window == (emit_window == above_last_window))
                               && (left_keep_window == (emit_window == left_last_window)));
 `endif
@@ -1581,6 +1611,10 @@ module reference_fetch #(
   logic [9:0] earlier_left [8];
   logic [9:0] sequence_above [14];
   logic [9:0] sequence_left [14];
+  logic [9:0] sequence_first_above [14];   // window 0
+  logic [9:0] sequence_first_left [14];
+  logic [9:0] sequence_later_above [14];   // the windows after it
+  logic [9:0] sequence_later_left [14];
   logic [9:0] other_first_above;
   logic [9:0] other_first_left;
 
@@ -1589,82 +1623,87 @@ module reference_fetch #(
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      earlier_above[i] = single ? window_above[i] : previous_above[i];
-      earlier_left[i] = single ? window_left[i] : previous_left[i];
+      earlier_above[i] = single_copy[i] ? window_above[i] : previous_above[i];
+      earlier_left[i] = single_copy[i] ? window_left[i] : previous_left[i];
     end
 
     for (int i = 0; i < 14; i++) begin
-      sequence_above[i] = '0;
-      sequence_left[i] = '0;
+      sequence_first_above[i] = '0;
+      sequence_first_left[i] = '0;
+      sequence_later_above[i] = '0;
+      sequence_later_left[i] = '0;
     end
 
-    if (window_zero) begin
-      // smoothing of the corner uses main sample 0 of the other side
-      sequence_above[0] = other_first_left;
-      sequence_left[0] = other_first_above;
-      for (int e = 0; e < 13; e++) begin
-        case (window_distance)
-          2'd0: begin
-            if (e == 0) begin
-              sequence_above[1] = region_above[0];
-              sequence_left[1] = region_left[0];
-            end else if (e <= 8) begin
-              sequence_above[e + 1] = earlier_above[e - 1];
-              sequence_left[e + 1] = earlier_left[e - 1];
-            end else begin
-              sequence_above[e + 1] = window_above[e - 9];
-              sequence_left[e + 1] = window_left[e - 9];
-            end
+    // smoothing of the corner uses main sample 0 of the other side
+    sequence_first_above[0] = other_first_left;
+    sequence_first_left[0] = other_first_above;
+    for (int e = 0; e < 13; e++) begin
+      case (window_distance)
+        2'd0: begin
+          if (e == 0) begin
+            sequence_first_above[1] = region_above[0];
+            sequence_first_left[1] = region_left[0];
+          end else if (e <= 8) begin
+            sequence_first_above[e + 1] = earlier_above[e - 1];
+            sequence_first_left[e + 1] = earlier_left[e - 1];
+          end else begin
+            sequence_first_above[e + 1] = window_above[e - 9];
+            sequence_first_left[e + 1] = window_left[e - 9];
           end
-          2'd1: begin
-            if (e <= 1) begin
-              sequence_above[e + 1] = region_above[e];
-              sequence_left[e + 1] = region_left[e];
-            end else if (e <= 9) begin
-              sequence_above[e + 1] = earlier_above[e - 2];
-              sequence_left[e + 1] = earlier_left[e - 2];
-            end else begin
-              sequence_above[e + 1] = window_above[e - 10];
-              sequence_left[e + 1] = window_left[e - 10];
-            end
+        end
+        2'd1: begin
+          if (e <= 1) begin
+            sequence_first_above[e + 1] = region_above[e];
+            sequence_first_left[e + 1] = region_left[e];
+          end else if (e <= 9) begin
+            sequence_first_above[e + 1] = earlier_above[e - 2];
+            sequence_first_left[e + 1] = earlier_left[e - 2];
+          end else begin
+            sequence_first_above[e + 1] = window_above[e - 10];
+            sequence_first_left[e + 1] = window_left[e - 10];
           end
-          default: begin
-            if (e <= 3) begin
-              sequence_above[e + 1] = region_above[e];
-              sequence_left[e + 1] = region_left[e];
-            end else if (e <= 11) begin
-              sequence_above[e + 1] = earlier_above[e - 4];
-              sequence_left[e + 1] = earlier_left[e - 4];
-            end else begin
-              sequence_above[e + 1] = window_above[e - 12];
-              sequence_left[e + 1] = window_left[e - 12];
-            end
+        end
+        default: begin
+          if (e <= 3) begin
+            sequence_first_above[e + 1] = region_above[e];
+            sequence_first_left[e + 1] = region_left[e];
+          end else if (e <= 11) begin
+            sequence_first_above[e + 1] = earlier_above[e - 4];
+            sequence_first_left[e + 1] = earlier_left[e - 4];
+          end else begin
+            sequence_first_above[e + 1] = window_above[e - 12];
+            sequence_first_left[e + 1] = window_left[e - 12];
           end
-        endcase
-      end
-    end else begin
-      // window j: main 8j + 3 - d .. 8j + 10 - d from the step before and this one
-      for (int e = 0; e < 10; e++) begin
-        case (window_distance)
-          2'd0: begin
-            sequence_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
-            sequence_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
+        end
+      endcase
+    end
+
+    // window j: main 8j + 3 - d .. 8j + 10 - d from the step before and this one
+    for (int e = 0; e < 10; e++) begin
+      case (window_distance)
+        2'd0: begin
+          sequence_later_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
+          sequence_later_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
+        end
+        2'd1: begin
+          sequence_later_above[e] = (e < 7) ? previous_above[e + 1] : window_above[e - 7];
+          sequence_later_left[e] = (e < 7) ? previous_left[e + 1] : window_left[e - 7];
+        end
+        default: begin
+          if (e == 0) begin
+            sequence_later_above[e] = '0;
+            sequence_later_left[e] = '0;
+          end else begin
+            sequence_later_above[e] = (e < 9) ? previous_above[e - 1] : window_above[e - 9];
+            sequence_later_left[e] = (e < 9) ? previous_left[e - 1] : window_left[e - 9];
           end
-          2'd1: begin
-            sequence_above[e] = (e < 7) ? previous_above[e + 1] : window_above[e - 7];
-            sequence_left[e] = (e < 7) ? previous_left[e + 1] : window_left[e - 7];
-          end
-          default: begin
-            if (e == 0) begin
-              sequence_above[e] = '0;
-              sequence_left[e] = '0;
-            end else begin
-              sequence_above[e] = (e < 9) ? previous_above[e - 1] : window_above[e - 9];
-              sequence_left[e] = (e < 9) ? previous_left[e - 1] : window_left[e - 9];
-            end
-          end
-        endcase
-      end
+        end
+      endcase
+    end
+
+    for (int i = 0; i < 14; i++) begin
+      sequence_above[i] = zero_copy[i] ? sequence_first_above[i] : sequence_later_above[i];
+      sequence_left[i] = zero_copy[i] ? sequence_first_left[i] : sequence_later_left[i];
     end
   end
 
@@ -1672,27 +1711,35 @@ module reference_fetch #(
   // sequence directly, without the selection by distance.
   logic [9:0] line_above [14];
   logic [9:0] line_left [14];
+  logic [9:0] line_first_above [14];
+  logic [9:0] line_first_left [14];
+  logic [9:0] line_later_above [14];
+  logic [9:0] line_later_left [14];
 
   always_comb begin
     for (int i = 0; i < 14; i++) begin
-      line_above[i] = '0;
-      line_left[i] = '0;
+      line_first_above[i] = '0;
+      line_first_left[i] = '0;
+      line_later_above[i] = '0;
+      line_later_left[i] = '0;
     end
 
-    if (window_zero) begin
-      line_above[0] = other_first_left;
-      line_left[0] = other_first_above;
-      line_above[1] = region_above[0];
-      line_left[1] = region_left[0];
-      for (int e = 1; e < 13; e++) begin
-        line_above[e + 1] = (e <= 8) ? earlier_above[e - 1] : window_above[e - 9];
-        line_left[e + 1] = (e <= 8) ? earlier_left[e - 1] : window_left[e - 9];
-      end
-    end else begin
-      for (int e = 0; e < 10; e++) begin
-        line_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
-        line_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
-      end
+    line_first_above[0] = other_first_left;
+    line_first_left[0] = other_first_above;
+    line_first_above[1] = region_above[0];
+    line_first_left[1] = region_left[0];
+    for (int e = 1; e < 13; e++) begin
+      line_first_above[e + 1] = (e <= 8) ? earlier_above[e - 1] : window_above[e - 9];
+      line_first_left[e + 1] = (e <= 8) ? earlier_left[e - 1] : window_left[e - 9];
+    end
+    for (int e = 0; e < 10; e++) begin
+      line_later_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
+      line_later_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
+    end
+
+    for (int i = 0; i < 14; i++) begin
+      line_above[i] = zero_copy[i] ? line_first_above[i] : line_later_above[i];
+      line_left[i] = zero_copy[i] ? line_first_left[i] : line_later_left[i];
     end
   end
 
