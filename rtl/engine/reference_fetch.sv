@@ -166,6 +166,12 @@ module reference_fetch #(
   assign comp = fields[1:0];
   assign x_group = fields[8:4];
   assign y_group = fields[15:11];
+
+  // The assembly stage's bypass and availability tests take their own copy
+  // of these, see the block register at the end.
+  logic [1:0]  assembly_comp;
+  logic [4:0]  assembly_x_group;
+  logic [4:0]  assembly_y_group;
   assign log2w = fields[18:16];
   assign log2h = fields[21:19];
   assign width_groups = 5'd1 << (log2w - 3'd2);
@@ -977,9 +983,9 @@ module reference_fetch #(
   assign assemble = raw_valid && assemble_allowed && (read_state != READ_ENTRY) && !capture_entry;
   assign first_step = (raw_step == 5'd0);
   assign last_step = (raw_step == steps - 5'd1);
-  assign bypass_here[0] = bypass_valid[0] && (bypass_comp[0] == comp);
-  assign bypass_here[1] = bypass_valid[1] && (bypass_comp[1] == comp);
-  assign left_limit = (comp == 2'd0) ? left_height : {1'b0, left_height[7:1]};
+  assign bypass_here[0] = bypass_valid[0] && (bypass_comp[0] == assembly_comp);
+  assign bypass_here[1] = bypass_valid[1] && (bypass_comp[1] == assembly_comp);
+  assign left_limit = (assembly_comp == 2'd0) ? left_height : {1'b0, left_height[7:1]};
 
   // The newer bypass entry wins. Each candidate's marker is compared before
   // the choice, so availability waits on the bypass match and not on the
@@ -997,12 +1003,12 @@ module reference_fetch #(
 
       above_word[k] = above_hit[0] ? bypass_column_word[0] : above_hit[1] ? bypass_column_word[1] : raw_above[k];
       left_word[k] = left_hit[0] ? bypass_row_word[0] : left_hit[1] ? bypass_row_word[1] : raw_left[k];
-      above_marked = above_hit[0] ? (bypass_column_word[0][45:40] == {1'b0, y_group})
-                   : above_hit[1] ? (bypass_column_word[1][45:40] == {1'b0, y_group})
-                   : (raw_above[k][45:40] == {1'b0, y_group});
-      left_marked = left_hit[0] ? (bypass_row_word[0][45:40] == {1'b0, x_group})
-                  : left_hit[1] ? (bypass_row_word[1][45:40] == {1'b0, x_group})
-                  : (raw_left[k][45:40] == {1'b0, x_group});
+      above_marked = above_hit[0] ? (bypass_column_word[0][45:40] == {1'b0, assembly_y_group})
+                   : above_hit[1] ? (bypass_column_word[1][45:40] == {1'b0, assembly_y_group})
+                   : (raw_above[k][45:40] == {1'b0, assembly_y_group});
+      left_marked = left_hit[0] ? (bypass_row_word[0][45:40] == {1'b0, assembly_x_group})
+                  : left_hit[1] ? (bypass_row_word[1][45:40] == {1'b0, assembly_x_group})
+                  : (raw_left[k][45:40] == {1'b0, assembly_x_group});
 
       if (raw_above_next[k]) begin
         above_available[k] = !ctu_top_row && next_column;
@@ -1014,7 +1020,7 @@ module reference_fetch #(
 
       if (!raw_left_line[k]) begin
         left_available[k] = 1'b0;
-      end else if (x_group == 5'd0) begin
+      end else if (assembly_x_group == 5'd0) begin
         left_available[k] = !ctu_first_column && ({raw_left_group[k], 2'b00} < left_limit);
       end else begin
         left_available[k] = left_marked;
@@ -2479,6 +2485,26 @@ module reference_fetch #(
   always_ff @(posedge fields_clk) begin
     fields <= issue_fields;
   end
+
+  // The block's component and groups reach logic all over the unit. The
+  // copy for the assembly stage is kept apart by the synthesis script, so
+  // that placement puts it beside the bypass and availability tests.
+  if (1) begin : g_assembly_copy
+    logic [15:0] low_fields;
+
+    always_ff @(posedge fields_clk) begin
+      low_fields <= issue_fields[15:0];
+    end
+
+    assign assembly_comp = low_fields[1:0];
+    assign assembly_x_group = low_fields[8:4];
+    assign assembly_y_group = low_fields[15:11];
+  end
+
+`ifndef SYNTHESIS
+  assembly_copy_equal : assert property (@(posedge clk) disable iff (!rst_n)
+    active |-> ({assembly_comp, assembly_x_group, assembly_y_group} == {comp, x_group, y_group}));
+`endif
 
   assign issue_ready = (read_state == READ_IDLE) && store_idle;
   assign next_valid = active;
