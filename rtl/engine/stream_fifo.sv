@@ -1,4 +1,4 @@
-// Flip-flop FIFO with a registered head and occupancy for the engine's short queues.
+// Flip-flop FIFO for the engine's short queues, read from a head register or through a mux of its places.
 module stream_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
