@@ -357,12 +357,103 @@ were not kept, and their commits were not recorded.
      -
      - 169,722
      - 64.14%
+   * - ``engtiming_r1`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``4bc2cf7``
+     - placement, queues, slot flags, gather select
+     - -1,039
+     - -5,543
+     - +8.58
+     -
+     -
+     - 171,029
+     -
+   * - ``engtiming_r2`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``833816c``
+     - placement, window tests, forward and last-sample picks, copies
+     - -960
+     - -4,887
+     - +10.26
+     -
+     -
+     - 170,392
+     -
+   * - ``engtiming_r3`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``2cc944e``
+     - placement, tile flags, stream picks
+     - -982
+     - -4,759
+     - +8.89
+     -
+     -
+     - 171,071
+     -
+   * - ``engtiming_r4`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``f480d1d``
+     - placement, bypass markers, tile places
+     - -1,116
+     - -5,725
+     - +10.25
+     -
+     -
+     - 171,305
+     -
+   * - ``engtiming_r5`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``fcc1973``
+     - placement, window selects
+     - -1,170
+     - -4,550
+     - +10.26
+     -
+     -
+     - 171,411
+     -
+   * - ``engtiming_r6`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``bb5eb4d``
+     - synthesis, sequencer flags
+     -
+     -
+     -
+     -
+     -
+     - 164,459
+     -
+   * - ``engtiming_r7`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``c233429``
+     - placement, sequencer flags, select copies
+     - -1,027
+     - -4,358
+     - +10.25
+     -
+     -
+     - 171,984
+     -
+   * - ``engtiming_r8`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``94adde9``
+     - placement, assembly copy
+     - -943
+     - -4,443
+     - +10.25
+     -
+     -
+     - 170,848
+     -
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early
 sign-off of both levels passes its placement, exceptions, constrained and
 sdc items. The engine's flow through placement and the top's synthesis
 pass.
+
+The ``engtiming`` runs are the engine's flow through placement with 4
+threads on this machine, one commit each.
 
 Records of other kinds: :doc:`engine_throughput_lines` (dependent blocks on
 reference lines 1 and 2), :doc:`engine_left_depth` (left depth words of a
