@@ -899,6 +899,34 @@ module prediction_array #(
   logic [4:0]             d_fraction [LANES];
   logic [5:0]             d_beat_x;
   logic [5:0]             d_beat_y;
+
+  // The MIP upsampling picks of a beat, its two reduced rows and each lane's
+  // top-row flag and reduced column, are registered with the descriptor,
+  // so P1's reduced-sample muxes start from registers. An assertion holds
+  // them to the beat position.
+  function automatic logic [1:0][2:0] reduced_rows_of(input logic [5:0] y0, input logic [3:0] log_v);
+    logic [1:0][2:0] rows;
+    for (int g = 0; g < 2; g++) begin
+      rows[g] = 3'((y0 + 6'(g)) >> log_v);
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [3:0] upsampling_of(input int lane, input logic narrow_beat, input logic [2:0] block_log2w,
+                                               input logic [2:0] block_log2h, input logic [5:0] x0, input logic [5:0] y0);
+    logic [1:0] reduced_log;
+    logic [5:0] x;
+    logic [5:0] y;
+    logic [5:0] column_index;
+    reduced_log = (mip_size_of(block_log2w, block_log2h) == 2'd2) ? 2'd3 : 2'd2;
+    x = x0 + 6'(narrow_beat ? lane % 4 : lane);
+    y = y0 + 6'(narrow_beat ? lane / 4 : 0);
+    column_index = x >> (4'(block_log2w) - 4'(reduced_log));
+    return {((y >> (4'(block_log2h) - 4'(reduced_log))) == 6'd0), column_index[2:0]};
+  endfunction
+
+  logic [1:0][2:0]       d_reduced_row;
+  logic [LANES-1:0][3:0] d_upsampling;     // top-row flag, then the reduced column
   logic [MAIN_COUNT-1:0]  d_past_end;
   logic                   d_fill;
   logic [6:0]             d_fill_slot;
@@ -951,6 +979,10 @@ module prediction_array #(
       d_fraction <= lane_fraction;
       d_beat_x <= beat_x;
       d_beat_y <= beat_y;
+      d_reduced_row <= reduced_rows_of(beat_y, up_log_v);
+      for (int j = 0; j < LANES; j++) begin
+        d_upsampling[j] <= upsampling_of(j, lane_narrow[LANES+j], lane_log2w[LANES+j], lane_log2h[LANES+j], beat_x, beat_y);
+      end
       d_past_end <= past_end;
       d_fill <= filling;
       d_fill_slot <= fill_count + 7'd1;
@@ -1205,10 +1237,8 @@ module prediction_array #(
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      logic [5:0] row_y;
       logic [2:0] reduced_row;
-      row_y = d_beat_y + 6'(g);
-      reduced_row = 3'(row_y >> up_log_v);
+      reduced_row = d_reduced_row[g];
       upper_row[g][0] = left_grid[(reduced_row - 3'd1) % 8];
       lower_row[g][0] = left_grid[reduced_row];
       for (int c = 0; c < 8; c++) begin
@@ -1287,10 +1317,10 @@ module prediction_array #(
       lane_main[j] = tap[1];
       lane_side_sample[j] = side_window[32'(d_side_offset[j])*10 +: 10];
 
-      column_index = x >> lane_up_log_h;
+      column_index = {3'd0, d_upsampling[j][2:0]};
       factor_h = 6'd1 << lane_up_log_h;
       fraction_h = 5'(x & (factor_h - 6'd1)) + 5'd1;
-      top_row = ((y >> lane_up_log_v) == 6'd0);
+      top_row = d_upsampling[j][3];
       lane_step[j] = 5'(y & ((6'd1 << lane_up_log_v) - 6'd1)) + 5'd1;
       row_lane = (LANES == 8) ? j : (rom_half ? j + 4 : j);
 
@@ -1894,6 +1924,16 @@ module prediction_array #(
 `ifndef SYNTHESIS
   beat_ends_current : assert property (@(posedge clk) disable iff (!rst_n)
     q_active |-> ({block_end, row_end} == beat_ends(beat_x, beat_y, width, height, narrow)));
+`endif
+
+`ifndef SYNTHESIS
+  reduced_rows_current : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> (d_reduced_row == reduced_rows_of(d_beat_y, up_log_v)));
+
+  for (genvar j = 0; j < LANES; j++) begin : g_upsampling_check
+    upsampling_current : assert property (@(posedge clk) disable iff (!rst_n)
+      take |-> (d_upsampling[j] == upsampling_of(j, lane_narrow[j], lane_log2w[j], lane_log2h[j], d_beat_x, d_beat_y)));
+  end
 `endif
 
 `ifndef SYNTHESIS
