@@ -445,6 +445,17 @@ were not kept, and their commits were not recorded.
      -
      - 170,848
      -
+   * - ``engtiming_r9`` (:doc:`engine_timing_registered_selects`)
+     - 2026-12-20
+     - ``30e914d``
+     - placement, MIP upsampling picks
+     - -842
+     - -3,842
+     - +10.25
+     -
+     -
+     - 171,127
+     -
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early

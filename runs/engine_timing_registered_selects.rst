@@ -73,17 +73,19 @@ Changes
 - In the prediction array the four short extension entries are chosen
   one-hot, with a copy for each line, the window bases have 32 copies
   instead of 16 (``31cb5c8``), the last main sample is picked one-hot
-  (``833816c``), and the sequencer's end-of-row and end-of-block flags are
-  registered (``bb5eb4d``).
+  (``833816c``), the sequencer's end-of-row and end-of-block flags are
+  registered (``bb5eb4d``), and so are each beat's MIP upsampling rows and
+  each lane's top-row flag and reduced column (``30e914d``).
 
 No change adds a cycle to any path. Every registered select has an
 assertion that holds it to the combinational value it replaces, and the
-one-hot forward pick has one that at most one word is picked. Each was seen
-to fail in the engine bench with one input made wrong: the flags or picks
-computed from the present instead of the next position or beat, a copy
-loaded with a flipped bit, the output queue's space check relaxed to three
-beats or its pop left ungated, and the forward match made blind to the
-half.
+one-hot forward pick has one that at most one word is picked. Each of the
+14 was seen to fail in the engine bench, in a scratch checkout, with one
+input made wrong: a flag or pick formed from the present instead of the
+next position, a position or place off by one, a term dropped from a
+select, a copy loaded with a flipped bit or another test, the output
+queue's space check relaxed to three beats or its pop left ungated, and
+the forward match made blind to the half.
 
 Results
 -------
@@ -164,45 +166,53 @@ Results
      - 164,803
      - 170,848
      - 5.0%
+   * - ``engtiming_r9``
+     - ``30e914d``
+     - -842
+     - -3,842
+     - +10.25
+     - 164,889
+     - 171,127
+     - 5.0%
 
-Runs ``engtiming_r1`` to ``r5``, ``r7`` and ``r8`` placed the commits
+Runs ``engtiming_r1`` to ``r5`` and ``r7`` to ``r9`` placed the commits
 named, the later ones holding the earlier changes. ``bb5eb4d`` was
 synthesized (``engtiming_r6``) but not placed. Every run kept hold above
 +8.5 ps, and the placer's design area stayed between 29,020 um2 (71%) and
 29,315 um2 (72%).
 
-The families of ``a2ddc8a`` against ``engtiming_r8``, with each unit's
+The families of ``a2ddc8a`` against ``engtiming_r9``, with each unit's
 share of the TNS (in ns)::
 
-    a2ddc8a   r8       family
+    a2ddc8a   r9       family
     -899.3    cut      u_reconstruct.u_blocks.head -> u_frontend.u_prefetch.head
     -897.5    cut      u_array.small_reach -> u_array.g_lane.u_lane.operand_1
-    -896.3    cut      u_array.g_index_copy.left_index -> u_array.g_lane.u_lane.operand_1
-    -880.1    cut      u_fetch.refs_busy -> u_fetch.g_window.above_entries
+    -896.3   -662.4    u_array.g_index_copy.left_index -> u_array.g_lane.u_lane.operand_1
+    -880.1   -170.2    u_fetch.refs_busy -> u_fetch.g_window.above_entries
     -871.6    cut      u_fetch.stream_log2w -> u_fetch.luma_first
     -870.3    cut      u_reconstruct.u_downsample.beat_two_rows -> u_fetch.forward_word
     -858.7    cut      u_fetch.fields -> u_fetch.window_above
-        -    -942.7    u_array.d_beat_y -> u_array.g_lane.u_lane.operand_1
-        -    -880.9    u_fetch.g_window.above_entries -> u_array.g_lane.u_lane.operand_1
-    -677.6   -854.8    u_above.word -> u_fetch.g_store.g_1.luma_store_1.u_ram/addr_in
-    -757.5   -833.5    u_array.g_block_copy.log2w_copy -> u_array.g_lane.u_lane.operand_1
-        -    -803.7    u_fetch.g_assembly_copy.low_fields -> u_fetch.window_above
+        -    -842.3    u_fetch.g_assembly_copy.low_fields -> u_fetch.window_above
+        -    -803.3    u_array.g_block_copy.vertical_copy -> u_array.g_lane.u_lane.operand_1
+    -766.3   -803.3    u_array.alpha_3 -> u_array.g_lane.u_lane.sample
+        -    -800.8    u_reconstruct.beat_y -> u_reconstruct.g_depth_slot.held_data
+        -    -795.3    u_array.width -> u_array.g_index_copy.left_index
 
-    a2ddc8a   r8       unit
-    -2,116     -874    fetch to fetch
-    -2,015   -2,466    array to array
-      -279      -65    reconstruction to reconstruction
-      -127       -8    reconstruction to fetch
-      -147        0    reconstruction to output stage and front end
+    a2ddc8a   r9       unit
+    -2,116     -930    fetch to fetch
+    -2,015   -1,999    array to array
+      -279     -124    reconstruction to reconstruction
+      -127      -34    reconstruction to fetch
+      -147       -1    reconstruction to output stage and front end
 
 ("cut": no endpoint of the family fails. "-": the family did not fail, or
 its start register did not exist.)
 
-The changes took most of the TNS out of the fetch and the reconstruction,
-but the WNS stays near where it was. The best placed figures are -943 ps at
-``94adde9`` (``engtiming_r8``) and -4,358 ns at ``c233429``
-(``engtiming_r7``), against -899 ps and -5,096 ns at ``a2ddc8a``. Neither
-meets the bar of -56 ps.
+The best placed figures are those of the last commit, ``30e914d``
+(``engtiming_r9``): WNS -842 ps and TNS -3,842 ns, against -899 ps and
+-5,096 ns at ``a2ddc8a``. Most of the TNS left the fetch and the
+reconstruction. The bar of -56 ps is not met, and the runs before ``r9``
+show that the WNS of one placement is not a firm figure (below).
 
 What limits it
 --------------
@@ -214,27 +224,35 @@ What limits it
   fetch's block register landed far from its loads in ``r4`` and ``r5``
   (seven buffers, about 420 ps, before the first gate). A single placement
   does not judge a change of less than about 150 ps.
-- The prediction array's first loop stage holds the worst paths of ``r8``:
-  the beat position, the reference entries and the block copies through
-  the window shifters, the taps and the MIP inputs to the lane operands,
-  30 to 40 cells deep. Splitting it needs another stage, which the
-  neighbor loop of the specification (I = 2 + P + 16/LANES = 8) does not
-  allow, or a different window scheme.
+- The worst paths of ``r9`` are spread over four places at -800 to
+  -842 ps: the fetch's assembly stage (bypass match, availability and
+  substitution), the prediction array's first loop stage (block copies and
+  reference entries through the window shifters and taps to the lane
+  operands, 30 to 40 cells deep), its CCLM weighting in P4, and
+  reconstruction's depth slots.
+- The array's first loop stage cannot be split without another stage. The
+  neighbor loop of the specification (I = 2 + P + 16/LANES = 8) allows
+  none, so it needs a different window scheme.
 - The luma-store grant is decided in one cycle from both sides. The
   fetch's reads (``cross_side``, ``fields``) and reconstruction's request
   meet in ``op_granted`` with the above line's transfer, and the grant
   returns to reconstruction's slot, tile and entry registers (-1,018 ps at
-  ``r7``, -855 ps at ``r8``). Registering the request adds a cycle to every
-  store operation, which the pair's idle time of about 1.7 cycles per block
-  may not absorb. That was not tried.
+  ``r7``, -855 ps at ``r8``, -786 ps at ``r9``). Registering the request
+  adds a cycle to every store operation, which the pair's idle time of
+  about 1.7 cycles per block may not absorb. That was not tried.
 - The sequencer's next-beat positions and window bases start from the
-  block copies and take a multi-operand add and the window base selection.
+  block registers and take a multi-operand add and the window base
+  selection (-795 ps at ``r9``).
+- Synthesis shares logic between a register and its copy. The assembly
+  stage's copy of the block fields also starts paths into the luma-store
+  addresses and reconstruction at ``r9``.
 
 Checks
 ------
 
-At ``94adde9`` (``signoff run signoff/intra_engine.toml --only
-design,bench,goals,coverage,mutants -j 4``) every bench run passes with
+At ``30e914d``, as at ``94adde9`` and ``c233429`` before it, in a clean
+checkout (``signoff run signoff/intra_engine.toml --only
+design,bench,goals,coverage,mutants -j 4``), every bench run passes with
 ``ctu_cycles`` 13,288, ``issue_interval`` 8 and the frame at 7.20 million
 cycles, as before. Coverage is 99.7% of lines and 99.6% of branches. The
 mutants meet both bars, with 29 of 30 caught over all modules (three more
