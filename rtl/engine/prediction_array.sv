@@ -37,7 +37,7 @@ module prediction_array #(
   localparam int EXTENSION = 64;
   localparam int LINE = EXTENSION + 132;
   localparam int PAIRS = LANES / 2;
-  localparam int WINDOW_COPIES = 16;
+  localparam int WINDOW_COPIES = 32;
 
   localparam logic [2:0] ANGULAR = 3'd0;
   localparam logic [2:0] PLANAR = 3'd1;
@@ -232,6 +232,7 @@ module prediction_array #(
   logic [6:0] height;
   logic [6:0] side_size;
   logic [7:0] main_last;
+  logic [14:0] last_pick;      // one-hot place of main_last among 2N + d
   logic [6:0] sum_cycles;
   logic       near_cclm;       // every CCLM pick lies in the first eight neighbors
   logic [6:0] fill_target;     // extension entries that a negative angle reads
@@ -241,12 +242,28 @@ module prediction_array #(
   logic [6:0]         early_side_size;
   logic [2:0]         early_large_log;
   logic signed [13:0] early_reach;
+  logic [7:0]         early_main_last;
+
+  // place 3 (n - 2) + e' is 2^(n+1) + e for n = 2..6, with e' = 0, 1, 2 for e = 0, 1, 3
+  function automatic logic [14:0] place_of(input logic [7:0] last);
+    logic [14:0] pick;
+    pick = '0;
+    for (int n = 2; n <= 6; n++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (e != 2) begin
+          pick[3 * (n - 2) + ((e == 3) ? 2 : e)] = (last == 8'((2 << n) + e));
+        end
+      end
+    end
+    return pick;
+  endfunction
 
   always_comb begin
     early_width = 7'd1 << early_log2w;
     early_height = 7'd1 << early_log2h;
     early_side_size = early_vertical ? early_height : early_width;
     early_large_log = (early_log2w > early_log2h) ? early_log2w : early_log2h;
+    early_main_last = (early_vertical ? {early_width, 1'b0} : {early_height, 1'b0}) + 8'(early_distance);
     early_reach = 14'(($signed({13'd0, early_side_size} + {18'd0, early_distance}) * 20'(early_angle)) >>> 5)
                 + $signed({12'd0, early_distance});
   end
@@ -257,7 +274,8 @@ module prediction_array #(
       width <= early_width;
       height <= early_height;
       side_size <= early_side_size;
-      main_last <= (early_vertical ? {early_width, 1'b0} : {early_height, 1'b0}) + 8'(early_distance);
+      main_last <= early_main_last;
+      last_pick <= place_of(early_main_last);
       sum_cycles <= (early_large_log > 3'(LANE_LOG)) ? (7'd1 << (early_large_log - 3'(LANE_LOG))) : 7'd1;
       near_cclm <= ((early_cclm == 2'd1) && (early_log2w <= 3'd3) && (early_log2h <= 3'd3))
                 || ((early_log2w == 3'd2) && (early_log2h == 3'd2));
@@ -772,8 +790,43 @@ module prediction_array #(
     pass = q_go && beat_open;
     covered = served | fits;
     complete = &covered;
-    row_end = narrow || ({1'b0, beat_x} + 7'(LANES) >= width);
-    block_end = row_end && ({1'b0, beat_y} + (narrow ? 7'd2 : 7'd1) >= height);
+  end
+
+  // The beat's place in its block is registered from the block and the
+  // beat that the sequencer will hold in the next cycle, so the sequencer's
+  // step and the loads it enables start from registers. An assertion holds
+  // the flags to the present beat.
+  function automatic logic [1:0] beat_ends(input logic [5:0] x, input logic [5:0] y, input logic [6:0] block_width,
+                                           input logic [6:0] block_height, input logic narrow_beat);
+    logic last_in_row;
+    last_in_row = narrow_beat || ({1'b0, x} + 7'(LANES) >= block_width);
+    return {last_in_row && ({1'b0, y} + (narrow_beat ? 7'd2 : 7'd1) >= block_height), last_in_row};
+  endfunction
+
+  logic [1:0] ends_next;
+
+  always_comb begin
+    logic       narrow_next;
+    logic [6:0] width_next;
+    logic [6:0] height_next;
+    narrow_next = blk_early ? ((LANES == 8) && (early_log2w == 3'd2)) : narrow;
+    width_next = blk_early ? early_width : width;
+    height_next = blk_early ? early_height : height;
+    if (!rst_n) begin
+      ends_next = beat_ends(6'd0, 6'd0, width_next, height_next, narrow_next);
+    end else if (blk_early || !(pass && complete)) begin
+      ends_next = beat_ends(beat_x, beat_y, width_next, height_next, narrow_next);
+    end else if (block_end) begin
+      ends_next = beat_ends(6'd0, 6'd0, width, height, narrow);
+    end else if (row_end) begin
+      ends_next = beat_ends(6'd0, beat_y + (narrow ? 6'd2 : 6'd1), width, height, narrow);
+    end else begin
+      ends_next = beat_ends(beat_x + 6'(LANES), beat_y, width, height, narrow);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {block_end, row_end} <= ends_next;
   end
 
   // SEQUENCER
@@ -846,6 +899,34 @@ module prediction_array #(
   logic [4:0]             d_fraction [LANES];
   logic [5:0]             d_beat_x;
   logic [5:0]             d_beat_y;
+
+  // The MIP upsampling picks of a beat, its two reduced rows and each lane's
+  // top-row flag and reduced column, are registered with the descriptor,
+  // so P1's reduced-sample muxes start from registers. An assertion holds
+  // them to the beat position.
+  function automatic logic [1:0][2:0] reduced_rows_of(input logic [5:0] y0, input logic [3:0] log_v);
+    logic [1:0][2:0] rows;
+    for (int g = 0; g < 2; g++) begin
+      rows[g] = 3'((y0 + 6'(g)) >> log_v);
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [3:0] upsampling_of(input int lane, input logic narrow_beat, input logic [2:0] block_log2w,
+                                               input logic [2:0] block_log2h, input logic [5:0] x0, input logic [5:0] y0);
+    logic [1:0] reduced_log;
+    logic [5:0] x;
+    logic [5:0] y;
+    logic [5:0] column_index;
+    reduced_log = (mip_size_of(block_log2w, block_log2h) == 2'd2) ? 2'd3 : 2'd2;
+    x = x0 + 6'(narrow_beat ? lane % 4 : lane);
+    y = y0 + 6'(narrow_beat ? lane / 4 : 0);
+    column_index = x >> (4'(block_log2w) - 4'(reduced_log));
+    return {((y >> (4'(block_log2h) - 4'(reduced_log))) == 6'd0), column_index[2:0]};
+  endfunction
+
+  logic [1:0][2:0]       d_reduced_row;
+  logic [LANES-1:0][3:0] d_upsampling;     // top-row flag, then the reduced column
   logic [MAIN_COUNT-1:0]  d_past_end;
   logic                   d_fill;
   logic [6:0]             d_fill_slot;
@@ -898,6 +979,10 @@ module prediction_array #(
       d_fraction <= lane_fraction;
       d_beat_x <= beat_x;
       d_beat_y <= beat_y;
+      d_reduced_row <= reduced_rows_of(beat_y, up_log_v);
+      for (int j = 0; j < LANES; j++) begin
+        d_upsampling[j] <= upsampling_of(j, lane_narrow[LANES+j], lane_log2w[LANES+j], lane_log2h[LANES+j], beat_x, beat_y);
+      end
       d_past_end <= past_end;
       d_fill <= filling;
       d_fill_slot <= fill_count + 7'd1;
@@ -949,16 +1034,29 @@ module prediction_array #(
   // The side entry that each of the four entries repeats depends on the
   // block alone, so it is registered at blk_early. Both lines are read at
   // it, and the side is chosen last, so the block's orientation selects 40
-  // bits and not the lines.
-  logic [4:1][2:0] small_reach;
+  // bits and not the lines. Each line takes its own copy of the choice,
+  // one-hot over side entries 0 to 4, so the choice is one AND-OR deep and
+  // lies near the entries that it reads.
+  logic [4:1][4:0] above_reach;
+  logic [4:1][4:0] left_reach;
 
-  always_ff @(posedge clk) begin
-    if (blk_early) begin
-      for (int m = 1; m <= 4; m++) begin
-        logic [21:0] reach;
-        reach = (22'(early_inverse) * 22'(m) + 22'd256) >> 9;
-        small_reach[m] <= (reach > 22'd4) ? 3'd4 : reach[2:0];
+  for (genvar side = 0; side < 2; side++) begin : g_reach_copy
+    logic [4:1][4:0] reach_pick;
+
+    always_ff @(posedge clk) begin
+      if (blk_early) begin
+        for (int m = 1; m <= 4; m++) begin
+          logic [21:0] reach;
+          reach = (22'(early_inverse) * 22'(m) + 22'd256) >> 9;
+          reach_pick[m] <= (reach > 22'd4) ? 5'b10000 : 5'(1 << reach[2:0]);
+        end
       end
+    end
+
+    if (side == 0) begin : g_above
+      assign above_reach = reach_pick;
+    end else begin : g_left
+      assign left_reach = reach_pick;
     end
   end
 
@@ -966,8 +1064,12 @@ module prediction_array #(
     for (int m = 1; m <= 4; m++) begin
       logic [9:0] from_above;
       logic [9:0] from_left;
-      from_above = ref_above[small_reach[m]*10 +: 10];
-      from_left = ref_left[small_reach[m]*10 +: 10];
+      from_above = '0;
+      from_left = '0;
+      for (int k = 0; k <= 4; k++) begin
+        from_above = from_above | (ref_above[k*10 +: 10] & {10{above_reach[m][k]}});
+        from_left = from_left | (ref_left[k*10 +: 10] & {10{left_reach[m][k]}});
+      end
       extension_small[m] = vertical ? from_left : from_above;
     end
     for (int m = 1; m <= EXTENSION; m++) begin
@@ -1015,19 +1117,18 @@ module prediction_array #(
     .window (left_window)
   );
 
-  // The last main sample sits at 2N + d, one of fifteen places.
+  // The last main sample sits at 2N + d, one of fifteen places, which the
+  // one-hot last_pick selects.
   always_comb begin
-    logic [7:0] last_place;
     logic [9:0] last_above;
     logic [9:0] last_left;
-    last_place = main_last;
     last_above = 10'd0;
     last_left = 10'd0;
     for (int n = 2; n <= 6; n++) begin
       for (int e = 0; e < 4; e++) begin
-        if ((e != 2) && (last_place == 8'((2 << n) + e))) begin
-          last_above = ref_above[((2 << n) + e)*10 +: 10];
-          last_left = ref_left[((2 << n) + e)*10 +: 10];
+        if (e != 2) begin
+          last_above = last_above | (ref_above[((2 << n) + e)*10 +: 10] & {10{last_pick[3 * (n - 2) + ((e == 3) ? 2 : e)]}});
+          last_left = last_left | (ref_left[((2 << n) + e)*10 +: 10] & {10{last_pick[3 * (n - 2) + ((e == 3) ? 2 : e)]}});
         end
       end
     end
@@ -1136,10 +1237,8 @@ module prediction_array #(
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      logic [5:0] row_y;
       logic [2:0] reduced_row;
-      row_y = d_beat_y + 6'(g);
-      reduced_row = 3'(row_y >> up_log_v);
+      reduced_row = d_reduced_row[g];
       upper_row[g][0] = left_grid[(reduced_row - 3'd1) % 8];
       lower_row[g][0] = left_grid[reduced_row];
       for (int c = 0; c < 8; c++) begin
@@ -1218,10 +1317,10 @@ module prediction_array #(
       lane_main[j] = tap[1];
       lane_side_sample[j] = side_window[32'(d_side_offset[j])*10 +: 10];
 
-      column_index = x >> lane_up_log_h;
+      column_index = {3'd0, d_upsampling[j][2:0]};
       factor_h = 6'd1 << lane_up_log_h;
       fraction_h = 5'(x & (factor_h - 6'd1)) + 5'd1;
-      top_row = ((y >> lane_up_log_v) == 6'd0);
+      top_row = d_upsampling[j][3];
       lane_step[j] = 5'(y & ((6'd1 << lane_up_log_v) - 6'd1)) + 5'd1;
       row_lane = (LANES == 8) ? j : (rom_half ? j + 4 : j);
 
@@ -1821,5 +1920,25 @@ module prediction_array #(
 
   assign pred_valid = held_valid || out_valid;
   assign pred_last = held_valid ? held_last : out_last;
+
+`ifndef SYNTHESIS
+  beat_ends_current : assert property (@(posedge clk) disable iff (!rst_n)
+    q_active |-> ({block_end, row_end} == beat_ends(beat_x, beat_y, width, height, narrow)));
+`endif
+
+`ifndef SYNTHESIS
+  reduced_rows_current : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> (d_reduced_row == reduced_rows_of(d_beat_y, up_log_v)));
+
+  for (genvar j = 0; j < LANES; j++) begin : g_upsampling_check
+    upsampling_current : assert property (@(posedge clk) disable iff (!rst_n)
+      take |-> (d_upsampling[j] == upsampling_of(j, lane_narrow[j], lane_log2w[j], lane_log2h[j], d_beat_x, d_beat_y)));
+  end
+`endif
+
+`ifndef SYNTHESIS
+  last_pick_current : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> (last_pick == place_of(main_last)));
+`endif
 
 endmodule

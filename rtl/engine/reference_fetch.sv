@@ -166,6 +166,12 @@ module reference_fetch #(
   assign comp = fields[1:0];
   assign x_group = fields[8:4];
   assign y_group = fields[15:11];
+
+  // The assembly stage's bypass and availability tests take their own copy
+  // of these, see the block register at the end.
+  logic [1:0]  assembly_comp;
+  logic [4:0]  assembly_x_group;
+  logic [4:0]  assembly_y_group;
   assign log2w = fields[18:16];
   assign log2h = fields[21:19];
   assign width_groups = 5'd1 << (log2w - 3'd2);
@@ -721,22 +727,47 @@ module reference_fetch #(
   // PENDING WORD FORWARDING
   // A read of a word that reconstruction still holds takes the held word.
   // The match is made in the read cycle, since the write may land in it.
+  // Within a half, only a spilled entry (words 4 to 7) and the same entry
+  // in the entry stage (words 8 to 11) can match together, and the stage's
+  // is the newer. The pick is then one-hot, so the word is taken by AND-OR
+  // and not through a chain of twelve.
   logic [1:0]  forward;
   logic [63:0] forward_word [2];
   logic [63:0] fetch_rdata [2];
+  logic [11:0] fetch_match [2];
+  logic [11:0] forward_pick [2];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int half = 0; half < 2; half++) begin
-      forward[half] <= 1'b0;
       for (int w = 0; w < 12; w++) begin
-        if (store_fetch[half] && pending_valid[w] && (pending_half[w] == 1'(half))
-            && (pending_address[w] == fetch_address[half])) begin
-          forward[half] <= 1'b1;
-          forward_word[half] <= pending_data[w];
-        end
+        fetch_match[half][w] = store_fetch[half] && pending_valid[w] && (pending_half[w] == 1'(half))
+                            && (pending_address[w] == fetch_address[half]);
+      end
+      forward_pick[half] = fetch_match[half];
+      for (int w = 4; w < 8; w++) begin
+        forward_pick[half][w] = fetch_match[half][w] && !fetch_match[half][w + 4];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      forward[half] <= (fetch_match[half] != '0);
+      if (fetch_match[half] != '0) begin
+        logic [63:0] picked;
+        picked = '0;
+        for (int w = 0; w < 12; w++) begin
+          picked = picked | (pending_data[w] & {64{forward_pick[half][w]}});
+        end
+        forward_word[half] <= picked;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  forward_one_word : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(forward_pick[0]) && $onehot0(forward_pick[1]));
+`endif
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
@@ -952,37 +983,47 @@ module reference_fetch #(
   assign assemble = raw_valid && assemble_allowed && (read_state != READ_ENTRY) && !capture_entry;
   assign first_step = (raw_step == 5'd0);
   assign last_step = (raw_step == steps - 5'd1);
-  assign bypass_here[0] = bypass_valid[0] && (bypass_comp[0] == comp);
-  assign bypass_here[1] = bypass_valid[1] && (bypass_comp[1] == comp);
-  assign left_limit = (comp == 2'd0) ? left_height : {1'b0, left_height[7:1]};
+  assign bypass_here[0] = bypass_valid[0] && (bypass_comp[0] == assembly_comp);
+  assign bypass_here[1] = bypass_valid[1] && (bypass_comp[1] == assembly_comp);
+  assign left_limit = (assembly_comp == 2'd0) ? left_height : {1'b0, left_height[7:1]};
 
+  // The newer bypass entry wins. Each candidate's marker is compared before
+  // the choice, so availability waits on the bypass match and not on the
+  // chosen word.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      above_word[k] = raw_above[k];
-      left_word[k] = raw_left[k];
-      for (int b = 1; b >= 0; b--) begin
-        if (bypass_here[b] && raw_above_line[k] && (raw_above_group[k][4:0] == bypass_column_group[b])) begin
-          above_word[k] = bypass_column_word[b];
-        end
-        if (bypass_here[b] && raw_left_line[k] && (raw_left_group[k][4:0] == bypass_row_group[b])) begin
-          left_word[k] = bypass_row_word[b];
-        end
+      logic [1:0] above_hit;
+      logic [1:0] left_hit;
+      logic       above_marked;
+      logic       left_marked;
+      for (int b = 0; b < 2; b++) begin
+        above_hit[b] = bypass_here[b] && raw_above_line[k] && (raw_above_group[k][4:0] == bypass_column_group[b]);
+        left_hit[b] = bypass_here[b] && raw_left_line[k] && (raw_left_group[k][4:0] == bypass_row_group[b]);
       end
+
+      above_word[k] = above_hit[0] ? bypass_column_word[0] : above_hit[1] ? bypass_column_word[1] : raw_above[k];
+      left_word[k] = left_hit[0] ? bypass_row_word[0] : left_hit[1] ? bypass_row_word[1] : raw_left[k];
+      above_marked = above_hit[0] ? (bypass_column_word[0][45:40] == {1'b0, assembly_y_group})
+                   : above_hit[1] ? (bypass_column_word[1][45:40] == {1'b0, assembly_y_group})
+                   : (raw_above[k][45:40] == {1'b0, assembly_y_group});
+      left_marked = left_hit[0] ? (bypass_row_word[0][45:40] == {1'b0, assembly_x_group})
+                  : left_hit[1] ? (bypass_row_word[1][45:40] == {1'b0, assembly_x_group})
+                  : (raw_left[k][45:40] == {1'b0, assembly_x_group});
 
       if (raw_above_next[k]) begin
         above_available[k] = !ctu_top_row && next_column;
       end else if (raw_above_line[k]) begin
-        above_available[k] = (above_word[k][45:40] == {1'b0, y_group});
+        above_available[k] = above_marked;
       end else begin
         above_available[k] = 1'b0;
       end
 
       if (!raw_left_line[k]) begin
         left_available[k] = 1'b0;
-      end else if (x_group == 5'd0) begin
+      end else if (assembly_x_group == 5'd0) begin
         left_available[k] = !ctu_first_column && ({raw_left_group[k], 2'b00} < left_limit);
       end else begin
-        left_available[k] = (left_word[k][45:40] == {1'b0, x_group});
+        left_available[k] = left_marked;
       end
     end
   end
@@ -1391,7 +1432,6 @@ module reference_fetch #(
   // the corner region for e <= d and main sample e - 1 - d after it.
   logic       smooth;
   logic       flush;
-  logic       emit;
   logic       emit_normal;
   logic       single;
   logic       normal_finish;
@@ -1455,110 +1495,221 @@ module reference_fetch #(
     end
   end
 
-  assign single = window_valid && window_first && window_last;
-  assign emit_normal = (window_valid && (!window_first || window_last)) || flush;
-  assign emit = emit_normal || cross_emit;
+  // The stage's selects drive its sample muxes and clock gates, so each is
+  // registered from the assembly step, as the stage's own registers are.
+  // An assertion holds them to those registers.
+  logic window_opening;           // window_valid && window_first
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single <= 1'b0;
+      window_opening <= 1'b0;
+      emit_normal <= 1'b0;
+    end else begin
+      single <= assemble && first_step && last_step;
+      window_opening <= assemble && first_step;
+      emit_normal <= (assemble && (!first_step || last_step)) || (window_valid && window_last && !window_first);
+    end
+  end
+
+`ifndef SYNTHESIS
+  window_selects_current : assert property (@(posedge clk) disable iff (!rst_n)
+    (single == (window_valid && window_first && window_last)) && (single_copy == {8{single}})
+    && (window_opening == (window_valid && window_first))
+    && (emit_normal == ((window_valid && (!window_first || window_last)) || flush)));
+`endif
+
   assign normal_finish = single || flush;
 
+  // single selects 20 bits of each of the 8 earlier samples, which take a
+  // copy each
+  logic [7:0] single_copy;
+
+  for (genvar i = 0; i < 8; i++) begin : g_single_copy
+    logic copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= assemble && first_step && last_step;
+      end
+    end
+
+    assign single_copy[i] = copy;
+  end
+
+  // The samples are selected by the normal window alone. A gather window
+  // is 8 or later, so its 8 entries all take cross_above and cross_left,
+  // and cross_emit only picks those and the window's clock gate.
+  logic [4:0] cross_window;
+
+  assign cross_window = 5'd8 + cross_step;
+
   always_comb begin
-    if (cross_emit) begin
-      emit_window = 5'd8 + cross_step;
-    end else if (flush) begin
+    if (flush) begin
       emit_window = window_last_step;
     end else begin
       emit_window = window_first ? 5'd0 : window_step - 5'd1;
     end
   end
 
+  // The tests of the window drive every sample mux of the stage, so they
+  // are registered from the window that the stage's registers give in the
+  // next cycle. An assertion holds them to emit_window.
+  logic [4:0] above_last_window;    // window and lane of each side's last entry, see the smoothing below
+  logic [4:0] left_last_window;
+  logic       above_keep_window;
+  logic       left_keep_window;
+  logic [4:0] window_next;
+  logic [4:0] above_last_next;
+  logic [4:0] left_last_next;
+
+  always_comb begin
+    logic       first_next;
+    logic [4:0] step_next;
+    logic [4:0] last_step_next;
+    first_next = assemble ? first_step : window_first;
+    step_next = assemble ? raw_step : window_step;
+    last_step_next = window_last_step;
+    above_last_next = above_last_window;
+    left_last_next = left_last_window;
+    if (read_state == READ_CORNER) begin
+      last_step_next = steps - 5'd1;
+      above_last_next = (width_groups == 5'd1) ? 5'd0 : width_groups - 5'd1;
+      left_last_next = (height_groups == 5'd1) ? 5'd0 : height_groups - 5'd1;
+    end
+    if (window_valid && window_last && !window_first) begin
+      window_next = last_step_next;
+    end else begin
+      window_next = first_next ? 5'd0 : step_next - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    above_keep_window <= (window_next == above_last_next);
+    left_keep_window <= (window_next == left_last_next);
+  end
+
+  // The test for window 0 selects 40 bits of each of 14 sequence entries,
+  // so each entry takes its own copy, kept apart by the synthesis script.
+  logic [13:0] zero_copy;
+
+  for (genvar i = 0; i < 14; i++) begin : g_zero_copy
+    logic zero;
+
+    always_ff @(posedge clk) begin
+      zero <= (window_next == 5'd0);
+    end
+
+    assign zero_copy[i] = zero;
+  end
+
+`ifndef SYNTHESIS
+  window_tests_current : assert property (@(posedge clk) disable iff (!rst_n)
+    (window_valid || flush) |-> (zero_copy == {14{emit_window == 5'd0}})
+                              && (above_keep_window == (emit_window == above_last_window))
+                              && (left_keep_window == (emit_window == left_last_window)));
+`endif
+
   // samples in entry order: entries -1 .. 12 of the window
   logic [9:0] earlier_above [8];    // the step before the newest
   logic [9:0] earlier_left [8];
   logic [9:0] sequence_above [14];
   logic [9:0] sequence_left [14];
+  logic [9:0] sequence_first_above [14];   // window 0
+  logic [9:0] sequence_first_left [14];
+  logic [9:0] sequence_later_above [14];   // the windows after it
+  logic [9:0] sequence_later_left [14];
   logic [9:0] other_first_above;
   logic [9:0] other_first_left;
 
-  assign other_first_above = (window_valid && window_first) ? window_above[0] : first_above;
-  assign other_first_left = (window_valid && window_first) ? window_left[0] : first_left;
+  assign other_first_above = window_opening ? window_above[0] : first_above;
+  assign other_first_left = window_opening ? window_left[0] : first_left;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      earlier_above[i] = single ? window_above[i] : previous_above[i];
-      earlier_left[i] = single ? window_left[i] : previous_left[i];
+      earlier_above[i] = single_copy[i] ? window_above[i] : previous_above[i];
+      earlier_left[i] = single_copy[i] ? window_left[i] : previous_left[i];
     end
 
     for (int i = 0; i < 14; i++) begin
-      sequence_above[i] = '0;
-      sequence_left[i] = '0;
+      sequence_first_above[i] = '0;
+      sequence_first_left[i] = '0;
+      sequence_later_above[i] = '0;
+      sequence_later_left[i] = '0;
     end
 
-    if (emit_window == 5'd0) begin
-      // smoothing of the corner uses main sample 0 of the other side
-      sequence_above[0] = other_first_left;
-      sequence_left[0] = other_first_above;
-      for (int e = 0; e < 13; e++) begin
-        case (window_distance)
-          2'd0: begin
-            if (e == 0) begin
-              sequence_above[1] = region_above[0];
-              sequence_left[1] = region_left[0];
-            end else if (e <= 8) begin
-              sequence_above[e + 1] = earlier_above[e - 1];
-              sequence_left[e + 1] = earlier_left[e - 1];
-            end else begin
-              sequence_above[e + 1] = window_above[e - 9];
-              sequence_left[e + 1] = window_left[e - 9];
-            end
+    // smoothing of the corner uses main sample 0 of the other side
+    sequence_first_above[0] = other_first_left;
+    sequence_first_left[0] = other_first_above;
+    for (int e = 0; e < 13; e++) begin
+      case (window_distance)
+        2'd0: begin
+          if (e == 0) begin
+            sequence_first_above[1] = region_above[0];
+            sequence_first_left[1] = region_left[0];
+          end else if (e <= 8) begin
+            sequence_first_above[e + 1] = earlier_above[e - 1];
+            sequence_first_left[e + 1] = earlier_left[e - 1];
+          end else begin
+            sequence_first_above[e + 1] = window_above[e - 9];
+            sequence_first_left[e + 1] = window_left[e - 9];
           end
-          2'd1: begin
-            if (e <= 1) begin
-              sequence_above[e + 1] = region_above[e];
-              sequence_left[e + 1] = region_left[e];
-            end else if (e <= 9) begin
-              sequence_above[e + 1] = earlier_above[e - 2];
-              sequence_left[e + 1] = earlier_left[e - 2];
-            end else begin
-              sequence_above[e + 1] = window_above[e - 10];
-              sequence_left[e + 1] = window_left[e - 10];
-            end
+        end
+        2'd1: begin
+          if (e <= 1) begin
+            sequence_first_above[e + 1] = region_above[e];
+            sequence_first_left[e + 1] = region_left[e];
+          end else if (e <= 9) begin
+            sequence_first_above[e + 1] = earlier_above[e - 2];
+            sequence_first_left[e + 1] = earlier_left[e - 2];
+          end else begin
+            sequence_first_above[e + 1] = window_above[e - 10];
+            sequence_first_left[e + 1] = window_left[e - 10];
           end
-          default: begin
-            if (e <= 3) begin
-              sequence_above[e + 1] = region_above[e];
-              sequence_left[e + 1] = region_left[e];
-            end else if (e <= 11) begin
-              sequence_above[e + 1] = earlier_above[e - 4];
-              sequence_left[e + 1] = earlier_left[e - 4];
-            end else begin
-              sequence_above[e + 1] = window_above[e - 12];
-              sequence_left[e + 1] = window_left[e - 12];
-            end
+        end
+        default: begin
+          if (e <= 3) begin
+            sequence_first_above[e + 1] = region_above[e];
+            sequence_first_left[e + 1] = region_left[e];
+          end else if (e <= 11) begin
+            sequence_first_above[e + 1] = earlier_above[e - 4];
+            sequence_first_left[e + 1] = earlier_left[e - 4];
+          end else begin
+            sequence_first_above[e + 1] = window_above[e - 12];
+            sequence_first_left[e + 1] = window_left[e - 12];
           end
-        endcase
-      end
-    end else begin
-      // window j: main 8j + 3 - d .. 8j + 10 - d from the step before and this one
-      for (int e = 0; e < 10; e++) begin
-        case (window_distance)
-          2'd0: begin
-            sequence_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
-            sequence_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
+        end
+      endcase
+    end
+
+    // window j: main 8j + 3 - d .. 8j + 10 - d from the step before and this one
+    for (int e = 0; e < 10; e++) begin
+      case (window_distance)
+        2'd0: begin
+          sequence_later_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
+          sequence_later_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
+        end
+        2'd1: begin
+          sequence_later_above[e] = (e < 7) ? previous_above[e + 1] : window_above[e - 7];
+          sequence_later_left[e] = (e < 7) ? previous_left[e + 1] : window_left[e - 7];
+        end
+        default: begin
+          if (e == 0) begin
+            sequence_later_above[e] = '0;
+            sequence_later_left[e] = '0;
+          end else begin
+            sequence_later_above[e] = (e < 9) ? previous_above[e - 1] : window_above[e - 9];
+            sequence_later_left[e] = (e < 9) ? previous_left[e - 1] : window_left[e - 9];
           end
-          2'd1: begin
-            sequence_above[e] = (e < 7) ? previous_above[e + 1] : window_above[e - 7];
-            sequence_left[e] = (e < 7) ? previous_left[e + 1] : window_left[e - 7];
-          end
-          default: begin
-            if (e == 0) begin
-              sequence_above[e] = '0;
-              sequence_left[e] = '0;
-            end else begin
-              sequence_above[e] = (e < 9) ? previous_above[e - 1] : window_above[e - 9];
-              sequence_left[e] = (e < 9) ? previous_left[e - 1] : window_left[e - 9];
-            end
-          end
-        endcase
-      end
+        end
+      endcase
+    end
+
+    for (int i = 0; i < 14; i++) begin
+      sequence_above[i] = zero_copy[i] ? sequence_first_above[i] : sequence_later_above[i];
+      sequence_left[i] = zero_copy[i] ? sequence_first_left[i] : sequence_later_left[i];
     end
   end
 
@@ -1566,27 +1717,35 @@ module reference_fetch #(
   // sequence directly, without the selection by distance.
   logic [9:0] line_above [14];
   logic [9:0] line_left [14];
+  logic [9:0] line_first_above [14];
+  logic [9:0] line_first_left [14];
+  logic [9:0] line_later_above [14];
+  logic [9:0] line_later_left [14];
 
   always_comb begin
     for (int i = 0; i < 14; i++) begin
-      line_above[i] = '0;
-      line_left[i] = '0;
+      line_first_above[i] = '0;
+      line_first_left[i] = '0;
+      line_later_above[i] = '0;
+      line_later_left[i] = '0;
     end
 
-    if (emit_window == 5'd0) begin
-      line_above[0] = other_first_left;
-      line_left[0] = other_first_above;
-      line_above[1] = region_above[0];
-      line_left[1] = region_left[0];
-      for (int e = 1; e < 13; e++) begin
-        line_above[e + 1] = (e <= 8) ? earlier_above[e - 1] : window_above[e - 9];
-        line_left[e + 1] = (e <= 8) ? earlier_left[e - 1] : window_left[e - 9];
-      end
-    end else begin
-      for (int e = 0; e < 10; e++) begin
-        line_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
-        line_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
-      end
+    line_first_above[0] = other_first_left;
+    line_first_left[0] = other_first_above;
+    line_first_above[1] = region_above[0];
+    line_first_left[1] = region_left[0];
+    for (int e = 1; e < 13; e++) begin
+      line_first_above[e + 1] = (e <= 8) ? earlier_above[e - 1] : window_above[e - 9];
+      line_first_left[e + 1] = (e <= 8) ? earlier_left[e - 1] : window_left[e - 9];
+    end
+    for (int e = 0; e < 10; e++) begin
+      line_later_above[e] = (e < 6) ? previous_above[e + 2] : window_above[e - 6];
+      line_later_left[e] = (e < 6) ? previous_left[e + 2] : window_left[e - 6];
+    end
+
+    for (int i = 0; i < 14; i++) begin
+      line_above[i] = zero_copy[i] ? line_first_above[i] : line_later_above[i];
+      line_left[i] = zero_copy[i] ? line_first_left[i] : line_later_left[i];
     end
   end
 
@@ -1595,17 +1754,10 @@ module reference_fetch #(
   // lane 8 for g = 1, else in window g - 1, lane 4. The filter flag and these
   // positions are registered per block to keep the decode off the window path.
   logic       smooth_block;
-  logic [4:0] above_last_window;
-  logic [4:0] left_last_window;
   logic       above_last_first;   // g = 1: lane 8 of window 0
   logic       left_last_first;
   logic [9:0] bus_above [12];
   logic [9:0] bus_left [12];
-  logic       above_keep_window;
-  logic       left_keep_window;
-
-  assign above_keep_window = (emit_window == above_last_window);
-  assign left_keep_window = (emit_window == left_last_window);
 
   always_comb begin
     for (int i = 0; i < 12; i++) begin
@@ -1637,7 +1789,7 @@ module reference_fetch #(
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
-      window_load[w] = emit && (emit_window == 5'(w));
+      window_load[w] = (emit_normal && (emit_window == 5'(w))) || (cross_emit && (cross_window == 5'(w)));
     end
   end
 
@@ -2019,22 +2171,89 @@ module reference_fetch #(
 
   // Lane order of a beat: one row, or two rows of four. Sample j of a row
   // lies (offset + j) / 3 patches on, in column (offset + j) mod 3.
+  typedef struct packed {
+    logic [1:0] patch;
+    logic [1:0] column;
+    logic       row;
+    logic       half;
+  } lane_pick_t;
+
+  function automatic lane_pick_t [LANES-1:0] lane_picks(input logic two_rows, input logic [5:0] row,
+                                                        input logic [3:0] base, input logic [1:0] offset);
+    lane_pick_t [LANES-1:0] picks;
+    for (int j = 0; j < LANES; j++) begin
+      logic [3:0] sum;
+      sum = {2'b00, offset} + 4'(two_rows ? j % 4 : j);
+      picks[j].patch = (sum >= 4'd9) ? 2'd3 : (sum >= 4'd6) ? 2'd2 : (sum >= 4'd3) ? 2'd1 : 2'd0;
+      picks[j].column = 2'(sum - {2'b00, picks[j].patch, 1'b0} - {2'b00, picks[j].patch});
+      picks[j].row = two_rows ? (j >= 4) : row[0];
+      picks[j].half = row[1] ^ base[0] ^ picks[j].patch[0];
+    end
+    return picks;
+  endfunction
+
+  // The picks depend only on the stream's block and beat, so they are
+  // registered from the beat that the stream has in the next cycle, and the
+  // sample muxes start from registers. An assertion holds them to the
+  // present beat.
+  lane_pick_t [LANES-1:0] stream_picks;
+  lane_pick_t [LANES-1:0] stream_picks_next;
+
+  always_comb begin
+    logic [8:0] beat_next;
+    logic [2:0] log2w_next;
+    logic [5:0] y_next;
+    logic [5:0] x_next;
+    logic [3:0] patch_next;
+    logic [1:0] offset_next;
+    logic [6:0] row_next;
+    logic [2:0] segment_next;
+    logic       two_rows_next;
+    beat_next = stream_beat;
+    if (rst_n && blk_early && (blk_fields[1:0] != 2'd0) && (blk_fields[30:29] != 2'd0)) begin
+      beat_next = '0;
+    end else if (rst_n && stream_push) begin
+      beat_next = stream_beat + 1'b1;
+    end
+    log2w_next = blk_early ? blk_fields[18:16] : stream_log2w;
+    y_next = blk_early ? {1'b0, blk_fields[13:9]} : stream_y;
+    two_rows_next = (LANES == 8) && (log2w_next == 3'd2);
+    if (two_rows_next) begin
+      segment_next = '0;
+      row_next = {beat_next[5:0], 1'b0};
+    end else if (LANES == 8) begin
+      segment_next = 3'(beat_next & ((9'd1 << (log2w_next - 3'd3)) - 9'd1));
+      row_next = 7'(beat_next >> (log2w_next - 3'd3));
+    end else begin
+      segment_next = 3'(beat_next & ((9'd1 << (log2w_next - 3'd2)) - 9'd1));
+      row_next = 7'(beat_next >> (log2w_next - 3'd2));
+    end
+    x_next = {1'b0, blk_fields[6:2]} + 6'(32'(segment_next[$clog2(SEGMENTS)-1:0]) * SPAN);
+    patch_next = segment_patch[segment_next[$clog2(SEGMENTS)-1:0]];
+    offset_next = segment_offset[segment_next[$clog2(SEGMENTS)-1:0]];
+    if (blk_early) begin
+      patch_next = third(x_next);
+      offset_next = 2'(x_next - ({patch_next, 1'b0} + {2'b00, patch_next}));
+    end
+    stream_picks_next = lane_picks(two_rows_next, y_next + 6'(row_next), patch_next, offset_next);
+  end
+
+  always_ff @(posedge clk) begin
+    stream_picks <= stream_picks_next;
+  end
+
+`ifndef SYNTHESIS
+  stream_picks_current : assert property (@(posedge clk) disable iff (!rst_n)
+    stream_active |-> (stream_picks == lane_picks(stream_two_rows, stream_row, stream_base, stream_offset)));
+`endif
+
   always_comb begin
     stream_beat_data = '0;
     for (int j = 0; j < LANES; j++) begin
-      logic [3:0]  sum;
-      logic [1:0]  k;
-      logic [1:0]  c;
-      logic        r;
-      logic        half;
       logic [59:0] word;
-      sum = {2'b00, stream_offset} + 4'(stream_two_rows ? j % 4 : j);
-      k = (sum >= 4'd9) ? 2'd3 : (sum >= 4'd6) ? 2'd2 : (sum >= 4'd3) ? 2'd1 : 2'd0;
-      c = 2'(sum - {2'b00, k, 1'b0} - {2'b00, k});
-      r = stream_two_rows ? (j >= 4) : stream_row[0];
-      half = stream_row[1] ^ stream_base[0] ^ k[0];
-      word = (stream_back && (k[1] == stream_back_part)) ? store_rdata[half][59:0] : stream_patch[k];
-      stream_beat_data[10 * j +: 10] = word[10 * (3 * 32'(r) + 32'(c)) +: 10];
+      word = (stream_back && (stream_picks[j].patch[1] == stream_back_part)) ? store_rdata[stream_picks[j].half][59:0]
+                                                                             : stream_patch[stream_picks[j].patch];
+      stream_beat_data[10 * j +: 10] = word[10 * (3 * 32'(stream_picks[j].row) + 32'(stream_picks[j].column)) +: 10];
     end
   end
 
@@ -2266,6 +2485,26 @@ module reference_fetch #(
   always_ff @(posedge fields_clk) begin
     fields <= issue_fields;
   end
+
+  // The block's component and groups reach logic all over the unit. The
+  // copy for the assembly stage is kept apart by the synthesis script, so
+  // that placement puts it beside the bypass and availability tests.
+  if (1) begin : g_assembly_copy
+    logic [15:0] low_fields;
+
+    always_ff @(posedge fields_clk) begin
+      low_fields <= issue_fields[15:0];
+    end
+
+    assign assembly_comp = low_fields[1:0];
+    assign assembly_x_group = low_fields[8:4];
+    assign assembly_y_group = low_fields[15:11];
+  end
+
+`ifndef SYNTHESIS
+  assembly_copy_equal : assert property (@(posedge clk) disable iff (!rst_n)
+    active |-> ({assembly_comp, assembly_x_group, assembly_y_group} == {comp, x_group, y_group}));
+`endif
 
   assign issue_ready = (read_state == READ_IDLE) && store_idle;
   assign next_valid = active;
