@@ -31,7 +31,7 @@ earlier one fails, and the target fails at the end if any failed.
      - every clock reaches its registers at SS, TT and FF, and with ``ARRIVAL_REFERENCE`` set, the engine's port registers are clocked within 5 ps of the recorded revision
    * - floorplan
      - ``check-floorplan-LEVEL``
-     - the floorplan check of CI passes on the final database, including the engine's utilization and, at the top, the channels between engines
+     - the floorplan check of CI passes on the final database, including the engine's utilization and, at the top, the channels between engines; signal pins and wires stay at or below the limits' top layer, and supply wires at or below the configuration's supply layer (M9 at the top)
 
 ``LEVEL`` is ``intra_engine`` or ``intra_top``. The databases default to
 ``final.odb`` of each level and the parasitics to ``final.spef``. They can be

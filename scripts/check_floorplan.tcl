@@ -28,6 +28,13 @@ set handle [open $limits_file]
 regexp {top_layer = "(M\d)"} [read $handle] -> top_layer
 close $handle
 
+# The supply mesh may rise to the configuration's supply layer above the
+# signal limit, where the configuration names one.
+set supply_layer $top_layer
+set handle [open signoff/$design.toml]
+regexp {top_supply_layer = "(M\d)"} [read $handle] -> supply_layer
+close $handle
+
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set macros {}
@@ -251,26 +258,33 @@ set top_routing [lindex $routing_layers 1]
 set above {}
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+proc level_limit {net} {
+  global top_level supply_level
+  return [expr {[$net getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
+}
 foreach bterm [$block getBTerms] {
+  set limit [level_limit [$bterm getNet]]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
         lappend above [$bterm getName]
       }
     }
   }
 }
 foreach net [$block getNets] {
+  set limit [level_limit $net]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $top_level} {
+      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $limit} {
         lappend above [$net getName]
       }
     }
   }
 }
 result routing_layers [expr {$top_routing eq $top_layer && [lindex $routing_layers 0] eq "M2" && ![llength $above]}] \
-  "settings [join $routing_layers -], limit $top_layer, [llength [lsort -unique $above]] nets or pins above it"
+  "settings [join $routing_layers -], limit $top_layer (supply $supply_layer), [llength [lsort -unique $above]] nets or pins above it"
 
 # SCAN CHAINS
 set scan_flops {}
