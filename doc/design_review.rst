@@ -100,3 +100,8 @@ trials before the fix and in none after it.
      - high
      - Every stream port has its own gate in its strip, a chain of two flops that the raw ``core_rst_n`` closes at once. The gates take the synchronized reset one edge late through ``ports_release`` and open after the engines' pin registers and the strip slices have left reset. The first transfer is at the sixth ``core_clk`` edge after ``core_rst_n`` rises.
      - Top bench, every run: ``cmd{e}_ready`` and ``rec{e}_valid`` low at the assertion, at every edge of the reset and through the fifth edge after it. Top bench run ``core_reset``: a block command held across the release, with resets at two points of the picture. Engine bench run ``reset``: ``cmd_ready`` and ``rec_valid`` at every edge of the reset, and a head beat held across the release.
+   * - R16
+     - At the trial outline the residual pairs face 7 um channels, and each macro keeps 1.08 um free. The detailed router found no path in every worker along the pin edges of residual banks 0, 2 and 3 and of the east neighbor banks (``DRT-0255``), which ends the route. Global route needed overflow in the channel between banks 2 and 3, and the clock nets that detoured there cost 250 ps of hold.
+     - high
+     - The channels are 10 um and each macro keeps 2.16 um free on its east and west sides, inside the same outline, which the lane band gives up. Global route then had no overflow and hold was -73 ps at FF (run ``engine_route_channels``). The comb split around the lane array, the architecture's other option, is not tried.
+     - The engine's global route (no overflow, the stage fails otherwise) and detailed route, run records of the engine route of ``a2ddc8a`` and with the wider channels; the floorplan check's keep-out item.

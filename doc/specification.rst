@@ -203,8 +203,9 @@ north-east engine, with every pin on the west edge, which faces the spine.
 - The macros form a comb on the east side, away from the pins. From west to
   east it contains the downsampled-luma column (``luma_store_0`` and
   ``luma_store_1``, stacked, pins facing the lane array), then the four
-  residual banks as two mirrored pairs. Each pair faces one shared 7 um
-  channel that holds both banks' registers.
+  residual banks as two mirrored pairs. Each pair faces one shared channel
+  that holds both banks' registers. The plan's 7 um was widened to 10 um at
+  the trial outline (review table, R16).
 - The lane array, the neighbor banks and the scheduler lie between the comb
   and the port band. The neighbor banks sit in the middle of the lane array,
   with the loop's stages around them.

@@ -357,6 +357,28 @@ were not kept, and their commits were not recorded.
      -
      - 169,722
      - 64.14%
+   * - ``engine_route_a2ddc8a`` (:doc:`engine_route_a2ddc8a`)
+     - 2026-12-20
+     - ``e417d9b``, from the placed database of ``ci_a2ddc8a``
+     - global route with 882 edges of allowed overflow; detailed route stopped by DRT-0255 at the SRAM pin edges when its first batch ended (peak memory about 40 GB)
+     - -2,148 (-1,092 functional after the tree)
+     - -19,776
+     - -250.1
+     - 882 (global route)
+     -
+     - 30,719 um2
+     - 75% (cell area report)
+   * - ``ci_95527ff``
+     - 2026-12-20
+     - ``95527ff``
+     - CI, 44 min, passed with the open items of ``signoff/pending``, mutants and coverage of both levels included
+     - -842
+     - -3,842
+     - +10.25
+     -
+     -
+     - 171,127
+     - 65.00%
    * - ``top_place_rows`` (:doc:`top_place_stitch`)
      - 2026-12-20
      - ``e417d9b``

@@ -6,6 +6,15 @@ foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CLOCK RULES
+if {!$clock_ndr} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # GLOBAL ROUTE
 # No overflow is allowed, so the stage fails where the detailed router
 # would be left with a crowded edge.
@@ -26,16 +35,18 @@ if {[check_antennas -report_file $out_dir/9_antenna.txt]} {
 # incrementally. Slew and capacitance are repaired first, because a routed
 # net can be far longer than its estimate (at the top, an engine's command
 # input reached 3.6 ns of slew).
-estimate_parasitics -global_routing
-global_route -start_incremental
-# The engines' and SRAMs' input pins have no slew limit in their views, so
-# the kit's 320 ps is set on the whole design for this repair.
-set_max_transition 320 [current_design]
-repair_design
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/9_congestion_incremental.rpt
-write_guides $out_dir/9_route.guide
+if {$global_route_repair} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  # The engines' and SRAMs' input pins have no slew limit in their views, so
+  # the kit's 320 ps is set on the whole design for this repair.
+  set_max_transition 320 [current_design]
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/9_congestion_incremental.rpt
+  write_guides $out_dir/9_route.guide
+}
 global_connect
 check_placement -verbose
 

@@ -25,9 +25,11 @@ set block_lefs {}
 set macro_script flow/scripts/engine_macros.tcl
 
 # Each residual pair faces one channel that holds both banks' registers.
-# Every macro keeps four rows and twenty sites free around it.
-set sram_channel 7.0
-set macro_halo {1.08 1.08}
+# At 7 um, with twenty sites kept free beside each macro, the detailed
+# router found no path at three of the four banks' pin edges, so the
+# channel is 10 um and forty sites stay free beside a pin edge.
+set sram_channel 10.0
+set macro_halo {2.16 1.08}
 set tap_distance 25
 
 # Two bands of one sixth of the height each, centred at one third and two
@@ -103,6 +105,14 @@ set hold_margin 10
 # take M1 to M4.
 set global_route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0}
 set congestion_iterations 50
+
+# The clock nets' non-default rules are taken off before global route. With
+# them the router, short of room, dropped them one net and 50 rounds at a
+# time and had not ended after two hours. The repair on routed lengths is
+# left to an ECO after detailed routing, since on the engine it had made no
+# pass in 30 minutes.
+set clock_ndr 0
+set global_route_repair 0
 
 # The detailed router stops after 20 rounds, against its default of 64, so
 # that a route of the whole engine ends within a working session. Markers

@@ -174,6 +174,8 @@ set hold_margin 10
 # routes with none.
 set global_route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set congestion_iterations 50
+set clock_ndr 1
+set global_route_repair 1
 set detailed_route_iterations 64
 
 # SUPPLY PADS

@@ -14,9 +14,11 @@ its own clock, and the port register slices. This is revision A. Revision B
 
 The design is not signed off. The function of both levels is closed against
 the model and the throughput goals are met. The engine misses timing by
-about 0.9 ns at placement and is more than six times its planned size. Its
-clock tree and global route are built, but its detailed route does not fit
-in the machine's memory, so neither level has a GDS yet.
+about 0.84 ns at placement and is more than six times its planned size. Its
+clock tree and global route are built. Its detailed route fits in the
+machine's memory but stops in the first round at the SRAM pin edges, so
+neither level has a GDS yet. The top is placed, has a clock tree and is
+globally routed around the engines' placed views.
 
 ## Targets and results
 
@@ -24,27 +26,27 @@ Timing is at SS in functional mode, with ideal clocks and placement
 parasitics unless the row says otherwise. Figures that rest on the
 typical-only SRAM views or on the engine's placed views are estimates. The
 runs are recorded under runs/, where each name below has its row. The
-engine's placed figures come from the clean-checkout CI run of `a2ddc8a`,
-which holds the same RTL as the head.
+engine's placed and function figures come from the clean-checkout CI run of
+`95527ff`, which holds the same RTL as the head.
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -899 ps (-1,112 ps in `ci_26e98f3`) | `ci_a2ddc8a` | `a2ddc8a` |
-| top setup WNS | at least -56 ps at placement | -57.4 ps (estimate, engines by views of `fc2960e`); -16.8 ps without three scan paths | `top_place_run8` | `3dc4096` |
-| hold at placement | at least 0 | engine +10.28 ps (`ci_a2ddc8a`), top +31.8 ps at SS and +10.7 ps at FF | as above | |
-| engine after clock tree and global route | | setup -2,008 ps, hold -33.7 ps (SS) and -49.1 ps (FF), no overflow | `engine_route_879a0aa` | `879a0aa` on the placed `fc2960e` |
-| engine detailed route, GDS, views from the routed engine | | not done: the router grew past 32 GB in its first round | `engine_route_879a0aa` | |
-| engine cells | about 24,000 (size check 72,000) | 164,062 after synthesis, 169,722 placed | `ci_a2ddc8a` | `a2ddc8a` |
-| top cells | about 14,000 | 13,241 after synthesis, 18,097 placed | `top_place_run8` | `3dc4096` |
-| SLVT share | at most 25% | engine 6.17% after placement (`ci_a2ddc8a`), top 4.3% | as above | |
-| engine utilization | 51% at freeze, at most 56% | 64.14% at the trial outline | `ci_a2ddc8a` | `a2ddc8a` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -842 ps, TNS -3,842 ns (-899 ps in `ci_a2ddc8a`) | `ci_95527ff` | `95527ff` |
+| top setup WNS | at least -56 ps at placement | +12.77 ps placed, but the engines' placed views leave every path from an engine output untimed with ideal clocks; -286.8 ps after the tree and global route (command slices under the engines' `cmd_ready`) | `top_place_stitch`, `top_groute_south` | `3e89969`, `32a4d15` |
+| hold at placement | at least 0 | engine +10.25 ps (`ci_95527ff`), top +31.77 ps at SS | as above | |
+| engine after clock tree and global route | | functional setup -1,092 ps after the tree; hold -250 ps (SS) and -224 ps (FF) after a global route that needed 882 edges of allowed overflow | `engine_route_a2ddc8a` | `e417d9b` on the placed `a2ddc8a` |
+| engine detailed route, GDS, views from the routed engine | | not done: the router fits in memory (peak about 40 GB) but stops with `DRT-0255` at four SRAM pin edges at the end of its first batch | `engine_route_a2ddc8a` | |
+| engine cells | about 24,000 (size check 72,000) | 164,889 after synthesis, 171,127 placed | `ci_95527ff` | `95527ff` |
+| top cells | about 14,000 | 13,241 after synthesis, 17,630 placed, 21,765 after global route | `top_place_stitch`, `top_groute_south` | `3e89969`, `32a4d15` |
+| SLVT share | at most 25% | engine 5.04% after placement (`ci_95527ff`), top 4.4% (`top_place_stitch`) | as above | |
+| engine utilization | 51% at freeze, at most 56% | 65.00% at the trial outline | `ci_95527ff` | `95527ff` |
 | channel between engines | at most 12 um | 9.99 um | `top_place_run8` | `3dc4096` |
-| `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `final_eng`, `final_top` | `f4d06c6` |
+| `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_95527ff` | `95527ff` |
 | `issue_interval` | at most 8 | 8 | as above | |
-| frame time (542 CTU times) | at most 7,500,000 cycles | 7.20 and 7.15 million | as above | |
-| coverage, lines and branches | at least 90% each | engine 99.7% and 99.7%, top 99.6% and 99.4% | `final_eng`, `final_top` | `f4d06c6` |
-| mutants, engine | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (three survivors, run record of the engine's mutants) | `final_eng` | `f4d06c6` |
-| mutants, top | 26 of 30, 14 of 20 in control | 26 of 30 with the 39-column extra bench (25 by the main bench alone, which binds at a release), 19 of 20 in control (run record of the top's mutants) | `top_mut_25e4631` | `25e4631` |
+| frame time (542 CTU times) | at most 7,500,000 cycles | 7.20 and 7.15 million | `ci_95527ff` | `95527ff` |
+| coverage, lines and branches | at least 90% each | engine 99.75% and 99.64%, top 99.59% and 99.38% | `ci_95527ff` | `95527ff` |
+| mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control (survivors in the run record of the engine's mutants) | `ci_95527ff` | `95527ff` |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 with the 39-column extra bench, 19 of 20 in control (run record of the top's mutants; 25 of 30 by the main bench alone in `top_mut_25e4631`, which binds at a release) | `ci_95527ff` | `95527ff` |
 | project checks | pass | scan shift through all chains, reset X, SLVT and clock pass on the engine's trial tree and the placed top, the floorplan check passes at the top and is open on the engine's listed utilization, flat timing fails without SPEF | `project_checks_fc2960e` | `fc2960e` |
 | DRC, LVS, IR drop, power, full `signoff run` | per the limits | not run, no level is routed | | |
 
@@ -60,33 +62,51 @@ Closed:
   cycles), coverage and mutants meet their bars at both levels, and all of
   it runs in CI.
 - The flow from synthesis to placement at both levels, with scan swap and
-  stitch (eight chains per engine, four at the top), the power grid and a
-  setup repair after placement. The stages after it (clock tree with the
-  engine's port branch recorded and fixed, global route, detailed route,
-  final reports, GDS stream-out and the hand-off views) are written and run
-  on the engine up to global route.
-- The top's placed timing is within 1.4 ps of the 5% bar. Its port gates sit
-  in the strips, and its regions hold their gates.
+  stitch (eight chains per engine stitched by rows, four at the top stitched
+  by columns between the engines), the power grid and a setup repair after
+  placement. The stages after it (clock tree with the engine's port branch
+  recorded and fixed, global route with a hold repair, detailed route,
+  final reports with functional slack, GDS stream-out and the hand-off
+  views) are written. The engine has run them up to the first round of
+  detailed routing and the top up to global route.
+- The top's placed timing meets the bar with the engines' placed views
+  (+12.77 ps), though those views leave the engines' outputs untimed until
+  the tree is built. Its port gates sit in the strips, and its regions hold
+  their gates.
 
 Open (each stands in signoff/pending with its figure, or below). The rows
 for placed setup timing (`intra_engine.placement.setup_wns`,
 `intra_top.placement.setup_wns`) record the misses only, since no check
 reads them until sign-off times the routed levels.
 
-- Engine timing: -899 ps at placement (`ci_a2ddc8a`). The worst paths are the fetch's
-  window loads behind one select and the array's first loop stage of about
-  15 logic levels (run record of the lane copies). Closing them needs a
-  pipeline rework of both. Three attempts are recorded (buffer removal,
-  setup repair, register copies).
-- Engine area: about 160,000 cells against 24,000, and utilization over the
-  cap at the trial outline. The engine at this size cannot be routed flat on
-  this machine.
+- Engine timing: -842 ps at placement (`ci_95527ff`), after registered
+  selects and one-hot picks in the fetch, the array and reconstruction
+  (run record of the registered selects). The worst paths left are the
+  fetch's assembly stage, the array's first loop stage of 30 to 40 cells,
+  the CCLM weighting, reconstruction's depth slots and the luma store's
+  grant, and the 8-cycle loop leaves no stage to add. Placement noise
+  between netlists is 150 to 300 ps.
+- Engine area: about 165,000 cells against 24,000, and utilization over the
+  cap at the trial outline (65.00%).
+- Engine route: the detailed router fits in the machine's memory, but it
+  stops with `DRT-0255` (maze route cannot find a path) in every worker
+  along four SRAM pin edges: residual banks 0, 2 and 3 and the east pair of
+  neighbor banks. Global route needs 882 edges of allowed overflow, mostly
+  in the channel between residual banks 2 and 3, and the clock nets detour
+  there, which gives -250 ps of hold (run record of the engine route of
+  `a2ddc8a`). A run with the residual channels at 10 um and a wider halo
+  was started and is recorded as far as it got. The architecture's other
+  option, the comb split around the lane array, is not tried.
 - No level is routed, so there is no GDS, no views from a routed engine, no
   full `signoff run` and no RTL freeze. `make signoff` is written but has not
   run to its end.
-- The top's scan chains hop between the strips and the spine; a stitch by
-  column is not written. Hold after global route is short at the engine, and
-  that stage has no hold repair yet.
+- Top timing after the tree: -286.8 ps at SS after global route, in the
+  command slices that wait on the engines' `cmd_ready` across an engine or
+  the spine (run record of the top's tree and route). A spine slice on the
+  command streams, or an engine that registers the output, is the next
+  step. The top's detailed route is not run.
+- The top's global route counts 142 pins over their Liberty slew limit,
+  mostly the raw `core_rst_n` net to the port gates.
 - Mutant survivors without a better test: three at the engine (one shown
   equivalent by proof, one by argument, and mutant 25, which a further
   search of 127 cases did not reach, run record of the engine's mutants)
@@ -107,7 +127,7 @@ coverage and mutant checks of both levels; the engine's flow from synthesis
 to placement in `build/ci`; `signoff run --early` on both levels; the
 floorplan check (`scripts/check_floorplan.tcl`) and the SLVT check on the
 placed engine; and the reset check of both levels' control outputs. It takes
-about 43 minutes on 8 threads (run `ci_a2ddc8a`, CI PASS in 2,553 s). A step that fails fails
+about 44 minutes on 8 threads (run `ci_95527ff`, CI PASS in 2,644 s). A step that fails fails
 the run, except misses listed in signoff/pending, which signoff and the
 project checks report as open.
 
