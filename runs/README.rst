@@ -368,6 +368,17 @@ were not kept, and their commits were not recorded.
      -
      - 30,719 um2
      - 75% (cell area report)
+   * - ``engine_route_channels`` (:doc:`engine_route_channels`)
+     - 2026-12-20
+     - ``30e914d`` netlist, floorplan settings of ``f2e4a0e``
+     - placement, tree, global route with no overflow; detailed route stopped by DRT-0255 at two SRAM pin edges when its first batch ended
+     - -910 placed, -1,093 functional after the tree
+     - -4,235 placed
+     - -72.8 (FF, global route)
+     - 0 (global route)
+     -
+     - 171,038
+     - 64.93%
    * - ``ci_95527ff``
      - 2026-12-20
      - ``95527ff``

@@ -157,6 +157,6 @@ Next
 
 The pin edges need more room, and global route must end without overflow.
 A run with the residual channels at 10 um and a macro halo of 2.16 um in x
-was started from the same RTL (``engine_route_channels``). The global-route
+followed (run record of the engine route with 10 um residual channels). The global-route
 stage also needs the non-default rules off the clock nets, or a limit on its
 rounds, before it can end on this engine.

@@ -15,9 +15,9 @@ its own clock, and the port register slices. This is revision A. Revision B
 The design is not signed off. The function of both levels is closed against
 the model and the throughput goals are met. The engine misses timing by
 about 0.84 ns at placement and is more than six times its planned size. Its
-clock tree and global route are built. Its detailed route fits in the
-machine's memory but stops in the first round at the SRAM pin edges, so
-neither level has a GDS yet. The top is placed, has a clock tree and is
+clock tree and global route are built, and global route ends without
+overflow. Its detailed route fits in the machine's memory but stops in the
+first round at SRAM pin edges, so neither level has a GDS yet. The top is placed, has a clock tree and is
 globally routed around the engines' placed views.
 
 ## Targets and results
@@ -26,20 +26,22 @@ Timing is at SS in functional mode, with ideal clocks and placement
 parasitics unless the row says otherwise. Figures that rest on the
 typical-only SRAM views or on the engine's placed views are estimates. The
 runs are recorded under runs/, where each name below has its row. The
-engine's placed and function figures come from the clean-checkout CI run of
-`95527ff`, which holds the same RTL as the head.
+engine's function figures come from the clean-checkout CI run of `95527ff`,
+which holds the same RTL as the head. Its placed figures come from the run
+`engine_route_channels`, made with the head's floorplan settings (10 um
+residual channels), since `95527ff` still had 7 um channels.
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -842 ps, TNS -3,842 ns (-899 ps in `ci_a2ddc8a`) | `ci_95527ff` | `95527ff` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -910 ps, TNS -4,235 ns (-842 ps with 7 um channels in `ci_95527ff`, -899 ps in `ci_a2ddc8a`) | `engine_route_channels` | `f2e4a0e` |
 | top setup WNS | at least -56 ps at placement | +12.77 ps placed, but the engines' placed views leave every path from an engine output untimed with ideal clocks; -286.8 ps after the tree and global route (command slices under the engines' `cmd_ready`) | `top_place_stitch`, `top_groute_south` | `3e89969`, `32a4d15` |
-| hold at placement | at least 0 | engine +10.25 ps (`ci_95527ff`), top +31.77 ps at SS | as above | |
-| engine after clock tree and global route | | functional setup -1,092 ps after the tree; hold -250 ps (SS) and -224 ps (FF) after a global route that needed 882 edges of allowed overflow | `engine_route_a2ddc8a` | `e417d9b` on the placed `a2ddc8a` |
-| engine detailed route, GDS, views from the routed engine | | not done: the router fits in memory (peak about 40 GB) but stops with `DRT-0255` at four SRAM pin edges at the end of its first batch | `engine_route_a2ddc8a` | |
-| engine cells | about 24,000 (size check 72,000) | 164,889 after synthesis, 171,127 placed | `ci_95527ff` | `95527ff` |
+| hold at placement | at least 0 | engine +10.26 ps (`engine_route_channels`), top +31.77 ps at SS | as above | |
+| engine after clock tree and global route | no overflow | functional setup -1,093 ps after the tree; no overflow, hold -67 ps (SS) and -73 ps (FF) after global route | `engine_route_channels` | settings of `f2e4a0e` |
+| engine detailed route, GDS, views from the routed engine | | not done: the router fits in memory (peak about 40 GB) but stops with `DRT-0255` at SRAM pin edges at the end of its first batch | `engine_route_a2ddc8a`, `engine_route_channels` | |
+| engine cells | about 24,000 (size check 72,000) | 164,889 after synthesis (`ci_95527ff`), 171,038 placed (`engine_route_channels`) | as named | `f2e4a0e` |
 | top cells | about 14,000 | 13,241 after synthesis, 17,630 placed, 21,765 after global route | `top_place_stitch`, `top_groute_south` | `3e89969`, `32a4d15` |
-| SLVT share | at most 25% | engine 5.04% after placement (`ci_95527ff`), top 4.4% (`top_place_stitch`) | as above | |
-| engine utilization | 51% at freeze, at most 56% | 65.00% at the trial outline | `ci_95527ff` | `95527ff` |
+| SLVT share | at most 25% | engine 4.9% after placement (`engine_route_channels`), top 4.4% (`top_place_stitch`) | as above | |
+| engine utilization | 51% at freeze, at most 56% | 64.93% at the trial outline (65.00% with 7 um channels in `ci_95527ff`) | `engine_route_channels` | `f2e4a0e` |
 | channel between engines | at most 12 um | 9.99 um | `top_place_run8` | `3dc4096` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_95527ff` | `95527ff` |
 | `issue_interval` | at most 8 | 8 | as above | |
@@ -79,7 +81,8 @@ for placed setup timing (`intra_engine.placement.setup_wns`,
 `intra_top.placement.setup_wns`) record the misses only, since no check
 reads them until sign-off times the routed levels.
 
-- Engine timing: -842 ps at placement (`ci_95527ff`), after registered
+- Engine timing: -910 ps at placement with the 10 um channels
+  (`engine_route_channels`) and -842 ps with 7 um (`ci_95527ff`), after registered
   selects and one-hot picks in the fetch, the array and reconstruction
   (run record of the registered selects). The worst paths left are the
   fetch's assembly stage, the array's first loop stage of 30 to 40 cells,
@@ -87,16 +90,18 @@ reads them until sign-off times the routed levels.
   grant, and the 8-cycle loop leaves no stage to add. Placement noise
   between netlists is 150 to 300 ps.
 - Engine area: about 165,000 cells against 24,000, and utilization over the
-  cap at the trial outline (65.00%).
-- Engine route: the detailed router fits in the machine's memory, but it
-  stops with `DRT-0255` (maze route cannot find a path) in every worker
-  along four SRAM pin edges: residual banks 0, 2 and 3 and the east pair of
-  neighbor banks. Global route needs 882 edges of allowed overflow, mostly
-  in the channel between residual banks 2 and 3, and the clock nets detour
-  there, which gives -250 ps of hold (run record of the engine route of
-  `a2ddc8a`). A run with the residual channels at 10 um and a wider halo
-  was started and is recorded as far as it got. The architecture's other
-  option, the comb split around the lane array, is not tried.
+  cap at the trial outline (64.93%).
+- Engine route: the detailed router fits in the machine's memory (peak
+  about 40 GB), but it stops with `DRT-0255` (maze route cannot find a
+  path) in workers along SRAM pin edges when its first batch ends. With 7 um
+  residual channels it failed at four edges, global route needed 882 edges
+  of allowed overflow and hold was -250 ps (run record of the engine route
+  of `a2ddc8a`). With 10 um channels and a wider halo (the head's settings)
+  global route has no overflow and hold is -73 ps, but the router still
+  fails at two edges, bank 3's and the luma store's (run record of the
+  engine route with 10 um residual channels). The cause inside the failing
+  workers is not read yet. The architecture's other option, the comb split
+  around the lane array, is not tried.
 - No level is routed, so there is no GDS, no views from a routed engine, no
   full `signoff run` and no RTL freeze. `make signoff` is written but has not
   run to its end.
