@@ -33,3 +33,6 @@ lassign [place_on_grid [lindex $neighbor_banks 0] $x $y R0] x y
 set y_upper [lindex [place_on_grid [lindex $neighbor_banks 1] $x [expr {$y + $neighbor_height}] R0 down up] 1]
 set x_east [lindex [place_on_grid [lindex $neighbor_banks 2] [expr {$x + $neighbor_width}] $y MY up] 0]
 place_on_grid [lindex $neighbor_banks 3] $x_east $y_upper MY
+
+# PINS ON TRACKS
+align_pins_to_tracks [concat $residual_banks $luma_stores $neighbor_banks]

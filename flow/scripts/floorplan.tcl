@@ -68,6 +68,69 @@ proc place_on_grid {inst_name x y orientation {round_x down} {round_y down}} {
   return [list $x $y]
 }
 
+# Moves each macro up by whole rows, lowest first, to the nearest place
+# where the most of its M4 pins lie on the M4 tracks and it clears every
+# macro already aligned. Pins between two tracks leave the router without
+# access at a crowded pin edge (DRT-0255, DRT-0073).
+proc align_pins_to_tracks {inst_names} {
+  global row_height
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridY] origin next
+  set pitch [expr {$next - $origin}]
+  set step [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+  set centres {}
+  set insts [lmap name $inst_names {$block findInst $name}]
+  set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts]
+  set aligned {}
+  foreach inst $insts {
+    set centres {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        if {[[[lindex [$mpin getGeometry] 0] getTechLayer] getName] eq "M4"} {
+          set box [$iterm getBBox]
+          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {![llength $centres]} {
+      utl::error FLW 13 "[$inst getName] has no signal pin on M4"
+    }
+    set best_count -1
+    for {set rows 0} {$rows < 8} {incr rows} {
+      set count 0
+      foreach centre $centres {
+        if {($centre + $rows * $step - $origin) % $pitch == 0} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best_count $count
+        set best_rows $rows
+      }
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    for {set rows $best_rows} {1} {incr rows 8} {
+      set clear 1
+      foreach other $aligned {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] + $rows * $step < [$other_box yMax] && [$other_box yMin] < [$box yMax] + $rows * $step} {
+          set clear 0
+        }
+      }
+      if {$clear} break
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $rows * $step}]
+    $inst setPlacementStatus FIRM
+    lappend aligned $inst
+    utl::info FLW 14 "[$inst getName] up $rows rows, $best_count of [llength $centres] M4 pins on tracks"
+  }
+}
+
 # MACROS
 source $macro_script
 

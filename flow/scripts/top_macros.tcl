@@ -15,6 +15,10 @@ foreach engine $engines slot $engine_slots {
   place_on_grid $engine $x $y $orientation [expr {$column eq "east" ? "up" : "down"}]
 }
 
+# The engine's height is not a whole number of M4 pitches, so a copy
+# mirrored top to bottom has its pins between the top's tracks.
+align_pins_to_tracks $engines
+
 # ABOVE-LINE BANKS
 # Each group of three stands in the middle of the spine: a mirrored pair
 # around a shared channel, then a third bank back to back with the pair,
@@ -28,6 +32,7 @@ foreach {first second third} $banks bottom $group_bottoms {
   lassign [place_on_grid $second [expr {$x + $bank_width + $sram_channel}] $y R0 up] x
   place_on_grid $third [expr {$x + $bank_width}] $y MY up
 }
+align_pins_to_tracks $banks
 
 # REGIONS
 # Command slices and their port gates fill the west strip, and
