@@ -103,5 +103,5 @@ trials before the fix and in none after it.
    * - R16
      - At the trial outline the residual pairs face 7 um channels, and each macro keeps 1.08 um free. The detailed router found no path in every worker along the pin edges of residual banks 0, 2 and 3 and of the east neighbor banks (``DRT-0255``), which ends the route. Global route needed overflow in the channel between banks 2 and 3, and the clock nets that detoured there cost 250 ps of hold.
      - high
-     - The channels are 10 um and each macro keeps 2.16 um free on its east and west sides, inside the same outline, which the lane band gives up. Global route then had no overflow and hold was -73 ps at FF (run ``engine_route_channels``). The comb split around the lane array, the architecture's other option, is not tried.
+     - The channels are 10 um and each macro keeps 2.16 um free on its east and west sides, inside the same outline, which the lane band gives up. Global route then had no overflow and hold was -73 ps at FF (run ``engine_route_channels``), but the router still stopped at two pin edges. Every SRAM pin had lain between two M4 tracks, so each macro now moves by whole rows until its M4 pins are on the tracks, and the router then passed the point where it had stopped (run ``engine_route_pins``). The comb split around the lane array, the architecture's other option, is not tried.
      - The engine's global route (no overflow, the stage fails otherwise) and detailed route, run records of the engine route of ``a2ddc8a`` and with the wider channels; the floorplan check's keep-out item.

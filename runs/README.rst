@@ -379,6 +379,28 @@ were not kept, and their commits were not recorded.
      -
      - 171,038
      - 64.93%
+   * - ``engine_route_pins`` (:doc:`macro_pins_on_tracks`)
+     - 2026-12-20
+     - ``fd894d4``
+     - placement, tree, global route with no overflow; detailed route past its first batch with no DRT-0255, at 30% of the first round when the session ended
+     - -838 placed, -1,147 functional after global route
+     - -4,024 placed
+     - -151.6 (global route)
+     - 0 (global route)
+     -
+     - 171,118
+     - 64.96%
+   * - ``ci_fd894d4``
+     - 2026-12-20
+     - ``fd894d4``
+     - CI, 48 min, passed with the open items of ``signoff/pending``, mutants and coverage of both levels included
+     - -838
+     - -4,024
+     - +10.25
+     -
+     -
+     - 171,118
+     - 64.96%
    * - ``ci_95527ff``
      - 2026-12-20
      - ``95527ff``
@@ -625,5 +647,6 @@ Records of other kinds: :doc:`engine_throughput_lines` (dependent blocks on
 reference lines 1 and 2), :doc:`engine_left_depth` (left depth words of a
 4x4 block beside a larger block), :doc:`coverage` (code coverage and the mutants of
 both levels), :doc:`engine_mutants` and :doc:`top_mutants` (the survivors of
-each level) and :doc:`project_checks_fc2960e` (the project's own checks on
+each level), :doc:`macro_pins_on_tracks` (macro pins against the M4
+tracks at both levels) and :doc:`project_checks_fc2960e` (the project's own checks on
 the engine's trial clock tree and the placed top).
