@@ -34,8 +34,8 @@ hierarchy -check -top $top
 # holds only the wire.
 yosys proc
 if {[info exists copy_cells]} {
-  select -assert-min 1 $copy_cells
-  setattr -set keep 1 $copy_cells
+  select -assert-min 1 {*}$copy_cells
+  setattr -set keep 1 {*}$copy_cells
 }
 
 # ELABORATE

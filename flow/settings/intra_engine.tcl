@@ -9,7 +9,7 @@ set max_slvt_share 0.25
 # Register copies that synthesis keeps apart, and the fanout of ABC's
 # buffers, 48 rather than its default of 10, so that the ladders it builds
 # on wide nets are shorter.
-set copy_cells c:*.g_*_copy*
+set copy_cells {c:*.g_*_copy* c:*$g_*_copy*}
 set abc_buffer_fanout 48
 
 # FLOORPLAN

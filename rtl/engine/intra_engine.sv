@@ -100,12 +100,26 @@ module intra_engine #(
   logic         frontend_busy;
 
   // The stream ports close in the cycle after core_rst_n is sampled low,
-  // when the logic behind them is reset, not one cycle later.
+  // when the logic behind them is reset, not one cycle later. They take a
+  // copy of the pin's reset register beside the ports, because rst_n fans
+  // out to every reset of the engine and reached cmd_ready through ten
+  // buffers.
   logic frontend_ready;
   logic output_valid;
+  logic ports_open;
 
-  assign cmd_ready = frontend_ready && rst_n;
-  assign rec_valid = output_valid && rst_n;
+  for (genvar c = 0; c < 1; c++) begin : g_port_copy
+    logic reset_copy;
+
+    always_ff @(posedge core_clk) begin
+      reset_copy <= core_rst_n;
+    end
+  end
+
+  assign ports_open = g_port_copy[0].reset_copy;
+
+  assign cmd_ready = frontend_ready && ports_open;
+  assign rec_valid = output_valid && ports_open;
 
   command_frontend u_frontend (
     .clk            (engine_clk),
