@@ -459,11 +459,12 @@ residual add, output stage. Every port of the engine is registered at its pin.
 - ``command_frontend`` parses command beats into a command FIFO and writes
   residual beats into the residual ring. ``cmd_ready`` falls when the ring has
   no free word or the write register is full.
-- ``region_scheduler`` groups blocks into regions and enforces the minimum
-  chroma size. Where splitting 64 luma samples (128 for a ternary split) would
-  leave chroma blocks under 16 samples, chroma stays one block and is issued
-  after the region's luma. It tracks which neighbors are reconstructed and
-  starts a CTU only while ``ctu_allow`` is high.
+- ``region_scheduler`` issues blocks in the order of the stream. The
+  decoding order (interface, Decoding order) sends every chroma block of a
+  64x64 unit after all of its luma, and a chroma block under 16 samples is
+  a command error (interface, Command stream), so a region's chroma always
+  issues after the region's luma and the scheduler never regroups blocks. It tracks which neighbors are
+  reconstructed and starts a CTU only while ``ctu_allow`` is high.
 - ``reference_fetch`` reads the neighbor banks, or the bypass from writeback
   for samples written in the last cycles, substitutes unavailable samples and
   applies the [1 2 1] filter where mode and size call for it (H.266 section
