@@ -22,7 +22,7 @@ flip-flop, except ``rec_ready`` and ``above_grant``, which also drive the load
 enable of their output registers (one multiplexer level), because a ready or a
 grant seen one cycle late would send a beat twice. Outputs come straight from
 a flip-flop, except ``cmd_ready`` and ``rec_valid``, which pass one AND gate
-with the pin's reset register (see Resets). The engine has one parameter,
+with a copy of the pin's reset register that serves only them (see Resets). The engine has one parameter,
 ``LANES`` (4 to 8, default 8), which changes no port.
 
 .. list-table::
@@ -564,7 +564,7 @@ request still held in the handshake is taken.
 At the engine, whose ``core_rst_n`` is synchronous and registered at the pin,
 ``cmd_ready`` and ``rec_valid`` are low from the first rising edge that samples
 ``core_rst_n`` low, and ``cmd_ready`` can rise again at the second edge that
-samples it high. The pin's reset register gates both outputs, so no beat is
+samples it high. A copy of the pin's reset register gates both outputs, so no beat is
 transferred at any later edge while the logic behind the port is in reset. A
 beat transferred at the first edge that samples ``core_rst_n`` low is taken by
 logic that is not yet in reset and is lost. The top's ports are already closed
