@@ -1,8 +1,17 @@
 source flow/scripts/load.tcl
 set views_without_drivers 1
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+# Views of a stage before the clock tree time the registers from an ideal
+# clock. From the tree on, the clocks are propagated through the engine's
+# own tree, with parasitics estimated from its global route if there is one.
+set stage_number 0
+scan $stage %d stage_number
 if {$stage eq "final"} {
   load_checkpoint final [list read_spef $out_dir/final.spef]
+} elseif {$stage_number >= 9} {
+  load_checkpoint $stage {estimate_parasitics -global_routing}
+} elseif {$stage_number == 8} {
+  load_checkpoint $stage {estimate_parasitics -placement}
 } else {
   load_checkpoint $stage
   estimate_parasitics -placement
@@ -14,7 +23,35 @@ if {$stage eq "final"} {
 # From the routed database the clocks are propagated, so every arc holds
 # the engine's own tree.
 set view_corner [string tolower $corner]
-write_timing_model -library_name ${top}_$view_corner -cell_name $top $out_dir/${top}_$view_corner.lib
+set view $out_dir/${top}_$view_corner.lib
+write_timing_model -library_name ${top}_$view_corner -cell_name $top $view
+
+# CLOCK TREE PATH
+# The model gives the clock pin the earliest and the latest register of the
+# whole engine as its clock tree paths (461 and 858 ps at SS on the
+# globally routed engine), and the top's tree builder balances its own
+# registers against the latest. The top only meets the port registers, so
+# both paths are set to their mean arrival. Against the latest, the top's
+# registers came 350 ps after the engine's output registers and missed
+# hold by 318 ps.
+if {$stage_number >= 8 || $stage eq "final"} {
+  source flow/scripts/port_arrival.tcl
+  write_port_arrival [port_registers] $out_dir/${top}_${view_corner}_port_clock.txt
+  set handle [open $out_dir/${top}_${view_corner}_port_clock.txt]
+  set mean [lindex [regexp -inline -all {\S+} [lindex [split [read $handle] \n] 1]] 2]
+  close $handle
+  set handle [open $view]
+  set model [read $handle]
+  close $handle
+  set count [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[0-9.]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[0-9.]+} $model "\\1$mean\\2$mean" model]
+  if {$count != 2} {
+    utl::error FLW 41 "the model of $corner has $count clock tree paths, not 2"
+  }
+  set handle [open $view w]
+  puts -nonewline $handle $model
+  close $handle
+  puts "clock tree paths of the $corner model set to the port registers' mean arrival, $mean ps"
+}
 if {$corner ne "SS"} {
   exit
 }

@@ -13,12 +13,15 @@ set units [$block getDbUnitsPerMicron]
 #
 # At the top, an engine's clock pin otherwise counts with the insertion
 # delay that its timing model gives, so the top's tree is balanced against
-# the engine's own. First-pass views of the placed engine (VIEW_STAGE other
-# than final) time its registers from an ideal clock, while their clock
-# tree path is the placed engine's unbuffered clock net (26 ns at SS). With
+# the engine's own. First-pass views of the placed engine (VIEW_STAGE before
+# 8_cts) time its registers from an ideal clock, while their clock tree
+# path is the placed engine's unbuffered clock net (26 ns at SS). With
 # those views the engines are hung on the register tree like the SRAMs, as
 # their arcs assume.
-set first_pass_views [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "final"}]
+set first_pass_views 0
+if {[info exists ::env(VIEW_STAGE)] && [scan $::env(VIEW_STAGE) %d view_stage_number] == 1} {
+  set first_pass_views [expr {$view_stage_number < 8}]
+}
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -95,7 +98,9 @@ detailed_placement
 
 # Leaf buffers of the tree below a net, through every buffer on it: the
 # tree's own, the delay buffers that balance it, the column branches and
-# those that repair its long wires. The walk keeps a list of its own,
+# those that repair its long wires. A leaf drives registers or clock gates.
+# An engine's clock pin does not count, since with the engine's own tree in
+# its view the pin hangs far ahead of the registers' latency. The walk keeps a list of its own,
 # because chains of delay buffers run deeper than Tcl's nesting limit.
 proc leaf_buffers {net} {
   set leaves {}
@@ -107,6 +112,7 @@ proc leaf_buffers {net} {
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} continue
       set inst [$pin getInst]
+      if {[[$inst getMaster] isBlock]} continue
       if {[string match BUF* [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -6,6 +6,9 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # The router stops after the set number of rounds, and the markers left
 # are counted in the report and by the checks that follow.
 detailed_route -output_drc $out_dir/10_route_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
+# The routed database is kept before the checks below, so that a check
+# that stops the stage leaves the route to read.
+write_db $out_dir/10_detailed_route.odb
 
 if {[check_antennas -report_file $out_dir/10_antenna.txt]} {
   utl::error FLW 51 "antenna violations after detailed routing, see 10_antenna.txt"
