@@ -56,6 +56,11 @@ Clock structure
   to the spine and to the four engines' clock pins. The branch from the top's
   root to each engine's clock pin carries no gate, so that revision B can be
   held to revision A's arrival at the engine's port registers (see Revision B).
+- The top balances its registers against the engine's port registers, not
+  against the engine's whole tree. The engine's timing views therefore give
+  the mean clock arrival at its port registers as the clock pin's insertion
+  delay. Every engine port is registered at the pin, so no top path meets an
+  engine register behind them.
 - Inside the engine, ``clock_gate`` cells (``ICGx1_ASAP7_75t_R``) gate the
   lane array, the reference unit and the engine's logic behind its port
   registers while the engine is idle. Their test enable is ``test_mode``, so
