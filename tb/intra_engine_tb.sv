@@ -174,9 +174,11 @@ module intra_engine_tb;
         u_above.allow_hold_max = 300;
         u_reconstruction.ready_percent = 90;
       end
+      // Each stall is long enough for the front end to fill the ring, and
+      // the reconstruction port drains it at full rate in between.
       "ring": begin
-        u_reconstruction.ready_percent = 20;
-        u_reconstruction.hold_max      = 300;
+        u_reconstruction.stall_period = 6000;
+        u_reconstruction.stall_length = 2000;
         ring_target = 1000;
       end
       "backpressure": begin
