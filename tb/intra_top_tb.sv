@@ -636,8 +636,8 @@ module intra_top_tb;
     report_measures();
   endtask
 
-  // Seven columns. Row 1 is short and waits for row 0 at every CTU, and it
-  // finishes column 4 while row 0 is held in column 6.
+  // Row 1 is short and waits for row 0 at every CTU, and it finishes the
+  // third column from the right while row 0 is held in the last.
   task automatic run_stall_picture();
     gap_percent   = '{default: 0};
     ready_percent = '{default: 100};
@@ -657,7 +657,7 @@ module intra_top_tb;
     -> start_streams;
     start_picture();
     fork
-      hold_row(0, 6, 1, 4, 1, 5);
+      hold_row(0, width - 1, 1, width - 3, 1, width - 2);
       wait_streams(1'b0);
     join
     track_ctus = 1'b0;

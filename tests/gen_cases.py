@@ -804,10 +804,10 @@ def case_top_short():
     return top_case("short", 1101, 1, height, plan_for)
 
 
-# Seven columns, so that column 5 of row 1 waits for column 6 of row 0. Row 1
-# is 16 samples high. Row 0 has large blocks, and the block at the
-# right end of each CTU's top edge predicts with mode 66 from the whole
-# above-right record.
+# Three columns, so that column 1 of row 1 waits for column 2 of row 0, the
+# last one. Row 1 is 16 samples high. Row 0 has large blocks, and the block
+# at the right end of each CTU's top edge predicts with mode 66 from the
+# whole above-right record.
 def case_top_stall():
     height = CTU_SIZE + 16
 
@@ -836,7 +836,7 @@ def case_top_stall():
                                             stop_weight(512))
             return [leaf + (luma,) for leaf in luma_leaves], [leaf + (chroma,) for leaf in chroma_leaves]
         return plan
-    return top_case("stall", 1201, 7, height, plan_for)
+    return top_case("stall", 1201, 3, height, plan_for)
 
 
 # Thirty-nine columns, so that record 38 lies partly in above-line bank 3
