@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import os
 import random
 import shutil
@@ -292,7 +293,11 @@ def engine_case(name, seed, width_ctus, row, plan_for):
     return stream
 
 
-def top_case(name, seed, width_ctus, height, plan_for, engines=0xF):
+# Rows in replaced_rows take their blocks from plan_for with a generator of
+# their own. The shared generator still draws the blocks of replaced_plan
+# there, on a copy of the picture, so the rows after them keep the blocks and
+# residual kinds that they had before.
+def top_case(name, seed, width_ctus, height, plan_for, engines=0xF, replaced_rows=(), replaced_plan=None):
     rng = random.Random(seed)
     height_ctus = (height + CTU_SIZE - 1) // CTU_SIZE
     picture = Picture(width_ctus, height)
@@ -300,10 +305,16 @@ def top_case(name, seed, width_ctus, height, plan_for, engines=0xF):
     reconstruction = [[] for _ in range(4)]
     stream = []
     for row in range(height_ctus):
+        row_rng = rng
+        if row in replaced_rows:
+            row_rng = random.Random(100 * seed + row)
+            scratch = copy.deepcopy(picture)
+            for column in range(width_ctus):
+                decode_ctu(scratch, build_ctu(column, row, replaced_plan(rng, column, row), height), rng, DEFAULT_POLICY)
         for column in range(width_ctus):
-            blocks = build_ctu(column, row, plan_for(rng, column, row), height)
+            blocks = build_ctu(column, row, plan_for(row_rng, column, row), height)
             engine = row % 4
-            reconstruction[engine] += decode_ctu(picture, blocks, rng, DEFAULT_POLICY)
+            reconstruction[engine] += decode_ctu(picture, blocks, row_rng, DEFAULT_POLICY)
             for block in blocks:
                 command[engine] += formats.command_lines(block)
             stream += blocks
@@ -785,13 +796,26 @@ def case_top_workload():
     return top_case("workload", 901, 3, 4 * CTU_SIZE, plan_for)
 
 
-# One column, and row 8 is 8 samples high, which keeps the run short.
+# One column, and row 8 is 8 samples high, which keeps the run short. Rows 4
+# to 6 hold one block per 64x64 luma unit and 32x32 chroma unit, which take
+# about half the cycles of the mixed rows.
 def case_top_rows9():
     height = 8 * CTU_SIZE + 8
+    large_rows = (4, 5, 6)
+
+    def mixed_plan(rng, column, row):
+        return random_plan(rng, 256, 64, rows=min(CTU_SIZE, height - row * CTU_SIZE))
 
     def plan_for(rng, column, row):
-        return random_plan(rng, 256, 64, rows=min(CTU_SIZE, height - row * CTU_SIZE))
-    return top_case("rows9", 1001, 1, height, plan_for)
+        if row not in large_rows:
+            return mixed_plan(rng, column, row)
+
+        def plan(unit_x, unit_y):
+            luma = [(unit_x, unit_y, UNIT, UNIT, (lambda block: luma_mix(rng, block)))]
+            chroma = [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, (lambda block: chroma_mix(rng, block)))]
+            return luma, chroma
+        return plan
+    return top_case("rows9", 1001, 1, height, plan_for, replaced_rows=large_rows, replaced_plan=mixed_plan)
 
 
 # One column, and row 1 is 16 samples high,, which keeps the runs on this case short.
