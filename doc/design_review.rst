@@ -89,7 +89,7 @@ trials before the fix and in none after it.
      - Row r - 1 has written columns 0 to 5 and stalls. Row r finishes column 4 and pulses ``ctu_done``. The interlock needs some cycles to lower ``ctu_allow``, so an engine that starts a CTU whenever ``ctu_allow`` is high starts column 5 on the permission for column 4 and loads record 6, which still holds row r - 2. The same happens at a change of row.
      - high
      - Already in the design. The top updates ``ctu_allow`` three cycles after ``ctu_done``, the engine's pin register shows it one cycle later, and the engine ignores ``ctu_allow`` for five cycles after its own ``ctu_done``. An assertion in the region scheduler fires if a CTU starts inside that window.
-     - Engine bench run ``corner``: the above-line responder holds ``ctu_allow`` high but stale for three cycles after every ``ctu_done`` and fails any read for a CTU that ``ctu_allow`` has not allowed. Top bench run ``interlock``: a seven-column picture whose row 0 is held at column 6 while row 1 finishes column 4, and the nine-row picture at every change of row, both checked against the model.
+     - Engine bench run ``corner``: the above-line responder holds ``ctu_allow`` high but stale for three cycles after every ``ctu_done`` and fails any read for a CTU that ``ctu_allow`` has not allowed. Top bench run ``interlock``: a three-column picture whose row 0 is held at column 2 while row 1 finishes column 0, and the nine-row picture at every change of row, both checked against the model.
    * - R14
      - Software has written a configuration and ``CTRL.START``, and the request to ``core_clk`` is high. ``fabric_rst_n`` asserts alone. If the core captures the configuration while the fabric side clears it, it can start a picture of zero or wrong width that never ends.
      - high
