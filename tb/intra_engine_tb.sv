@@ -115,6 +115,7 @@ module intra_engine_tb;
   string       test = "workload";
   string       case_name;
   string       more_cases[$];          // played after the first, each after its own reset
+  string       repeated_cases[$];      // played after those, each twice, with no reset before the second time
   string       folder;
   string       case_root = "tests/cases";
   int          seed = 1;
@@ -140,14 +141,20 @@ module intra_engine_tb;
         case_name  = "engine/mrl";
         more_cases = '{"engine/mrl_left"};
       end
+      "cclm": begin
+        case_name      = "engine/cclm";
+        repeated_cases = '{"engine/repeat"};
+      end
       "pdpc":         case_name = "engine/pdpc4";
       "backpressure": case_name = "engine/cclm";
       "reset":        case_name = "engine/ring";
       "errors":       case_name = "engine/pdpc4";
       default:        case_name = {"engine/", test};
     endcase
-    if ($value$plusargs("case=%s", case_name))
+    if ($value$plusargs("case=%s", case_name)) begin
       more_cases.delete();
+      repeated_cases.delete();
+    end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
     void'($value$plusargs("case_root=%s", case_root));
@@ -405,6 +412,17 @@ module intra_engine_tb;
     core_rst_n = 1'b1;
   endtask
 
+  // The same streams again with no reset between, as when a picture starts
+  // at the coordinates of the last CTU of the one before. The above line is
+  // as the case began, since the rows above would have written it again.
+  task automatic next_picture();
+    $display("case %s again, with no reset", case_name);
+    u_command.restart();
+    u_reconstruction.restart();
+    u_above.reload();
+    u_above.done_count = 0;
+  endtask
+
   task automatic run_stream();
     u_command.start();
     u_reconstruction.start();
@@ -414,6 +432,15 @@ module intra_engine_tb;
 
     while (more_cases.size() > 0) begin
       next_case(more_cases.pop_front());
+      wait_for_stream();
+      check_stream();
+    end
+
+    while (repeated_cases.size() > 0) begin
+      next_case(repeated_cases.pop_front());
+      wait_for_stream();
+      check_stream();
+      next_picture();
       wait_for_stream();
       check_stream();
     end

@@ -598,6 +598,23 @@ def case_cclm():
     return stream
 
 
+# One CTU of row 1 in a picture one CTU wide, which the bench plays twice
+# with no reset between, as two pictures. Every unit is one 64x64 luma block
+# and one 32x32 CCLM chroma block, and the upper two read the downsampled
+# above row across the CTU's width.
+REPEAT_CCLM = {(0, 0): 3, (UNIT, 0): 1, (0, UNIT): 2, (UNIT, UNIT): 1}
+
+
+def case_repeat():
+    def plan_for(rng, column):
+        def plan(unit_x, unit_y):
+            luma = [(unit_x, unit_y, UNIT, UNIT, (lambda block: luma_mix(rng, block)))]
+            chroma = [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, setter(cclm=REPEAT_CCLM[(unit_x, unit_y)]))]
+            return luma, chroma
+        return plan
+    return engine_case("repeat", 1801, 1, 1, plan_for)
+
+
 # Row 0 of a picture two CTUs wide, where nothing above the CTUs is
 # available. The first unit of each CTU has one 32x32 CCLM chroma block: LM
 # with neither side available, LM_T with no above side, and LM with only the
@@ -988,6 +1005,7 @@ CASE_LIST = {
     "engine/modes": case_modes,
     "engine/cclm": case_cclm,
     "engine/edge": case_edge,
+    "engine/repeat": case_repeat,
     "engine/mip": case_mip,
     "engine/mrl": case_mrl,
     "engine/mrl_left": case_mrl_left,
