@@ -1187,6 +1187,7 @@ module reconstruct #(
   // two reads of up to two patches and one write.
   logic        unit_valid;
   logic [13:0] unit;              // CTU row and column, unit row and column
+  logic        unit_closed;       // the last block of the unit's CTU has left
   logic [13:0] head_unit;
   logic        unit_change;
   logic        same_ctu;
@@ -1205,7 +1206,7 @@ module reconstruct #(
 
   assign head_unit = {info_head[34:23], y0[6], x0[6]};
   assign unit_change = !info_empty && luma && unit_valid && (head_unit != unit);
-  assign same_ctu = (head_unit[13:2] == unit[13:2]);
+  assign same_ctu = (head_unit[13:2] == unit[13:2]) && !unit_closed;
   assign copy_right = copy_step[4];
   assign copy_quarter = copy_step[3:2];
   assign copy_phase = copy_step[1:0];
@@ -1299,9 +1300,14 @@ module reconstruct #(
 
   assign unit_start = copy_done || ((state == COPY) && !info_empty && luma && !unit_valid);
 
+  // The next picture can start at the coordinates of the last CTU, so a
+  // CTU is taken as new once the last block of the one before has left.
   always_ff @(posedge clk) begin
     if (unit_start) begin
       unit <= head_unit;
+      unit_closed <= 1'b0;
+    end else if (handoff && info_head[22]) begin
+      unit_closed <= 1'b1;
     end
   end
 
