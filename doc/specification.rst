@@ -668,6 +668,17 @@ Neighboring patches of a row or of a column, the two depth words of a group,
 and the depth words of two neighboring groups always lie in different halves,
 so each of these pairs is read or written in one cycle.
 
+The downsampled lines are filled in two ways. At a CTU start the column
+line is loaded with the downsampled luma row of the above record (chroma x 0
+to 63, and 64 to 95 from record c + 1). Before the first luma block of a new
+unit overwrites the patches, reconstruction copies the old unit's bottom row
+to the column line and its right column to the row line. The bottom row is
+copied only while the new unit lies in the same CTU, since a new CTU's column
+line is its record's. A CTU counts as new once the last block of the one
+before (``ctu_last``) has left reconstruction, and not by its coordinates,
+because the next picture can start at the coordinates of the engine's last
+CTU.
+
 Corner entries
 ^^^^^^^^^^^^^^
 
@@ -1236,7 +1247,7 @@ store at the end, against the model. The top's bench runs all four engines.
      - MIP of every size, back to back
    * - engine
      - ``cclm``
-     - the three CCLM modes after the region's luma
+     - the three CCLM modes after the region's luma, then a picture of one CTU played twice with no reset between, so that the second starts at the coordinates of the first one's CTU
    * - engine
      - ``corner``
      - diagonal modes on the first block of every CTU in rows after the first
