@@ -15,6 +15,8 @@ its fix. R14's bench run passed on the design before its fix, but a separate
 simulation of the crossing alone with random fabric resets, which is not kept
 in the repository, lost a start written just after the reset in 148 of 4,000
 trials before the fix and in none after it.
+R17 is a fault in the RTL that a bench case with a second picture found. Its
+test failed on the design before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +107,8 @@ trials before the fix and in none after it.
      - high
      - The channels are 10 um and each macro keeps 2.16 um free on its east and west sides, inside the same outline, which the lane band gives up. Global route then had no overflow and hold was -73 ps at FF (run ``engine_route_channels``), but the router still stopped at two pin edges. Every SRAM pin had lain between two M4 tracks, so each macro now moves by whole rows until its M4 pins are on the tracks, and the router then passed the point where it had stopped (run ``engine_route_pins``). The comb split around the lane array, the architecture's other option, is not tried.
      - The engine's global route (no overflow, the stage fails otherwise) and detailed route, run records of the engine route of ``a2ddc8a`` and with the wider channels; the floorplan check's keep-out item.
+   * - R17
+     - A picture is one CTU wide and two rows high, and a pending start begins the next picture as it ends, so engine 1's first CTU of the new picture, (1, 0), has the coordinates of its last CTU of the picture before. The first luma block of the new picture lies in another 64x64 unit than the engine's last block, and reconstruction, which told a unit change within a CTU by the CTU's coordinates, copied the old unit's bottom row of downsampled luma over the row that the CTU's above-line load had just written. A CCLM chroma block on the CTU's top edge then predicted from the old picture's samples (top bench run ``registers`` with one block per unit in row 0 of its case, at engine 1's first CCLM block of the second picture).
+     - medium
+     - Reconstruction marks the unit's CTU as closed when the CTU's last block (``ctu_last``) leaves it, and after that a unit change copies only the right column, as at any new CTU.
+     - Engine bench run ``cclm``: a CTU of row 1 in a picture one CTU wide, with a 32x32 CCLM chroma block in every unit, played twice with no reset between and checked against the model both times (run record of the second picture).

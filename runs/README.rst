@@ -648,6 +648,8 @@ reference lines 1 and 2), :doc:`engine_left_depth` (left depth words of a
 4x4 block beside a larger block), :doc:`coverage` (code coverage and the mutants of
 both levels), :doc:`engine_mutants` and :doc:`top_mutants` (the survivors of
 each level), :doc:`bench_time` (the run time of both benches),
+:doc:`second_picture` (a CCLM fault in a picture that starts at the engine's
+last CTU),
 :doc:`macro_pins_on_tracks` (macro pins against the M4
 tracks at both levels) and :doc:`project_checks_fc2960e` (the project's own checks on
 the engine's trial clock tree and the placed top).
