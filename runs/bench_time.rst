@@ -233,7 +233,9 @@ What was tried and not kept
   The first picture of the same run passes, and seeds 2 and 3 fail at the
   same beat. The second picture repeats the first one's streams, so the
   engine's output differs between two pictures with the same input. The case
-  was not kept, and the cause was not traced.
+  was not kept here. The cause, a unit copy in the reconstruction that took
+  a picture starting at the last CTU's coordinates for the same CTU, was
+  traced and fixed afterwards (:doc:`second_picture`).
 
 Not checked
 -----------
