@@ -64,15 +64,27 @@ $(BUILD)/%/7_placed.odb: $(BUILD)/%/6_scan_stitch.odb $(call stamp,flow/scripts/
 	$(call run_openroad,place)
 
 # CLOCK TREE TO GDS
-# Hold is repaired at the slow and the fast corner together. The final
+# Hold is repaired at the slow and the fast corner together, after the
+# tree, after global route and on the routed database (ECO). The final
 # reports take all three.
 $(BUILD)/%/8_cts.odb: $(BUILD)/%/7_placed.odb $(call stamp,flow/scripts/cts.tcl flow/scripts/port_arrival.tcl flow/scripts/stage_report.tcl)
 	CORNERS="SS FF" VIEW_STAGE=$(VIEW_STAGE) $(call run_openroad,cts)
 $(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb $(call stamp,flow/scripts/global_route.tcl)
 	CORNERS="SS FF" $(call run_openroad,global_route)
+# The detailed router keeps every worker of a quarter of the die until that
+# quarter ends. With glibc's allocator the engine's route never gave that
+# memory back and was killed at 47 GB in its third quarter; jemalloc returns
+# it (29 GB after the first quarter fell to 9 GB).
+# Debian's package libjemalloc2 gives the library.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_ALLOCATOR := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
 $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts/route.tcl)
-	$(call run_openroad,route)
-$(BUILD)/%/final.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/final.tcl)
+	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	$(ROUTE_ALLOCATOR) $(call run_openroad,route)
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/stage_report.tcl)
+	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	$(ROUTE_ALLOCATOR) CORNERS="SS FF" $(call run_openroad,eco)
+$(BUILD)/%/final.odb: $(BUILD)/%/11_eco.odb $(call stamp,flow/scripts/final.tcl)
 	CORNERS="SS TT FF" $(call run_openroad,final)
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(call stamp,scripts/stream_gds.py)
 	$(PYTHON_EXE) scripts/stream_gds.py $(@D)/final.def $@ --top $* --lefs $(@D)/final.lefs --gds $$(cat $(@D)/final.gdslist) --allow-empty "$$(cat $(@D)/final.empty)" > $(@D)/stream_gds.log 2>&1 || (tail -20 $(@D)/stream_gds.log; exit 1)
@@ -80,7 +92,8 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(call stamp,scripts/stream_gds.py)
 # HAND-OFF VIEWS
 # The engine's views for the top, from its routed database. Each corner's
 # timing model is written in a session of its own. VIEW_STAGE=7_placed
-# gives first-pass views from the placed database instead.
+# gives first-pass views from the placed database instead, with ideal
+# clocks, and VIEW_STAGE=9_global_route views with the engine's tree.
 VIEW_STAGE ?= final
 $(ENGINE_VIEWS) &: $(ENGINE)/$(VIEW_STAGE).odb $(call stamp,flow/scripts/abstract.tcl)
 	for corner in SS TT FF; do \

@@ -1,5 +1,5 @@
 source flow/scripts/load.tcl
-read_db $out_dir/10_route.odb
+read_db $out_dir/11_eco.odb
 source $rc_script
 set block [ord::get_db_block]
 

@@ -5,6 +5,11 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # DETAILED ROUTE
 # The router stops after the set number of rounds, and the markers left
 # are counted in the report and by the checks that follow.
+# DETAILED_ROUTE_ITERATIONS cuts the rounds for a first pass that must end
+# within a session; the markers it leaves are counted like any others.
+if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
+  set detailed_route_iterations $::env(DETAILED_ROUTE_ITERATIONS)
+}
 detailed_route -output_drc $out_dir/10_route_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
 # The routed database is kept before the checks below, so that a check
 # that stops the stage leaves the route to read.
