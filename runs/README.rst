@@ -5,8 +5,8 @@ Every run of the flow that decided something is listed here, failed ones
 too, with the commit it was made from. Timing is at SS with ideal clocks and
 placement parasitics, in functional mode (``scan_en`` and ``test_mode`` held
 at 0). Utilization is standard-cell area over the core less the macros, as
-the specification defines it. Nothing is routed yet, so there is no DRC
-count. Cells leave out taps and macros. Overflow is the global placer's
+the specification defines it. The DRC column counts the detailed router's
+markers. Cells leave out taps and macros. Overflow is the global placer's
 final density overflow.
 
 The first three rows are from before these records were kept. Their logs
@@ -633,6 +633,94 @@ were not kept, and their commits were not recorded.
      -
      - 171,127
      -
+   * - ``top_views_gr_model`` (:doc:`top_engine_tree_views`)
+     - 2026-12-20
+     - before ``59f9fe8``
+     - clock tree against views of the globally routed engine with the model's clock tree paths; hold repair stopped at 5,802 buffers (RSZ-0060)
+     -
+     -
+     - -446.8
+     -
+     -
+     -
+     -
+   * - ``top_views_gr`` (:doc:`top_engine_tree_views`)
+     - 2026-12-20
+     - ``59f9fe8``
+     - clock tree with the views' tree paths at the port registers' mean; global route did not converge, 19,583 overflow after 10 rounds
+     - -966.9 (tree)
+     - -449.0 (tree)
+     - +10.0 (FF +9.8)
+     - 19,583 (global route)
+     -
+     -
+     -
+   * - ``engine_droute_glibc1`` (:doc:`engine_route_memory`)
+     - 2026-12-20
+     - ``fd894d4``
+     - detailed route, killed by the kernel at 60% of the first round (39 GB)
+     -
+     -
+     -
+     -
+     -
+     - 171,118
+     -
+   * - ``engine_droute_glibc2`` (:doc:`engine_route_memory`)
+     - 2026-12-20
+     - ``fd894d4``
+     - detailed route, stopped at 70% of the first round with 47.1 GB
+     -
+     -
+     -
+     -
+     - 129,855 markers at 60%
+     - 171,118
+     -
+   * - ``engine_droute_jemalloc`` (:doc:`engine_route_memory`)
+     - 2026-12-20
+     - ``fd894d4``
+     - detailed route with jemalloc, stopped at 80% of the first round (peak 42 GB)
+     -
+     -
+     -
+     -
+     - 182,478 markers at 80%
+     - 171,118
+     -
+   * - ``bench_time`` (:doc:`bench_time`)
+     - 2026-12-20
+     - ``a639bda``
+     - both benches at 2 threads: 37.8 s of runs on a quiet machine, 44 to 49 s under load
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``function_3af760e`` (:doc:`second_picture`)
+     - 2026-12-20
+     - ``3af760e``
+     - lock, design, bench, coverage and mutants of both levels at 2 threads; all pass, figures unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``engine_place_a7ceb2f``
+     - 2026-12-20
+     - ``a7ceb2f``
+     - placement, with the port reset copy and the unit copy fix, 4 threads
+     - -974
+     - -4,342
+     - +10.25
+     -
+     -
+     - 172,779
+     - 65.41%
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early
