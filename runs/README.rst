@@ -688,6 +688,17 @@ were not kept, and their commits were not recorded.
      - 182,478 markers at 80%
      - 171,118
      -
+   * - ``engine_droute_first`` (:doc:`engine_route_memory`)
+     - 2026-12-21
+     - ``fd894d4`` RTL, ``e2383f0`` flow
+     - detailed route with jemalloc, two rounds (limit 1), fillers; 2 h 6 min, peak 47.7 GB
+     -
+     -
+     -
+     -
+     - 175,311 markers (249,586 after the first round)
+     - 171,118 and 140,116 fillers
+     -
    * - ``bench_time`` (:doc:`bench_time`)
      - 2026-12-20
      - ``a639bda``

@@ -1,5 +1,5 @@
-Engine detailed route: memory and the first round
-==================================================
+Engine detailed route: memory and the first pass
+=================================================
 
 The engine of ``engine_route_pins`` (``fd894d4``, macro pins on the M4
 tracks) was taken from its global route into the detailed router again,
@@ -95,10 +95,20 @@ jemalloc run was therefore stopped at 80% and started again with one round
 (``DETAILED_ROUTE_ITERATIONS=1``) as a first pass, meant to give a routed
 database with its markers for the final stage and the sign-off run. The
 router counts that limit as its last round and not as a number of rounds,
-so the run went on into a second round.
+so the run went on into a second round. It ended after both, in 2 h 6 min,
+with a peak of 47.7 GB in the second round, and the stage placed its
+fillers and passed its placement and antenna checks::
 
-The first round's markers lie on M2 to M4, where the cells' pins and the
-SRAMs' pins are, and few lie on M5 and M6::
+    [INFO DRT-0199]   Number of violations = 175311.
+    [INFO DRT-0267] cpu time = 16:21:22, elapsed time = 02:06:23, memory = 5405.16 (MB), peak = 47746.98 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO DPL-0001] Placed 140116 filler instances.
+
+The kit's LEF has no antenna rules, so the antenna figure says nothing.
+The second round took the markers from 249,586 to 175,311 (30% fewer).
+
+The markers lie on M2 to M4, where the cells' pins and the SRAMs' pins
+are, and few lie on M5 and M6. After the first round::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     CutSpcTbl            0      0      0      0      0   4358      0   2200      0    158      0
@@ -107,8 +117,64 @@ SRAMs' pins are, and few lie on M5 and M6::
     Short                0      3  46492   2502  13516    280  11708    142    545     23    466
     eolKeepOut           0      0  57156      0  22525      0  19834      0   1428      0    156
 
+After the second round the shorts on M2 fell from 46,492 to 29,007 and
+the end-of-line keep-outs on M2 from 57,156 to 33,459, while those on M4
+rose (shorts 11,708 to 12,681, keep-outs 19,834 to 21,339).
+
 The engine routes on M2 to M6 at 65% utilization, with M6 half taken by
 the top's bus bands, so the lower layers carry most of its 1,441 mm of
 wire (M2 318 mm, M3 449 mm, M4 406 mm, M5 134 mm, M6 135 mm). Global route
 had no overflow on these layers, but the first round's markers show that
 the detailed router needs more room there.
+
+Final stage, GDS and views
+--------------------------
+
+.. image:: engine_droute_first.png
+
+The routed engine with its fillers, which cover every row, and its ten
+SRAMs. The routed database of ``engine_droute_first`` went through the final
+stage of the head's flow with the ECO stage left out (``11_eco.odb`` is a
+link to ``10_route.odb``), then the GDS stream-out and the views, one
+session a corner. From ``final.log``, with all three corners loaded::
+
+    11_final functional SS: setup WNS -1458.9 ps, TNS -6773.8 ns, hold WNS -126.5 ps
+    11_final functional TT: setup WNS -837.7 ps, TNS -1456.6 ns, hold WNS -125.2 ps
+    11_final functional FF: setup WNS -518.7 ps, TNS -266.8 ns, hold WNS -129.8 ps
+
+The worst setup path is the fetch's assembly copy into ``window_left``, as
+at placement, now 311 ps worse than after global route, since the
+router's detours and shorts stand in the extracted wires. The hold misses
+are the shift paths that the ECO stage is meant to repair. The stream-out
+gave ``final.gds: 197 cells, 0 errors``. In the views' sessions the port
+registers' mean arrival is 587.2, 444.5 and 363.6 ps at SS, TT and FF
+(603.4 ps at SS after the tree), and the view gives ``cmd_ready`` 1,439 ps
+after the clock pin at SS.
+
+A first part of the engine's sign-off ran on these files from a checkout
+of ``fd894d4``, whose RTL the netlist holds (``signoff run --only
+placement,macros,grid,routing,antenna,size,structure,crossings`` and
+``--only timing``, 4 cores each). Results at the time of writing::
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  size         1 of 2 items passed, 84 s
+            fail cells: 1.6207e+05 cells (at most 72000), buffers and ties aside; 48000 planned
+    PASS  placement    4 of 4 items passed, 101 s
+    PASS  structure    6 of 6 items passed, 105 s
+    PASS  grid         7 of 7 items passed, 140 s
+    PASS  crossings    2 of 2 items passed, 256 s
+    PASS  macros       15 of 15 items passed, 609 s
+
+The routing and timing groups had not ended when these records were
+written, and the function, equivalence, power, IR, DRC and LVS checks were
+not run. A whole ``signoff run`` of the engine is still to be made. This
+database has 175,311 router markers, so the routing and DRC checks cannot
+pass on it.
+
+Not done
+--------
+
+- The ECO stage has not run, so the shift-mode hold misses are left.
+- No more rounds of the detailed route. The markers need room on M2 to
+  M4 first (utilization or the layer plan), not more rounds.
+- The top was not placed against these views.

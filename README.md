@@ -16,9 +16,9 @@ The design is not signed off. The function of both levels is closed against
 the model and the throughput goals are met. The engine misses timing by
 about 0.84 to 0.97 ns at placement and is about seven times its planned
 size. Its detailed route fits the machine's 48 GB only with jemalloc and
-with nothing else running (46.3 GB at the peak of its first round), and
-that round leaves about 250,000 markers on M2 to M4, so the engine is not
-routed clean and has no signed-off GDS. The top has a clock tree against
+with nothing else running (47.7 GB at its peak), and two rounds leave
+175,311 markers on M2 to M4, so the engine is routed but not clean. Its
+first GDS and views come from that database. The top has a clock tree against
 views of the globally routed engine, but its global route does not
 converge. No full `signoff run` has been made, and the RTL is not frozen.
 
@@ -40,7 +40,8 @@ placed engine from `engine_place_a7ceb2f`.
 | top setup WNS | at least -56 ps at placement | -966.9 ps after the tree against views of the globally routed engine, from its old `cmd_ready` path (1,595 ps from the clock pin); -286.8 ps after global route against placed views (`top_groute_south`) | `top_views_gr` | `59f9fe8` |
 | hold at placement | at least 0 | engine +10.25 ps, top +31.77 ps at SS (`top_place_stitch`) | `engine_place_a7ceb2f` | `a7ceb2f` |
 | engine after clock tree and global route | no overflow | functional setup -1,118 ps after the tree; no overflow, functional setup -1,147 ps and hold -152 ps (SS), -137 ps (FF) after global route | `engine_route_pins` | `fd894d4` |
-| engine detailed route | no marker | 249,586 markers after the first round (M2 to M4), peak 46.3 GB with jemalloc; twenty rounds do not fit in a session | `engine_droute_first` | `fd894d4` RTL, `e2383f0` flow |
+| engine detailed route | no marker | 175,311 markers after two rounds (249,586 after the first), mostly M2 to M4, peak 47.7 GB with jemalloc; twenty rounds do not fit in a session | `engine_droute_first` | `fd894d4` RTL, `e2383f0` flow |
+| engine after routing (extracted, functional) | 0 at sign-off | setup -1,458.9 ps SS (TNS -6,774 ns), -518.7 ps FF; hold -126.5 ps SS, -129.8 ps FF (shift paths, ECO not run); a first GDS streams with 0 errors | `engine_droute_first` | as above |
 | top global route | no overflow | 19,583 after 10 rounds with 5,488 hold buffers in the strips (the top's registers at 1,020 ps behind the engines' port registers) | `top_views_gr` | `59f9fe8` |
 | engine cells | about 24,000 (size check 72,000) | 166,460 after synthesis, 172,779 placed | `engine_place_a7ceb2f` | `a7ceb2f` |
 | top cells | about 14,000 | 13,241 after synthesis, 17,630 placed, 21,765 after global route | `top_place_stitch`, `top_groute_south` | `3e89969`, `32a4d15` |
@@ -55,7 +56,8 @@ placed engine from `engine_place_a7ceb2f`.
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 with the 39-column extra bench, 19 of 20 in control; 26 of 30 by the main bench alone, which binds at a release | `function_3af760e` | `3af760e` |
 | bench time, both levels | under 40 s | 37.8 s on a quiet machine, 44 to 49 s under load (run record of the bench time) | `bench_time` | `a639bda` |
 | project checks | pass | floorplan check open on the listed utilization, SLVT and reset X pass on the head's placed engine; scan shift and clock checks last ran on the trial tree (`project_checks_fc2960e`), flat timing has no SPEF yet | `engine_place_a7ceb2f` | `a7ceb2f` |
-| DRC, LVS, IR drop, power, full `signoff run` | per the limits | not run, no level is routed clean | | |
+| partial `signoff run` of the routed engine | pass | size fails (162,070 cells against 72,000); placement, structure, grid, crossings and macros pass; antenna N/A (no rules in the kit); routing and timing had not ended at landing | `engine_droute_first` | `fd894d4` |
+| DRC, LVS, IR drop, power, full `signoff run` | per the limits | not run | | |
 
 ## What is closed and what is open
 
@@ -96,12 +98,12 @@ reads them until sign-off times the routed levels.
 - Engine route: with glibc's allocator the router was killed by the kernel
   in its first round, since it kept each quarter's memory. With jemalloc
   the first round peaks at 46.3 GB of the machine's 48 GB and leaves
-  249,586 markers, mostly on M2 to M4. A first pass with fewer rounds was
-  started to get a routed database for the final stage and a sign-off run;
-  its result is in the run record of the engine route's memory. The post-route ECO stage
-  has not run yet. So there is no clean GDS, no views from a routed engine,
-  no full `signoff run` and no RTL freeze, and `make signoff` has not run
-  to its end.
+  249,586 markers, mostly on M2 to M4. A first pass of two rounds left
+  175,311, and its final stage, GDS and views were made from it (run
+  record of the engine route's memory and first pass). The markers need
+  room on the lower layers, not more rounds. The post-route ECO stage has
+  not run yet. So there is no clean GDS, no full `signoff run` and no RTL
+  freeze, and `make signoff` has not run to its end.
 - Top: against views of the globally routed engine, the engine's old
   `cmd_ready` left 1,595 ps after its clock pin through the fanout of the
   pin's reset register. The head's engine closes its ports on a copy of
