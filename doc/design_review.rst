@@ -85,7 +85,7 @@ test failed on the design before the fix.
    * - R12
      - The first synthesis of the engine gave about 160,000 cells (about 18,000 um2 of cells) against the plan's 24,000. The plan's 158 x 93 um outline cannot hold them, and global placement there stops at several times the available density.
      - high
-     - Open. The trial placements use an outline of 265.3 x 156.1 um, the plan's 1.7:1 shape and comb scaled to the measured area, and the top is scaled to match. The outline is fixed at RTL freeze from the measured area. The causes (wide sample windows and per-lane logic held in flops) are listed in the run records.
+     - The cell count stays open. The outline is sized from the measured area, keeping the plan's 1.7:1 shape and comb: 297.0 x 174.7 um for 50% utilization at placement (65% at the first trial outline of 265.3 x 156.1 um), and the top is scaled to match. The causes (wide sample windows and per-lane logic held in flops) are listed in the run records.
      - signoff's size check and the engine sizing records in runs/.
    * - R13
      - Row r - 1 has written columns 0 to 5 and stalls. Row r finishes column 4 and pulses ``ctu_done``. The interlock needs some cycles to lower ``ctu_allow``, so an engine that starts a CTU whenever ``ctu_allow`` is high starts column 5 on the permission for column 4 and loads record 6, which still holds row r - 2. The same happens at a change of row.
@@ -103,7 +103,7 @@ test failed on the design before the fix.
      - Every stream port has its own gate in its strip, a chain of two flops that the raw ``core_rst_n`` closes at once. The gates take the synchronized reset one edge late through ``ports_release`` and open after the engines' pin registers and the strip slices have left reset. The first transfer is at the sixth ``core_clk`` edge after ``core_rst_n`` rises.
      - Top bench, every run: ``cmd{e}_ready`` and ``rec{e}_valid`` low at the assertion, at every edge of the reset and through the fifth edge after it. Top bench run ``core_reset``: a block command held across the release, with resets at two points of the picture. Engine bench run ``reset``: ``cmd_ready`` and ``rec_valid`` at every edge of the reset, and a head beat held across the release.
    * - R16
-     - At the trial outline the residual pairs face 7 um channels, and each macro keeps 1.08 um free. The detailed router found no path in every worker along the pin edges of residual banks 0, 2 and 3 and of the east neighbor banks (``DRT-0255``), which ends the route. Global route needed overflow in the channel between banks 2 and 3, and the clock nets that detoured there cost 250 ps of hold.
+     - At the first trial outline the residual pairs face 7 um channels, and each macro keeps 1.08 um free. The detailed router found no path in every worker along the pin edges of residual banks 0, 2 and 3 and of the east neighbor banks (``DRT-0255``), which ends the route. Global route needed overflow in the channel between banks 2 and 3, and the clock nets that detoured there cost 250 ps of hold.
      - high
      - The channels are 10 um and each macro keeps 2.16 um free on its east and west sides, inside the same outline, which the lane band gives up. Global route then had no overflow and hold was -73 ps at FF (run ``engine_route_channels``), but the router still stopped at two pin edges. Every SRAM pin had lain between two M4 tracks, so each macro now moves by whole rows until its M4 pins are on the tracks, and the router then passed the point where it had stopped (run ``engine_route_pins``). The comb split around the lane array, the architecture's other option, is not tried.
      - The engine's global route (no overflow, the stage fails otherwise) and detailed route, run records of the engine route of ``a2ddc8a`` and with the wider channels; the floorplan check's keep-out item.

@@ -2,8 +2,8 @@ Integration notes
 =================
 
 ``intra_top`` is delivered as a hard block in ASAP7, planned at about
-407 x 204 um and placed today at a trial outline of 622.728 x 331.290 um
-(specification, section Trial outline). The outline is fixed at RTL freeze. It
+407 x 204 um and placed at 686.124 x 368.550 um, since the engine is sized
+from its measured area (specification, section Engine outline). It
 contains four row engines and the shared logic of the intra prediction and
 reconstruction block. Its ports, command and reconstruction formats, registers
 and resets are specified in the interface specification. These notes give what

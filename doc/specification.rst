@@ -210,7 +210,7 @@ north-east engine, with every pin on the west edge, which faces the spine.
   ``luma_store_1``, stacked, pins facing the lane array), then the four
   residual banks as two mirrored pairs. Each pair faces one shared channel
   that holds both banks' registers. The plan's 7 um was widened to 10 um at
-  the trial outline (review table, R16).
+  the first larger outline (review table, R16).
 - The lane array, the neighbor banks and the scheduler lie between the comb
   and the port band. The neighbor banks sit in the middle of the lane array,
   with the loop's stages around them.
@@ -374,27 +374,30 @@ Top:
   top's own 14,000 cells need about 2,200 um2 with hold buffers, so the top is
   bounded by wiring and pins, not by area.
 
-Trial outline
-~~~~~~~~~~~~~
+Engine outline
+~~~~~~~~~~~~~~
 
 The first synthesis replaced the cell estimate above. The engine maps to
-about 156,000 cells and 18,400 um2 of standard cells at eight lanes (run
-records, engine sizing), more than six times the planned 24,000 cells. The
-plan's 158 x 93 um outline cannot hold them, and global placement there
-stops at several times the available density. Until the engine's area is
-brought down, the trial placements use an outline scaled to the measured
-area:
+about 166,000 cells and 22,000 um2 of placed standard cells at eight lanes
+(run records, engine sizing), more than six times the planned 24,000 cells.
+The plan's 158 x 93 um outline cannot hold them, so the outline is sized
+from the measured area:
 
-- The engine is 265.302 x 156.060 um, the plan's 1.7:1 shape. The comb, the
-  port band, the M6 bands (each one sixth of the height, centred at one third
-  and two thirds) and the pin groups (as shares of the edge) scale with it.
+- At 51% utilization (standard-cell area over the core less the macros) the
+  22,010 um2 of placed cells need 43,200 um2 beside the 7,295 um2 of
+  macros. We take 50% at placement, so that the clock tree and the hold
+  repair can add a point, and 44,000 um2 of free core.
+- The engine is 297.000 x 174.690 um (5,500 sites by 647 rows), the plan's
+  1.7:1 shape, with a core of 295.92 x 173.61 um inside the 0.54 um margin.
+  The comb, the port band, the M6 bands (each one sixth of the height,
+  centred at one third and two thirds) and the pin groups (as shares of the
+  edge) scale with it.
 - The top is derived from the engine by its floorplan settings:
-  2 x (0.54 + 8 + 265.302) + 75 um wide and 2 x (0.54 + 4 + 156.06) + 10 um
-  high, 622.728 x 331.290 um on the placement grid, with the 10 um channel
+  2 x (0.54 + 8 + 297) + 75 um wide and 2 x (0.54 + 4 + 174.69) + 10 um
+  high, 686.124 x 368.550 um on the placement grid, with the 10 um channel
   between the engines of a column kept.
-- At this outline the engine's utilization is above the 56% cap (run
-  records, engine placement), so the outline is not the one frozen at RTL
-  freeze. The review table keeps this change as R12.
+- The first placement at this outline gives 50.28% (run records, engine
+  placement). The review table keeps the change of outline as R12.
 
 Above-line store:
 

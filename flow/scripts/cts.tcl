@@ -189,9 +189,15 @@ foreach flop $port_flops {
     set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
   }
 }
+# The clock gates on the branch stay in place but are not marked
+# dont_touch. Hold repair on a gate's enable (above_rvalid) otherwise stops
+# with RSZ-3009, since the only load that it would buffer sits on a
+# dont_touch cell. The nets of the branch stay dont_touch.
 foreach inst $branch_insts {
   $inst setPlacementStatus FIRM
-  set_dont_touch [get_cells [$inst getName]]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 foreach net $branch_nets {
   set_dont_touch [get_nets [$net getName]]
@@ -210,7 +216,9 @@ if {$cts_setup_passes > 0} {
   repair_timing -setup -repair_tns 0 -max_passes $cts_setup_passes
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 

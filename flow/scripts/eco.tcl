@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 # miss is listed, and the hold repair may take setup slack where it must.
 global_route -start_incremental
 repair_design
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+set_dont_use [get_lib_cells $hold_cells]
 
 # Unchanged cells are locked while the new and resized cells are legalized,
 # and placed again after it.
@@ -91,6 +93,10 @@ puts "ECO: $changed cells new, resized or moved; $destroyed of [dict size $touch
 global_route -end_incremental -congestion_report_file $out_dir/11_eco_congestion.rpt
 
 # ROUTE
+# DETAILED_ROUTE_ITERATIONS cuts the rounds here as in the route stage.
+if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
+  set detailed_route_iterations $::env(DETAILED_ROUTE_ITERATIONS)
+}
 detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
 write_db $out_dir/11_eco_routed.odb
 if {[check_antennas -report_file $out_dir/11_antenna.txt]} {

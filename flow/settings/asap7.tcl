@@ -44,6 +44,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # SLVT cells and took that flavor past its quarter of the cells.
 lappend dont_use_cells BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
+# The kit's delay cells are barred with the other xp sizes, but one gives
+# about the delay of three to five buffers in the same area. Hold repair
+# takes them, so that an input that needs 50 to 60 ps of hold (5% of a
+# 1 ns clock path at the top) gets one or two cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L

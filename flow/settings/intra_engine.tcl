@@ -15,11 +15,14 @@ set abc_buffer_fanout 48
 # FLOORPLAN
 # The plan's outline of about 158 x 93 um holds the planned 24,000 cells.
 # The first synthesis gave about 160,000, which cannot be placed there, so
-# the trial outline keeps the plan's 1.7:1 shape and comb and is scaled to
-# the measured cell area (see the engine sizing record in runs). The
-# outline is fixed at RTL freeze from the measured area.
-set die_height 156.060
-set die_width 265.302
+# the outline keeps the plan's 1.7:1 shape and comb and is sized from the
+# measured cell area. At 22,010 um2 of placed cells, 50% needs 44,000 um2
+# beside the 7,295 um2 of macros, which 647 rows of 5,500 sites give
+# (51,375 um2 of core inside the margin), so the tree and the repairs can
+# add a point before the 51% of the specification (see the engine sizing
+# record in runs).
+set die_height 174.690
+set die_width 297.000
 set core_margin 0.54
 set block_lefs {}
 set macro_script flow/scripts/engine_macros.tcl
