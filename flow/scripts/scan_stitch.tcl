@@ -126,11 +126,48 @@ foreach {clock chains} $scan_chains {
   set count [llength $placed]
   set orders {}
   if {$scan_order eq "rows"} {
-    set placed [lsort -integer -index 2 $placed]
-    for {set index 0} {$index < [llength $chains]} {incr index} {
-      set first [expr {$index * $count / [llength $chains]}]
-      set last [expr {($index + 1) * $count / [llength $chains] - 1}]
-      lappend orders [snake [lrange $placed $first $last] $strip 0]
+    # CHAIN ENDS
+    # scan_in and scan_out put a chain's first and last flop on port paths,
+    # so both are pin registers (a flop whose D is an input port), which
+    # the port branch clocks. A flop of a gated branch there lay up to
+    # 100 ps from the port registers' mean arrival.
+    set pin_registers {}
+    set others {}
+    foreach item $placed {
+      set net [[[lindex $item 0] findITerm D] getNet]
+      set from_port 0
+      if {$net ne "NULL" && ![dict exists $followers [lindex $item 0]]} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set from_port 1
+          }
+        }
+      }
+      if {$from_port} {
+        lappend pin_registers $item
+      } else {
+        lappend others $item
+      }
+    }
+    set chain_count [llength $chains]
+    if {[llength $pin_registers] < 2 * $chain_count} {
+      utl::error FLW 26 "[llength $pin_registers] pin registers on $clock, fewer than two per chain"
+    }
+    set pin_registers [lsort -integer -index 2 $pin_registers]
+    set ends {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+      set group [lrange $pin_registers [expr {$index * [llength $pin_registers] / $chain_count}] \
+        [expr {($index + 1) * [llength $pin_registers] / $chain_count - 1}]]
+      lappend ends [list [lindex $group 0] [lindex $group end]]
+      lappend others {*}[lrange $group 1 end-1]
+    }
+    set placed [lsort -integer -index 2 $others]
+    set count [llength $placed]
+    for {set index 0} {$index < $chain_count} {incr index} {
+      set first [expr {$index * $count / $chain_count}]
+      set last [expr {($index + 1) * $count / $chain_count - 1}]
+      lassign [lindex $ends $index] head tail
+      lappend orders [concat [list [lindex $head 0]] [snake [lrange $placed $first $last] $strip 0] [list [lindex $tail 0]]]
     }
   } elseif {$scan_order eq "columns"} {
     set columns [block_columns $block $block_masters]
