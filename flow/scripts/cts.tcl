@@ -96,6 +96,11 @@ if {[llength $columns] > 1} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -repair_clock_nets
 detailed_placement
 
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Leaf buffers of the tree below a net, through every buffer on it: the
 # tree's own, the delay buffers that balance it, the column branches and
 # those that repair its long wires. A leaf drives registers or clock gates.
@@ -175,6 +180,47 @@ report_clock_skew
 # engine can be held to the same arrival.
 source flow/scripts/port_arrival.tcl
 set port_flops [port_registers]
+
+# PORT REGISTER BALANCE
+# signoff holds every port register to 5% of the period (55.5 ps) from
+# their mean clock arrival, and routing spreads them further. A port
+# register more than 25 ps from the mean at the slow corner therefore
+# moves to the clock net of the nearest port register within 10 ps of it.
+set slow [lindex $corners 0]
+set arrival [dict create]
+foreach flop $port_flops {
+  set pin [sta::find_pin [get_full_name $flop]/CLK]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {[dict exists $arrivals core_clk]} {
+    dict set arrival $flop [expr {[lindex [dict values [dict filter [dict get $arrivals core_clk] key $slow]] 0] * 1e12}]
+  }
+}
+if {[dict size $arrival]} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+  set centred [dict keys [dict filter $arrival script {flop time} {expr {abs($time - $mean) <= 10}}]]
+  dict for {flop time} $arrival {
+    if {abs($time - $mean) <= 25} continue
+    set inst [sta::sta_to_db_inst $flop]
+    lassign [centre_of $inst] x y
+    set best ""
+    set best_distance Inf
+    foreach other $centred {
+      lassign [centre_of [sta::sta_to_db_inst $other]] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    set pin [$inst findITerm CLK]
+    set net [[[sta::sta_to_db_inst $best] findITerm CLK] getNet]
+    $pin disconnect
+    $pin connect $net
+    puts [format "Port register %s moved from %.1f ps to the clock net %s, %.1f um away" [$inst getName] $time [$net getName] [expr {$best_distance / $units}]]
+  }
+  estimate_parasitics -placement
+}
 set branch_insts {}
 set branch_nets {}
 foreach flop $port_flops {
@@ -216,9 +262,7 @@ if {$cts_setup_passes > 0} {
   repair_timing -setup -repair_tns 0 -max_passes $cts_setup_passes
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_dont_use [get_lib_cells $hold_cells]
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -42,9 +42,7 @@ foreach inst [$block getInsts] {
 # miss is listed, and the hold repair may take setup slack where it must.
 global_route -start_incremental
 repair_design
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-set_dont_use [get_lib_cells $hold_cells]
+repair_hold
 
 # Unchanged cells are locked while the new and resized cells are legalized,
 # and placed again after it.

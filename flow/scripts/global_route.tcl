@@ -42,9 +42,7 @@ if {$global_route_repair} {
   # the kit's 320 ps is set on the whole design for this repair.
   set_max_transition 320 [current_design]
   repair_design
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-  set_dont_use [get_lib_cells $hold_cells]
+  repair_hold
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/9_congestion_incremental.rpt
   write_guides $out_dir/9_route.guide

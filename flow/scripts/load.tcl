@@ -120,3 +120,16 @@ proc column_of {columns x} {
   }
   return $best
 }
+
+# Hold is first repaired only where setup allows, so that the delay goes
+# on a branch with slack to spare: a port's input ahead of a mux rather
+# than the mux's output, which an engine's cmd_ready also passes. What is
+# left is then repaired at the cost of setup. The kit's delay cells are
+# free for this repair only.
+proc repair_hold {} {
+  global hold_cells hold_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  set_dont_use [get_lib_cells $hold_cells]
+}
