@@ -112,3 +112,8 @@ test failed on the design before the fix.
      - medium
      - Reconstruction marks the unit's CTU as closed when the CTU's last block (``ctu_last``) leaves it, and after that a unit change copies only the right column, as at any new CTU.
      - Engine bench run ``cclm``: a CTU of row 1 in a picture one CTU wide, with a 32x32 CCLM chroma block in every unit, played twice with no reset between and checked against the model both times (run record of the second picture).
+   * - R18
+     - At the engine outline of 297 um, engine 3's ``cmd_ready`` leaves 1,049 ps after the engine's clock pin, crosses the spine and the west engine (about 370 um, 552 ps of buffered wire) and drives the enables of all 129 flops of its strip slice. Setup misses by 207 ps after the top's tree (run record of the top at the new outline). Engines 0 and 1 cross their own engine the same way.
+     - medium
+     - A second two-entry slice per command bus in the spine, beside the engine's pins, so that the strip slice sees only a registered ``in_ready``. One more cycle of latency on the command path and no change at the ports. The top's ``scan_out`` bits of the engines' chains are gated by ``test_mode``, as ``scan_in`` is, so that no functional path runs from an engine's last scan flop to the south edge (-219 ps).
+     - Every run of the top bench (``ctu_cycles`` unchanged at 13,190), the top's flow after its tree and global route.

@@ -242,7 +242,7 @@ The top is about 407 x 204 um (2:1). From west to east:
      - north-west (MY) and south-west (R180), 10 um apart
    * - spine
      - 75 um
-     - above-line banks in two groups of three (north and south). Between the groups: the arbiter, the interlock, the core reset synchronizer, the core's configuration registers and the spine slices of engines 0 and 1. Register block at the north end beside the AHB pins
+     - above-line banks in two groups of three (north and south). Between the groups: the arbiter, the interlock, the core reset synchronizer, the core's configuration registers, the reconstruction spine slices of engines 0 and 1 and the command spine slices of all four engines. Register block at the north end beside the AHB pins
    * - east engines
      - 158 um
      - north-east (R0) and south-east (MX), 10 um apart
@@ -256,7 +256,12 @@ in a register-to-register cycle. The reconstruction buses of engines 0 and 1
 cross the spine and an east engine as well, about 340 um, so they have a
 second slice in the spine beside the engine's pins (``u_rec_spine_slice_0``
 and ``_1``). The engine's view asks for ``rec_ready`` early in the cycle,
-which leaves too little of it for that distance.
+which leaves too little of it for that distance. Every command bus has a
+second slice in the spine as well (``u_cmd_spine_slice_0`` to ``_3``),
+because the engine's ``cmd_ready`` leaves late in its cycle and would
+otherwise run across an engine into the enables of the strip slice. The
+strip slice then sees only the spine slice's registered ``in_ready``. The
+spine slices add one cycle of latency to a bus and none to its throughput.
 
 We place by regions: each slice, gate and control block is fenced with its
 flops and with the gates that feed only them, found by connection after

@@ -38,9 +38,10 @@ align_pins_to_tracks $banks
 # Command slices and their port gates fill the west strip, and
 # reconstruction slices and theirs the east strip at their pins. The
 # arbiter, the interlock, the above-line store's registers, the core reset
-# synchronizer, the core's configuration registers and the spine slices of
-# engines 0 and 1 sit between the SRAM groups, at the engines' above-line
-# and reconstruction pins and between both strips. The
+# synchronizer, the core's configuration registers, the reconstruction
+# spine slices of engines 0 and 1 and the command spine slices of all four
+# sit between the SRAM groups, at the engines' pins and between both
+# strips. The
 # register block is at the north end of the spine beside the AHB pins. The
 # regions are inclusive, so other logic may share them. The placer keeps
 # only a group's members in its region, so each region gets a group of the
@@ -53,7 +54,7 @@ set regions [list \
   command_slices [list $core_left $core_bottom $engine_west $core_top] {*u_cmd_slice_* *u_cmd_gate_* cmd_enable*} \
   reconstruction_slices [list $east_strip_left $core_bottom $core_right $core_top] {*u_rec_slice_* *u_rec_gate_*} \
   spine_control [list $spine_left $group_top $spine_right [lindex $group_bottoms 1]] \
-    {*u_above_line_arbiter.* *u_row_interlock.* *u_above_line_store.* *u_core_reset_sync.* *u_config_crossing.cfg_* *u_rec_spine_slice_*} \
+    {*u_above_line_arbiter.* *u_row_interlock.* *u_above_line_store.* *u_core_reset_sync.* *u_config_crossing.cfg_* *u_rec_spine_slice_* *u_cmd_spine_slice_*} \
   registers [list $spine_left [expr {[lindex $group_bottoms 1] + $bank_height}] $spine_right $core_top] {*u_ahb_registers.*}]
 foreach {name box patterns} $regions {
   set region [odb::dbRegion_create $block $name]

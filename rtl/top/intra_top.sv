@@ -96,7 +96,11 @@ module intra_top (
   logic [1:0]        spine_rec_valid;     // engines 0 and 1, between their two slices
   logic [1:0]        spine_rec_ready;
   logic [1:0][109:0] spine_rec_word;
+  logic [3:0]        spine_cmd_valid;     // between each engine's two command slices
+  logic [3:0]        spine_cmd_ready;
+  logic [3:0][128:0] spine_cmd_word;
   logic [31:0]       engine_scan_in;
+  logic [31:0]       engine_scan_out;
 
   logic [3:0]        above_req;
   logic [3:0]        above_write;
@@ -255,9 +259,9 @@ module intra_top (
     .in_valid  (cmd_offered[0]),
     .in_ready  (cmd_slice_ready[0]),
     .in_data   (cmd_word[0]),
-    .out_valid (engine_cmd_valid[0]),
-    .out_ready (engine_cmd_ready[0]),
-    .out_data  (engine_cmd_word[0])
+    .out_valid (spine_cmd_valid[0]),
+    .out_ready (spine_cmd_ready[0]),
+    .out_data  (spine_cmd_word[0])
   );
 
   port_slice #(
@@ -268,9 +272,9 @@ module intra_top (
     .in_valid  (cmd_offered[1]),
     .in_ready  (cmd_slice_ready[1]),
     .in_data   (cmd_word[1]),
-    .out_valid (engine_cmd_valid[1]),
-    .out_ready (engine_cmd_ready[1]),
-    .out_data  (engine_cmd_word[1])
+    .out_valid (spine_cmd_valid[1]),
+    .out_ready (spine_cmd_ready[1]),
+    .out_data  (spine_cmd_word[1])
   );
 
   port_slice #(
@@ -281,9 +285,9 @@ module intra_top (
     .in_valid  (cmd_offered[2]),
     .in_ready  (cmd_slice_ready[2]),
     .in_data   (cmd_word[2]),
-    .out_valid (engine_cmd_valid[2]),
-    .out_ready (engine_cmd_ready[2]),
-    .out_data  (engine_cmd_word[2])
+    .out_valid (spine_cmd_valid[2]),
+    .out_ready (spine_cmd_ready[2]),
+    .out_data  (spine_cmd_word[2])
   );
 
   port_slice #(
@@ -294,6 +298,63 @@ module intra_top (
     .in_valid  (cmd_offered[3]),
     .in_ready  (cmd_slice_ready[3]),
     .in_data   (cmd_word[3]),
+    .out_valid (spine_cmd_valid[3]),
+    .out_ready (spine_cmd_ready[3]),
+    .out_data  (spine_cmd_word[3])
+  );
+
+  // COMMAND SPINE SLICES
+  // Every command bus crosses an engine, and those of engines 2 and 3 the
+  // spine as well. A second slice beside each engine's pins takes the
+  // engine's cmd_ready, which otherwise ran that distance into the enables
+  // of the strip slice, so the strip slice sees only a registered in_ready.
+  port_slice #(
+    .WIDTH (129)
+  ) u_cmd_spine_slice_0 (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .in_valid  (spine_cmd_valid[0]),
+    .in_ready  (spine_cmd_ready[0]),
+    .in_data   (spine_cmd_word[0]),
+    .out_valid (engine_cmd_valid[0]),
+    .out_ready (engine_cmd_ready[0]),
+    .out_data  (engine_cmd_word[0])
+  );
+
+  port_slice #(
+    .WIDTH (129)
+  ) u_cmd_spine_slice_1 (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .in_valid  (spine_cmd_valid[1]),
+    .in_ready  (spine_cmd_ready[1]),
+    .in_data   (spine_cmd_word[1]),
+    .out_valid (engine_cmd_valid[1]),
+    .out_ready (engine_cmd_ready[1]),
+    .out_data  (engine_cmd_word[1])
+  );
+
+  port_slice #(
+    .WIDTH (129)
+  ) u_cmd_spine_slice_2 (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .in_valid  (spine_cmd_valid[2]),
+    .in_ready  (spine_cmd_ready[2]),
+    .in_data   (spine_cmd_word[2]),
+    .out_valid (engine_cmd_valid[2]),
+    .out_ready (engine_cmd_ready[2]),
+    .out_data  (engine_cmd_word[2])
+  );
+
+  port_slice #(
+    .WIDTH (129)
+  ) u_cmd_spine_slice_3 (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .in_valid  (spine_cmd_valid[3]),
+    .in_ready  (spine_cmd_ready[3]),
+    .in_data   (spine_cmd_word[3]),
     .out_valid (engine_cmd_valid[3]),
     .out_ready (engine_cmd_ready[3]),
     .out_data  (engine_cmd_word[3])
@@ -387,6 +448,10 @@ module intra_top (
   // data is gated by test_mode and holds still in functional mode.
   assign engine_scan_in = scan_in[31:0] & {32{test_mode}};
 
+  // The chains' outputs are gated the same way, so that in functional mode
+  // no path runs from an engine's last scan flop to a scan_out port.
+  assign scan_out[31:0] = engine_scan_out & {32{test_mode}};
+
   intra_engine u_engine_0 (
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
@@ -415,7 +480,7 @@ module intra_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[7:0]),
-    .scan_out          (scan_out[7:0])
+    .scan_out          (engine_scan_out[7:0])
   );
 
   intra_engine u_engine_1 (
@@ -446,7 +511,7 @@ module intra_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[15:8]),
-    .scan_out          (scan_out[15:8])
+    .scan_out          (engine_scan_out[15:8])
   );
 
   intra_engine u_engine_2 (
@@ -477,7 +542,7 @@ module intra_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[23:16]),
-    .scan_out          (scan_out[23:16])
+    .scan_out          (engine_scan_out[23:16])
   );
 
   intra_engine u_engine_3 (
@@ -508,7 +573,7 @@ module intra_top (
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (engine_scan_in[31:24]),
-    .scan_out          (scan_out[31:24])
+    .scan_out          (engine_scan_out[31:24])
   );
 
   // The top's own chains are stitched by the flow.
