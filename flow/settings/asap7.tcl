@@ -46,9 +46,12 @@ lappend dont_use_cells BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 
 # The kit's delay cells are barred with the other xp sizes, but one gives
 # about the delay of three to five buffers in the same area. Hold repair
-# takes them, so that an input that needs 50 to 60 ps of hold (5% of a
-# 1 ns clock path at the top) gets one or two cells.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# takes the two smaller ones, so that an input that needs 50 to 60 ps of
+# hold (5% of a 1 ns clock path at the top) gets one or two cells. HB4
+# overshoots at the slow corner: two of them, placed for a fast-corner
+# miss on rec3_ready at the top, took 282 ps at SS and missed setup by
+# 219 ps.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
