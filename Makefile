@@ -75,14 +75,21 @@ $(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb $(call stamp,flow/scripts/gl
 # quarter ends. With glibc's allocator the engine's route never gave that
 # memory back and was killed at 47 GB in its third quarter; jemalloc returns
 # it (29 GB after the first quarter fell to 9 GB).
-# Debian's package libjemalloc2 gives the library.
+# Debian's package libjemalloc2 gives the library. At the engine's outline
+# of 297 x 175 um even so the last quarter of the first round passed 48 GB
+# and was killed, so the route also needs swap: 80 GB of memory and swap
+# together are checked before it starts.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
+ROUTE_MEMORY_KB := 80000000
+route_memory_check = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {exit !(total >= $(ROUTE_MEMORY_KB))}' /proc/meminfo || { echo "detailed route: less than 80 GB of memory and swap together"; exit 1; }
 $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts/route.tcl)
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	@$(route_memory_check)
 	$(ROUTE_ALLOCATOR) $(call run_openroad,route)
 $(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/stage_report.tcl)
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
+	@$(route_memory_check)
 	$(ROUTE_ALLOCATOR) CORNERS="SS FF" $(call run_openroad,eco)
 $(BUILD)/%/final.odb: $(BUILD)/%/11_eco.odb $(call stamp,flow/scripts/final.tcl)
 	CORNERS="SS TT FF" $(call run_openroad,final)

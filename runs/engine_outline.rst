@@ -123,3 +123,26 @@ minutes and was stopped, so the route keeps no capacity back.
 A repair of slew and hold on the global route's parasitics was tried at the
 top in the same session and took over 20 minutes for its slew pass alone,
 so the engine leaves it to the ECO after detailed routing, as before.
+
+Detailed route
+--------------
+
+The first detailed route of this engine (``engine_outline_droute_oom``)
+ran with jemalloc, 8 threads and nothing else on the machine, and was
+killed by the kernel in the last quarter of its first round. Each quarter
+of the larger die keeps more workers than at the trial outline::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:07:41, memory = 30822.05 (MB).
+    Completing 50% with 31572 violations.
+    elapsed time = 00:18:35, memory = 39530.56 (MB).
+    Completing 70% with 63473 violations.
+    elapsed time = 00:28:43, memory = 40461.96 (MB).
+    Completing 90% with 87365 violations.
+    elapsed time = 00:39:17, memory = 37428.38 (MB).
+    Out of memory: Killed process 15357 (openroad.bin) ... anon-rss:48980468kB
+
+The markers at each step were about half those at the trial outline
+(87,365 at 90% against 182,478). A swap file of 32 GB was added to the
+machine, and the Makefile now checks for 80 GB of memory and swap together
+before a detailed route or an ECO starts.
