@@ -251,3 +251,117 @@ the spill is empty. Where the block between is 4x4 and the reader is 4x4
 too, the entry is left out. We did not show that the remaining orders are
 unreachable, so the mutant stays an open survivor. No case was added, and
 the engine's score is unchanged (28 of 30 and 19 of 20 in ``final_eng``).
+
+Draw of 247d609
+---------------
+
+The clean-checkout CI run of ``247d609`` (``ci_247d609``) draws its mutants
+differently from ``final_eng``. It catches 29 of 30 over all modules and 19
+of 20 in control logic, against bars of 26 and 14, with three mutants proved
+equivalent and one set aside::
+
+    all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Two mutants survive. They make the same changes as mutants 3 and 105 above,
+and neither can change an output in functional operation. No case was added
+and no bench file was changed. The mutant run was not repeated. The write of
+``forward_word`` (mutant 25 above) is not in this draw, so it remains open as
+described in Mutant 25, a further search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - mutant
+     - draw
+     - change
+     - verdict
+   * - 23
+     - all
+     - bit 7 of ``8'(sum_offset_1 >> top_factor_log_1) + 8'(m)`` stuck at 1 in ``top_partial`` (``prediction_array.sv`` line 1551)
+     - changes no output, shown by a SAT proof of the mutated gates
+   * - 106
+     - control
+     - ``read_state != READ_CROSS`` stuck at 1 for ``gather_row_patch`` (``reference_fetch.sv`` line 1888)
+     - changes no output while ``test_mode`` is low, by argument, and the reloaded value was compared in every bench run
+
+Mutant 23
+~~~~~~~~~
+
+In ``mutants/mutated.v`` the mutant's select bit is ORed into bit 7 of an
+adder that adds 3 to ``sum_offset_1 >> top_factor_log_1`` and whose sum is
+compared with 1. That is group 1, lane 3 and entry 1 of the loop at lines
+1548 to 1553, as for mutant 3. The comparison has one load, the multiplexer
+that puts ``top_group[1][3]`` into the sum of entry 1, and the result of that
+multiplexer is taken only when ``top_factor_log_1`` is 1 (the condition at
+line 1550, with the factor set to ``log2w_1 - 2`` at line 1541). With a
+factor of 1 the shifted 8-bit offset is at most 127, so the sum lies between
+3 and 130. It never equals 1, and with bit 7 forced it is at least 128, so
+the comparison is false in the design and in the mutant for every state.
+
+We checked this on the netlist's own gates. The eight assignments from the
+factor's subtraction to the gated multiplexer were copied from
+``mutated.v`` into a small module, which was instantiated once with the
+select bit at 0 and once at 1. ``sat -prove`` in Yosys shows that the two
+outputs are equal for all inputs (513 variables, 1,343 clauses). With the
+gate on the factor forced open, the same proof fails with ``log2w_1`` 2 (a
+factor of 0) and ``sum_offset_1`` 254, which shows that the check can fail.
+The module was kept outside the repository.
+
+Mutant 106
+~~~~~~~~~~
+
+The mutated select drives only the multiplexer in front of the four bits of
+``gather_row_patch``. The design loads the register at line 1899 in every
+state except ``READ_CROSS`` and holds it there, because the ``cross_emit``
+branch at lines 1900 to 1912 moves only the other geometry. The mutant also
+loads it in ``READ_CROSS``, from the same expression of ``fields``. The two
+can differ only if ``fields`` changes after the last load before
+``READ_CROSS``, and that cannot happen while ``test_mode`` is low:
+
+- ``fields`` is loaded at line 2486 on a gated clock whose enable is
+  ``issue_valid && issue_ready`` (line 2480), and ``issue_ready`` requires
+  ``READ_IDLE`` (line 2509).
+- ``READ_IDLE`` leads only to ``READ_CORNER`` (line 2398), which leads to
+  ``READ_ENTRY`` or ``READ_MAIN`` (line 2406). ``READ_CROSS`` is entered only
+  from ``READ_MAIN`` (line 2424).
+- The edge that leaves ``READ_CORNER`` loads ``gather_row_patch`` from the
+  new ``fields``, and the loads in ``READ_ENTRY`` and ``READ_MAIN`` use the
+  same value.
+- ``READ_CROSS`` leads only to ``READ_DONE`` or ``READ_IDLE`` (lines 2430 to
+  2436), so ``fields`` holds until the block has finished.
+
+On entry to ``READ_CROSS`` the register therefore already holds the value
+that the mutant loads again, and its two readers (lines 1925 and 1970) see
+no difference. To confirm the argument, we added counters to a copy of the
+engine RTL kept outside the repository and ran the twelve runs on a
+Verilator build. Every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - count over the twelve runs
+     - cycles
+   * - cycles in ``READ_CROSS``
+     - 28,221
+   * - of these, ``gather_row_patch`` differs from the value reloaded from ``fields``
+     - 0
+   * - of these, it differs from the value computed from ``issue_fields``
+     - 8,113
+   * - edges outside ``READ_IDLE`` at which ``fields`` changed
+     - 0
+
+The ``pdpc`` and ``errors`` runs do not reach ``READ_CROSS``. With the
+comparison made against ``fields[13:9] >> 1`` instead, the counter reported
+a difference in every ``READ_CROSS`` cycle of ``workload`` and ``modes``, which
+shows that the comparison can fail.
+
+The third row shows what the mutant would load if ``fields`` followed
+``issue_fields``. That is the case with ``test_mode`` high, which opens every
+clock gate. The engine's function is not defined in that mode, which the
+top's ``core_reset`` run raises only during a reset, and the engine's bench
+holds it at 0. signoff sets a test-pin mutant aside only for an input that
+``[[inserted]]`` holds at 0, which covers ``scan_en`` but not ``test_mode``,
+so the mutant stays a survivor.
