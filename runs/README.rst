@@ -732,6 +732,116 @@ were not kept, and their commits were not recorded.
      -
      - 172,779
      - 65.41%
+   * - ``engine_signoff_fd894d4`` (:doc:`engine_signoff_first`)
+     - 2026-12-21
+     - ``fd894d4``
+     - whole ``signoff run`` of ``engine_droute_first``, 4 threads, 1 h 28 min: SIGNOFF FAIL, 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks, electrical and record failed
+     - -1,458.9
+     - -6,773
+     - -129.8
+     -
+     -
+     - 162,070 (size check)
+     -
+   * - ``engine_outline_place`` (:doc:`engine_outline`)
+     - 2026-12-21
+     - ``12b8fdb``
+     - placement at 297.0 x 174.7 um, 8 threads, from the synthesis of ``engine_place_a7ceb2f``
+     - -1,039.9
+     - -4,855
+     - +10.27
+     -
+     -
+     - 173,615
+     - 50.28%
+   * - ``engine_outline_tree`` (:doc:`engine_outline`)
+     - 2026-12-21
+     - ``6d600c5``
+     - clock tree, chain ends on pin registers, port register balance, hold repair where setup allows (111 hold cells)
+     - -1,081.7
+     - -5,685
+     - +9.9 SS, +3.3 FF
+     -
+     -
+     -
+     -
+   * - ``engine_outline_gr`` (:doc:`engine_outline`)
+     - 2026-12-21
+     - ``6d600c5``
+     - global route, no capacity kept back, 1 min 56 s (a second run keeping 0.2, 0.15 and 0.1 of M2 to M4 back was stopped in its ninth extra round)
+     - -1,220.3
+     - -6,450
+     - +6.7 SS, -10.0 FF
+     - 0
+     -
+     -
+     -
+   * - ``engine_outline_droute_oom`` (:doc:`engine_outline`)
+     - 2026-12-21
+     - ``6d600c5``
+     - detailed route, jemalloc, 8 threads, killed by the kernel at 49 GB in the last quarter of the first round
+     -
+     -
+     -
+     -
+     - 87,365 markers at 90%
+     -
+     -
+   * - ``engine_outline_droute`` (:doc:`engine_outline`)
+     - 2026-12-21
+     - ``247d609`` flow
+     - detailed route, one round (limit 0), 12 threads, 32 GB of swap: 32.6 min, peak 43.9 GB and 7.6 GB of swap
+     -
+     -
+     -
+     -
+     - 125,031 markers
+     -
+     -
+   * - ``engine_outline_final`` (:doc:`engine_outline`)
+     - 2026-12-21
+     - ``247d609`` flow
+     - final stage from the one-round route (ECO skipped), GDS (202 cells, 0 errors), views one session a corner
+     - -1,452.9 (extracted, functional)
+     - -7,012
+     - -14.7 SS, -34.1 FF
+     -
+     - 125,031 markers
+     - 185,193
+     - 53.57%
+   * - ``top_outline_views8`` (:doc:`top_outline`)
+     - 2026-12-21
+     - ``e2383f0`` top RTL
+     - top against views of the engine's tree stage: placement, tree, global route
+     - -366.6 (after global route)
+     - -120.7
+     - +10.9
+     - 0
+     -
+     -
+     -
+   * - ``top_outline_slices`` (:doc:`top_outline`)
+     - 2026-12-21
+     - ``8dade7a`` RTL, ``85d9d7e`` flow
+     - top with the command spine slices, against views of the engine's global route: placed +16.2 ps, tree -94.6 ps, global route -184.4 ps, one round of detailed route (6 threads), final, GDS (229 cells, 0 errors)
+     - -312.8 (extracted, functional)
+     - -68.0
+     - +26.5 SS, +5.9 FF
+     - 0
+     - 16,392 markers
+     - 17,278 (synthesis)
+     -
+   * - ``ci_247d609``
+     - 2026-12-21
+     - ``247d609``
+     - ``.ci/run`` in a clean checkout, 8 threads: CI PASS in 2,619 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early

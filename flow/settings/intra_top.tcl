@@ -163,11 +163,13 @@ set place_density 0.55
 set place_options {}
 
 # CLOCK TREE AND ROUTING
-# Setup repair after the tree is held to three passes. The hold margin
-# covers the few picoseconds that flat timing adds to hold inside a block.
+# Setup repair after the tree is held to three passes. The hold margin is
+# the 30 ps that the engine crossings must keep in flat timing (R6), where
+# the top against the engine's routed views had 14 to 20 ps on some of them
+# and -16 ps at FF into engine 0.
 set clock_routing_layers {M4 M6}
 set cts_setup_passes 3
-set hold_margin 10
+set hold_margin 30
 
 # Global route capacity kept back per layer. With 0.25 on every layer the
 # router was still in its extra rounds after 6 minutes, and the engine
