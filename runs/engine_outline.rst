@@ -146,3 +146,32 @@ The markers at each step were about half those at the trial outline
 (87,365 at 90% against 182,478). A swap file of 32 GB was added to the
 machine, and the Makefile now checks for 80 GB of memory and swap together
 before a detailed route or an ECO starts.
+
+With the swap file the route ran again with one round (limit 0) and 12
+threads (``engine_outline_droute``), 32.6 minutes, peak 43.9 GB and 7.6 GB
+of swap::
+
+    Completing 90% with 87365 violations.
+    elapsed time = 00:27:57, memory = 36123.65 (MB).
+    Completing 100% with 110326 violations.
+    [INFO DRT-0199]   Number of violations = 125031.
+    Short                0      1  19355    820   4941     85   3177     38    179      6    170
+    eolKeepOut           0      0  37782      0   8985      0   6712      0    240      0     27
+
+The markers are half those of the first round at the trial outline
+(249,586) and still mostly on M2. The final stage ran from this route with
+the ECO skipped (``engine_outline_final``)::
+
+    11_final functional SS: setup WNS -1452.9 ps, TNS -7012.5 ns, hold WNS -14.7 ps
+    11_final functional TT: setup WNS -830.6 ps, TNS -1450.4 ns, hold WNS -27.1 ps
+    11_final functional FF: setup WNS -485.1 ps, TNS -258.5 ns, hold WNS -34.1 ps
+
+Hold after routing is -14.7 and -34.1 ps, against -126.5 and -129.8 ps in
+the first pass at the trial outline. The GDS streams with 202 cells and 0 errors,
+and the views were written one session a corner, with the port registers
+at 630.0 to 704.2 ps about 672.8 ps at SS and 388.3 to 436.8 ps about
+412.2 ps at FF. The whole sign-off run of this layout is in the run
+record of the whole sign-off runs at the new outline.
+
+.. image:: engine_outline_routed.png
+   :alt: The engine after one round of detailed routing, cells green and macros blue

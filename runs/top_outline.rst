@@ -105,3 +105,47 @@ at SS, behind the engines' port registers.
      - 100
      - -94.6
      - -184.4
+
+Detailed route, final stage and GDS
+-----------------------------------
+
+One round of detailed routing (limit 0, 6 threads, about 18 min) leaves
+16,392 markers, most of them shorts and end-of-line keep-outs on M2 and M3
+in the spine and the strips. An earlier try with 3 threads and five rounds
+was stopped in its second round, since each round would have taken about
+40 minutes. The final stage ran on that route with the ECO skipped and
+with the engine's final views, and the GDS streams with the engine merged
+(229 cells, 0 errors)::
+
+    11_final functional SS: setup WNS -312.8 ps, TNS -68.0 ns, hold WNS 26.5 ps
+    11_final functional TT: setup WNS -89.8 ps, TNS -0.3 ns, hold WNS 14.1 ps
+    11_final functional FF: setup WNS 63.7 ps, TNS 0.0 ns, hold WNS 5.9 ps
+
+The worst path is the crossing from ``u_rec_spine_slice_0`` to
+``u_rec_slice_0`` over the east engine.
+
+.. image:: top_outline_routed.png
+   :alt: The top after one round of detailed routing, with its four engines and six SRAMs
+
+Post-route ECO, first run
+-------------------------
+
+The ECO stage (``flow/scripts/eco.tcl``) ran for the first time
+(``top_outline_eco``), on a copy of the routed top, with the engine's final
+views and the new hold margin of 30 ps. Its repair went as planned::
+
+    [INFO RSZ-0034] Found 810 slew violations.
+    [INFO RSZ-0038] Inserted 985 buffers in 810 nets.
+    [INFO RSZ-0046] Found 3469 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 17 hold buffers.
+    [INFO RSZ-0046] Found 73 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    ECO: 4550 cells new, resized or moved; 4229 of 8607 touched nets lose their wires
+
+Its detailed route did not. Track assignment ran over every net, and the
+router's markers grew from 96,711 at 10% to 859,674 at half of the first
+round, against 16,392 left by the route it started from. The wires that
+the stage keeps are evidently not taken as routed, so the new routes land
+on top of them. The run was stopped. The stage is therefore not usable as
+it stands. The next try destroys every wire and keeps the global route's
+guides, so that the router starts from the guides alone.
