@@ -831,6 +831,50 @@ were not kept, and their commits were not recorded.
      - 16,392 markers
      - 17,278 (synthesis)
      -
+   * - ``top_outline_eco`` (:doc:`top_outline`)
+     - 2026-12-21
+     - ``3cb9b81``
+     - first run of the ECO stage on a copy of the routed top: slew and hold repaired (985 and 21 cells), its detailed route stopped at 859,674 markers at half of the first round
+     -
+     -
+     -
+     -
+     - 859,674 at 50%
+     -
+     -
+   * - ``own_checks_outline`` (:doc:`own_checks_outline`)
+     - 2026-12-21
+     - ``3cb9b81``
+     - ``make own-checks`` on both final databases: all pass but flat timing (crossing setup -122.8 ps SS, hold -16.4 ps FF)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``engine_signoff_outline`` (:doc:`signoff_outline`)
+     - 2026-12-21
+     - ``247d609``
+     - whole ``signoff run`` of ``engine_outline_final``, 4 threads, 1 h 32 min: SIGNOFF FAIL, 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical failed
+     - -1,452.9
+     - -7,012
+     - -34.2 (FF)
+     -
+     - 125,031 markers
+     - 166,450 (size check)
+     - 53.57%
+   * - ``top_signoff_outline`` (:doc:`signoff_outline`)
+     - 2026-12-21
+     - ``247d609``
+     - whole ``signoff run`` of ``top_outline_slices``, 4 threads, stopped after about 70 min in DRC (a first try was killed by the kernel at 51 min): of the checks that ended, 18 passed and structure, electrical, slack, macros, clocks, gatesim and routing failed; drc and lvs did not end
+     - -312.8
+     - -68.0
+     -
+     -
+     - 16,392 markers
+     -
+     -
    * - ``ci_247d609``
      - 2026-12-21
      - ``247d609``
@@ -842,6 +886,9 @@ were not kept, and their commits were not recorded.
      -
      -
      -
+
+``signoff.csv`` is written by ``signoff run --record`` (the whole run
+``engine_signoff_outline``) and is not edited by hand. signoff's record check holds later whole runs to its figures.
 
 Every CI run is ``.ci/run`` in a clean checkout with 8 threads. In each, the
 function checks end with the open items of ``signoff/pending`` and the early
