@@ -185,7 +185,11 @@ set port_flops [port_registers]
 # signoff holds every port register to 5% of the period (55.5 ps) from
 # their mean clock arrival, and routing spreads them further. A port
 # register more than 25 ps from the mean at the slow corner therefore
-# moves to the clock net of the nearest port register within 10 ps of it.
+# moves to the clock net of the nearest port register within 10 ps of it,
+# if that register lies within 30 um. A longer stub adds its own delay:
+# one pin register moved 91 um ended 68.6 ps from the mean after routing,
+# past the bar (run engine_signoff_outline).
+set balance_reach 30
 set slow [lindex $corners 0]
 set arrival [dict create]
 foreach flop $port_flops {
@@ -212,7 +216,10 @@ if {[dict size $arrival]} {
         set best_distance $distance
       }
     }
-    if {$best eq ""} continue
+    if {$best eq "" || $best_distance > $balance_reach * $units} {
+      puts [format "Port register %s at %.1f ps left in place: no centred register within %d um" [$inst getName] $time $balance_reach]
+      continue
+    }
     set pin [$inst findITerm CLK]
     set net [[[sta::sta_to_db_inst $best] findITerm CLK] getNet]
     $pin disconnect

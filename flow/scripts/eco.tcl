@@ -1,8 +1,7 @@
 # POST-ROUTE REPAIR (ECO)
-# Hold and slew are repaired on the routed database with extracted
-# parasitics, at the slow and the fast corner together. Only the new and
-# resized cells move, and only the nets whose pins were added, removed or
-# moved lose their wires; the router then routes those and keeps the rest.
+# Slew, capacitance, hold and, where the design asks, setup are repaired on
+# the routed database with extracted parasitics, at the slow and the fast
+# corner together. The block is then routed again from new guides.
 source flow/scripts/load.tcl
 read_db $out_dir/10_route.odb
 source $rc_script
@@ -30,72 +29,63 @@ read_constraints func
 source flow/scripts/stage_report.tcl
 stage_report 11_eco_before
 
-# Every cell as routed: location, orientation and master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-
 # REPAIR
-# The scan controls stay free, as in the other stages, so that the shift
-# paths get their hold repair too. Hold comes before setup here: the setup
-# miss is listed, and the hold repair may take setup slack where it must.
-global_route -start_incremental
+# Slew and capacitance first, then setup in functional mode where the
+# design sets passes for it (the scan controls held at 0, as signoff holds
+# them), then hold with the scan controls free, so that the shift paths
+# get their hold repair too. The hold repair may take setup slack where it
+# must.
+set_max_transition 320 [current_design]
 repair_design
+if {$eco_setup_passes > 0} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -repair_tns 0 -max_passes $eco_setup_passes
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_hold
-
-# Unchanged cells are locked while the new and resized cells are legalized,
-# and placed again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 3] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+check_placement -verbose
 
-# TOUCHED NETS
-# A net loses its wires if any of its cells is new, resized or moved; the
-# net that a new buffer split keeps the buffer's input, so it is found too.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# ROUTE AGAIN FROM NEW GUIDES
+# A first version kept the wires of the untouched nets and routed only the
+# nets whose cells had changed: at the top its detailed route grew from
+# the route stage's 16,392 markers to 859,674 at half of its first round
+# (run top_outline_eco). Every signal net is now guided again by a whole
+# global route, every signal wire is removed, and the detailed router
+# routes the block anew from those guides. The special (supply) wires stay.
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {!$clock_ndr} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
     }
   }
 }
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "ECO: $changed cells new, resized or moved; $destroyed of [dict size $touched] touched nets lose their wires"
-global_route -end_incremental -congestion_report_file $out_dir/11_eco_congestion.rpt
+puts "ECO: the wires of $destroyed signal nets are removed"
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/11_eco_congestion.rpt -verbose
+if {[check_antennas -report_file $out_dir/11_antenna_global.txt]} {
+  utl::error FLW 53 "antenna violations after the ECO's global route, see 11_antenna_global.txt"
+}
 
 # ROUTE
-# DETAILED_ROUTE_ITERATIONS cuts the rounds here as in the route stage.
+# The router stops after eco_route_iterations rounds (the design's
+# setting), or after DETAILED_ROUTE_ITERATIONS where that is set.
+set rounds $eco_route_iterations
 if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
-  set detailed_route_iterations $::env(DETAILED_ROUTE_ITERATIONS)
+  set rounds $::env(DETAILED_ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $rounds -drc_report_iter_step 5 -verbose 1
 write_db $out_dir/11_eco_routed.odb
 if {[check_antennas -report_file $out_dir/11_antenna.txt]} {
   utl::error FLW 52 "antenna violations after the ECO route, see 11_antenna.txt"

@@ -15,6 +15,15 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# PORT BUFFERS
+# Where the design asks for them, every input and output port that is not
+# a clock gets a buffer of its own beside the pin, so that no port meets
+# logic directly (signoff's electrical check). The scan controls are still
+# free here, so they are buffered too.
+if {$port_buffers} {
+  buffer_ports -inputs -outputs
+}
+
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design

@@ -92,6 +92,10 @@ set place_density 0.62
 # placement instead.
 set place_options {}
 
+# Port buffers are not inserted at the engine, whose port registers sit at
+# the pins with the clock arrival that R6 fixes.
+set port_buffers 0
+
 # CLOCK TREE AND ROUTING
 # Setup repair after the tree is left out here. With the slow and the fast
 # corner loaded, its first pass had not ended after 15 minutes. The hold
@@ -117,7 +121,15 @@ set congestion_iterations 50
 set clock_ndr 0
 set global_route_repair 0
 
-# The detailed router stops after 20 rounds, against its default of 64, so
-# that a route of the whole engine ends within a working session. Markers
-# left are counted by the checks.
-set detailed_route_iterations 20
+# Detailed routing. The route stage's round gives the wires whose
+# extracted parasitics the ECO repairs on, and the ECO then routes the
+# engine again from new guides. A round takes about 35 minutes at 12
+# threads and up to 44 GB of memory with 8 GB of swap (run
+# engine_outline_droute), so each stage is held to one round, against the
+# router's default of 64, for a whole pass to end within a working
+# session. The markers left are counted by the checks and listed.
+set detailed_route_iterations 0
+set eco_route_iterations 0
+# Setup is not repaired after routing: the engine misses the clock by far
+# more than a repair pass can mend.
+set eco_setup_passes 0

@@ -162,6 +162,11 @@ set place_density 0.55
 # 86% of the core, so the top places by wire length alone.
 set place_options {}
 
+# Every port but the clocks gets a buffer at placement. Without them 98
+# ports met logic directly and the raw core_rst_n net reached 2.26 ns of
+# slew into the port gates (run top_signoff_outline).
+set port_buffers 1
+
 # CLOCK TREE AND ROUTING
 # Setup repair after the tree is held to three passes. The hold margin is
 # the 30 ps that the engine crossings must keep in flat timing (R6), where
@@ -178,7 +183,14 @@ set global_route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set congestion_iterations 50
 set clock_ndr 1
 set global_route_repair 1
-set detailed_route_iterations 64
+# Detailed routing. The route stage's round gives the wires whose
+# extracted parasitics the ECO repairs on, and the ECO routes the top again
+# from new guides with up to three rounds. A round took about 18 minutes
+# with 6 threads (run top_outline_slices).
+set detailed_route_iterations 0
+set eco_route_iterations 2
+# Setup repair after routing, in functional mode
+set eco_setup_passes 3
 
 # SUPPLY PADS
 # Bump pads of 16 um, each net's 40 um apart, VSS offset by half the pitch

@@ -210,7 +210,14 @@ module luma_downsample #(
   end
 
 `ifndef SYNTHESIS
-  tiles_registered : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are judged once the reset has been seen. A simulation from
+  // a random start (the top's gate-level runs, which take this RTL as the
+  // engine's model) has rst_n high and every register random at its first
+  // edges, before the pin reset register has taken the reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  tiles_registered : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (tile_coming == (beat_valid && tile_row_done))
     && (tile_valid[0] == (beat_valid && tile_row_done))
     && (tile_valid[1] == (beat_valid && tile_row_done && (PAIRS > 2) && !beat_two_rows)));

@@ -149,7 +149,14 @@ module prediction_array #(
   end
 
 `ifndef SYNTHESIS
-  fields_settled: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are judged once the reset has been seen. A simulation from
+  // a random start (the top's gate-level runs, which take this RTL as the
+  // engine's model) has rst_n high and every register random at its first
+  // edges, before the pin reset register has taken the reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  fields_settled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     blk_early |-> $stable({blk_comp, blk_log2w, blk_log2h, blk_mode, blk_cclm, blk_mip, blk_mip_mode, blk_mip_transpose, blk_ref_idx}));
 `endif
 
@@ -1922,22 +1929,22 @@ module prediction_array #(
   assign pred_last = held_valid ? held_last : out_last;
 
 `ifndef SYNTHESIS
-  beat_ends_current : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_ends_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     q_active |-> ({block_end, row_end} == beat_ends(beat_x, beat_y, width, height, narrow)));
 `endif
 
 `ifndef SYNTHESIS
-  reduced_rows_current : assert property (@(posedge clk) disable iff (!rst_n)
+  reduced_rows_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     take |-> (d_reduced_row == reduced_rows_of(d_beat_y, up_log_v)));
 
   for (genvar j = 0; j < LANES; j++) begin : g_upsampling_check
-    upsampling_current : assert property (@(posedge clk) disable iff (!rst_n)
+    upsampling_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       take |-> (d_upsampling[j] == upsampling_of(j, lane_narrow[j], lane_log2w[j], lane_log2h[j], d_beat_x, d_beat_y)));
   end
 `endif
 
 `ifndef SYNTHESIS
-  last_pick_current : assert property (@(posedge clk) disable iff (!rst_n)
+  last_pick_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     take |-> (last_pick == place_of(main_last)));
 `endif
 

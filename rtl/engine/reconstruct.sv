@@ -1911,13 +1911,20 @@ module reconstruct #(
   assign busy = !info_empty || beat_valid || entry_busy || (spill_valid != 2'b00);
 
 `ifndef SYNTHESIS
-  tile_place_current : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are judged once the reset has been seen. A simulation from
+  // a random start (the top's gate-level runs, which take this RTL as the
+  // engine's model) has rst_n high and every register random at its first
+  // edges, before the pin reset register has taken the reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  tile_place_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (tile_pending != 2'b00) |-> (tile_place == place_of(tile_index[0], tile_pending[1])));
 `endif
 
 `ifndef SYNTHESIS
   // the registered beat flags are those of the present block and position
-  beat_flags_current : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_flags_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !info_empty |-> (beat_flags.column == bottom)
                  && (beat_flags.row == (row_end && (two_rows ? (group_row == 2'd2) : (group_row == 2'd3))))
                  && (beat_flags.depth == ((depth_first == 7'd1) || (depth_first == 7'd3)))

@@ -765,7 +765,14 @@ module reference_fetch #(
   end
 
 `ifndef SYNTHESIS
-  forward_one_word : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are judged once the reset has been seen. A simulation from
+  // a random start (the top's gate-level runs, which take this RTL as the
+  // engine's model) has rst_n high and every register random at its first
+  // edges, before the pin reset register has taken the reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  forward_one_word : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(forward_pick[0]) && $onehot0(forward_pick[1]));
 `endif
 
@@ -1239,14 +1246,14 @@ module reference_fetch #(
   // an above-right group whose depth words were not read is held by
   // reconstruction or not available
   above_right_unread : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (assemble && above_cover[1] && raw_above_line[1]) |-> (!above_available[1] || last_above[1] || older_above[1])
   );
 
   // a left group whose depth words were not read is held by reconstruction
   // or not available
   left_unread : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (assemble && multi_line && !left_reads && raw_left_line[1]) |-> (!left_available[1] || last_left[1] || older_left[1])
   );
 
@@ -1513,7 +1520,7 @@ module reference_fetch #(
   end
 
 `ifndef SYNTHESIS
-  window_selects_current : assert property (@(posedge clk) disable iff (!rst_n)
+  window_selects_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (single == (window_valid && window_first && window_last)) && (single_copy == {8{single}})
     && (window_opening == (window_valid && window_first))
     && (emit_normal == ((window_valid && (!window_first || window_last)) || flush)));
@@ -1606,7 +1613,7 @@ module reference_fetch #(
   end
 
 `ifndef SYNTHESIS
-  window_tests_current : assert property (@(posedge clk) disable iff (!rst_n)
+  window_tests_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (window_valid || flush) |-> (zero_copy == {14{emit_window == 5'd0}})
                               && (above_keep_window == (emit_window == above_last_window))
                               && (left_keep_window == (emit_window == left_last_window)));
@@ -2243,7 +2250,7 @@ module reference_fetch #(
   end
 
 `ifndef SYNTHESIS
-  stream_picks_current : assert property (@(posedge clk) disable iff (!rst_n)
+  stream_picks_current : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     stream_active |-> (stream_picks == lane_picks(stream_two_rows, stream_row, stream_base, stream_offset)));
 `endif
 
@@ -2502,7 +2509,7 @@ module reference_fetch #(
   end
 
 `ifndef SYNTHESIS
-  assembly_copy_equal : assert property (@(posedge clk) disable iff (!rst_n)
+  assembly_copy_equal : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     active |-> ({assembly_comp, assembly_x_group, assembly_y_group} == {comp, x_group, y_group}));
 `endif
 

@@ -193,10 +193,19 @@ module region_scheduler (
   // The top's update of ctu_allow reaches allow_q in the fourth cycle after
   // ctu_done, and the five ignored cycles keep two more as margin. A start
   // inside them would act on the permission for the previous column.
+`ifndef SYNTHESIS
+  // Assertions are judged once the reset has been seen. A simulation from
+  // a random start (the top's gate-level runs, which take this RTL as the
+  // engine's model) has rst_n high and every register random at its first
+  // edges, before the pin reset register has taken the reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
   ctu_start_after_window : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     ctu_start |-> !(ctu_done || $past(ctu_done, 1) || $past(ctu_done, 2)
                  || $past(ctu_done, 3) || $past(ctu_done, 4) || $past(ctu_done, 5))
   );
+`endif
 
 endmodule

@@ -73,10 +73,17 @@ module stream_fifo #(
     end
 
 `ifndef SYNTHESIS
+    // Assertions are judged once the reset has been seen. A simulation from
+    // a random start (the top's gate-level runs, which take this RTL as the
+    // engine's model) has rst_n high and every register random at its first
+    // edges, before the pin reset register has taken the reset.
+    logic reset_seen = 1'b0;
+    always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
     // a full ring takes a push only beside a pop, which frees the place
-    ring_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    ring_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       push |-> (count < COUNT'(DEPTH)) || pop);
-    ring_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+    ring_no_underflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       pop |-> (count != '0));
 `endif
   end else begin : g_head
