@@ -1243,6 +1243,7 @@ module reference_fetch #(
     end
   end
 
+`ifndef SYNTHESIS
   // an above-right group whose depth words were not read is held by
   // reconstruction or not available
   above_right_unread : assert property (
@@ -1256,6 +1257,7 @@ module reference_fetch #(
     @(posedge clk) disable iff (!rst_n || !reset_seen)
     (assemble && multi_line && !left_reads && raw_left_line[1]) |-> (!left_available[1] || last_left[1] || older_left[1])
   );
+`endif
 
   // SUBSTITUTION (H.266 8.4.5.2.7)
   // Availability runs contiguously from the corner outwards on both sides, so
