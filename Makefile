@@ -152,16 +152,21 @@ feeds: $(TOP)/4_pdn.odb $(call stamp,scripts/feed_points.tcl)
 # SIGN-OFF
 # Every level from an empty folder to GDS, the engine's views for the top,
 # then the full sign-off of each level in all its modes and the project
-# checks, which hold the floorplan check of each final database. Every step runs, and the run fails at the end if any step failed.
+# checks, which hold the floorplan check of each final database. The
+# engine's sign-off run (SIGNOFF_ENGINE_THREADS) goes beside the top's flow,
+# and the top's run follows. Every step runs, and the run fails at the end
+# if any step failed.
 SIGNOFF_BUILD := build/release
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed_steps
+SIGNOFF_ENGINE_THREADS ?= 4
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_BUILD)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) views || echo "intra_engine flow to GDS and views" >> $(SIGNOFF_FAILED)
-	$(MAKE) BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_BUILD)/intra_top/final.gds || echo "intra_top flow to GDS" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) signoff/intra_engine.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_engine || echo "intra_engine sign-off" >> $(SIGNOFF_FAILED)
-	$(SIGNOFF) signoff/intra_top.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_top || echo "intra_top sign-off" >> $(SIGNOFF_FAILED)
+	{ signoff run -j $(SIGNOFF_ENGINE_THREADS) signoff/intra_engine.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_engine || echo "intra_engine sign-off" >> $(SIGNOFF_FAILED); } & \
+	{ $(MAKE) BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_BUILD)/intra_top/final.gds || echo "intra_top flow to GDS" >> $(SIGNOFF_FAILED); \
+	  $(SIGNOFF) signoff/intra_top.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_top || echo "intra_top sign-off" >> $(SIGNOFF_FAILED); } ; \
+	wait
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) own-checks || echo "project checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF RUN FAIL in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 

@@ -38,6 +38,24 @@ lef = "$build/intra_engine/intra_engine.lef"
 gds = "$build/intra_engine/final.gds"
 lib = { slow = "$build/intra_engine/intra_engine_ss.lib", typical = "$build/intra_engine/intra_engine_tt.lib", fast = "$build/intra_engine/intra_engine_ff.lib" }
 
+# The register file's fixed answers: no register drives these read data
+# bits (the identity word and every mapped register leave them 0), and the
+# slave never inserts a wait state or answers with an error (Interface,
+# Registers).
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[8]", "ahb_hrdata[9]", "ahb_hrdata[10]", "ahb_hrdata[11]", "ahb_hrdata[12]", "ahb_hrdata[13]", "ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hreadyout", "ahb_hresp"]
+reason = "read data bits that no register of the map drives, and the fixed OKAY response without wait states of a register slave"
+
+# AHB-Lite inputs that the register file does not need: every access is a
+# word access at a word address, NONSEQ and SEQ transfers are handled
+# alike, and the write data bits outside the mapped fields are dropped
+# (Interface, Registers).
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "byte address bits, transfer size, burst and protection fields and unmapped write data bits, which a word-only register slave without wait states does not use"
+
 # A picture of 39 CTU columns, the only one that reaches the above-line
 # records in bank 3 (columns 38 and up). It takes about 15 s alone, so it
 # runs beside the main bench's six runs.
