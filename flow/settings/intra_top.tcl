@@ -185,10 +185,10 @@ set clock_ndr 1
 set global_route_repair 1
 # Detailed routing. The route stage's round gives the wires whose
 # extracted parasitics the ECO repairs on, and the ECO routes the top again
-# from new guides with up to three rounds. A round took about 18 minutes
+# from new guides with up to two rounds. A round took about 18 minutes
 # with 6 threads (run top_outline_slices).
 set detailed_route_iterations 0
-set eco_route_iterations 2
+set eco_route_iterations 1
 # Setup repair after routing, in functional mode
 set eco_setup_passes 3
 
