@@ -886,6 +886,28 @@ were not kept, and their commits were not recorded.
      -
      -
      -
+   * - ``release_engine`` (:doc:`release_pass`)
+     - 2026-12-21
+     - ``ddbdb86``
+     - the engine by make from an empty folder, 12 threads: placement, tree, global route, one round of detailed routing (54 min), ECO (repair, new global route, one round, 54 min), final, GDS (207 cells, 0 errors), views
+     - -1,387.4 (extracted, functional)
+     - -6,738.5
+     - -29.1 SS, -33.7 FF
+     - 0
+     - 126,619 markers
+     - 166,460 (synthesis)
+     -
+   * - ``release_top`` (:doc:`release_pass`)
+     - 2026-12-21
+     - ``8446b22``
+     - the top by make from an empty folder against the engine's route-stage views, 8 threads to global route and 12 after: port buffers, placement, tree, global route, one round of detailed routing, ECO (repair with three setup passes, new global route, two rounds), final, GDS (233 cells, 0 errors)
+     - -559.0 (extracted, functional)
+     - -83.7
+     - +57.4 SS, +16.2 FF
+     - 0
+     - 6,974 markers
+     - 17,278 (synthesis)
+     -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``engine_signoff_outline``) and is not edited by hand. signoff's record check holds later whole runs to its figures.

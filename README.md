@@ -12,16 +12,21 @@ its own clock, and the port register slices. This is revision A. Revision B
 
 ![The top after one round of detailed routing, with its four engines](runs/top_outline_routed.png)
 
-The design is not signed off. Both levels now have a GDS, at the engine
-outline of 297.0 x 174.7 um (50.28% utilization placed), but neither is
-clean. The function of both levels is closed against the model and the
-throughput goals are met. The engine misses setup by about 1.0 ns at
-placement and 1.45 ns routed, is about seven times its planned size, and
-was routed with one round of the detailed router, which leaves 125,031
-markers. The top misses setup by 313 ps routed and keeps 16,392 markers
-after one round. The RTL is frozen (see below). A whole `signoff run` of
-the engine is recorded with its misses; the top's did not end before this
-landing, and its checks that ended are recorded.
+The design is not signed off. Both levels were built again by make from
+an empty folder on the committed scripts (run record of the release pass):
+the engine at its outline of 297.0 x 174.7 um (50.28% utilization placed)
+with one round of detailed routing, an ECO that repairs slew, capacitance
+and hold on the extracted route and routes the engine again with one round,
+and the top with its ports buffered, one round of routing and an ECO with
+two. Both have a GDS; neither is clean. The function of both levels is
+closed against the model and the throughput goals are met. The engine misses
+setup by about 1.0 ns at placement and 1.39 ns routed, is about seven times
+its planned size, and keeps 126,619 router markers. The top misses setup by
+559 ps routed, on the crossings over an engine, and keeps 6,974 markers.
+The RTL is frozen (see below); one change since, to the engine's
+simulation-only assertion code, is recorded with its reason. Whole `signoff
+run`s of both levels on these layouts were started; see the targets table
+for what each reached.
 
 ## Targets and results
 
@@ -29,26 +34,26 @@ Timing is at SS in functional mode, with ideal clocks and placement
 parasitics at placement, propagated clocks after the tree, and extracted
 parasitics after routing. Figures that rest on the typical-only SRAM views
 or on the engine's views are estimates. The runs are recorded under runs/,
-where each name below has its row. The routed figures of both levels come
-from the RTL of `8dade7a`, whose engine RTL is that of the head, and from
-stages run one by one with the flow of `85d9d7e` (run records of the engine
-at the 51% outline and of the top at the new outline).
+where each name below has its row. The layout figures come from the release
+pass (`release_engine` from `ddbdb86`, `release_top` from `8446b22`), built
+by make from an empty folder with the committed scripts (run record of the
+release pass).
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,220.3 ps after global route; -1,452.9 ps routed and extracted (TNS -7,012 ns) | `engine_outline_place`, `engine_outline_final` | `85d9d7e` |
-| engine hold | at least 0 at SS and FF | +9.9 and +3.3 ps after the tree (111 hold cells); -14.7 and -34.1 ps routed (no post-route repair ran) | `engine_outline_tree`, `engine_outline_final` | `85d9d7e` |
-| top setup WNS | at least -56 ps at placement, 0 at sign-off | +16.2 ps placed; -94.6 ps after the tree; -184.4 ps after global route; -312.8 ps routed (TNS -68.0 ns) | `top_outline_slices` | `85d9d7e` |
-| top hold | at least 0 at SS and FF | +26.5 and +5.9 ps routed (100 hold cells after the tree) | `top_outline_slices` | `85d9d7e` |
-| global route, both levels | no overflow | none at either level | `engine_outline_gr`, `top_outline_slices` | `85d9d7e` |
-| detailed route | no marker | engine 125,031 after one round (mostly M2 to M4); top 16,392 after one round | `engine_outline_droute`, `top_outline_slices` | `85d9d7e` |
-| GDS | streams, with the engine merged into the top | engine 202 cells, top 229 cells, 0 errors each | `engine_outline_final`, `top_outline_slices` | `85d9d7e` |
-| engine cells | about 24,000 (size check 72,000) | 166,460 after synthesis, 173,615 placed | `engine_outline_place` | `85d9d7e` |
-| top cells | about 14,000 | 17,278 after synthesis | `top_outline_slices` | `8dade7a` |
-| SLVT share | at most 25% | engine 5.2% placed, 4.90% routed | `engine_outline_final` | `85d9d7e` |
-| engine utilization | 51% at freeze, at most 56% | 50.28% placed, 53.57% routed (tree, hold cells and repair buffers) | `engine_outline_place`, `engine_outline_final` | `85d9d7e` |
-| port registers' clock, engine | within 5% of the period (55.5 ps) of their mean | 689 to 740 ps about 715 ps after the tree; 630 to 704 ps about 673 ps in the routed SS view | `engine_outline_tree`, `engine_outline_final` | `85d9d7e` |
-| channel between engines | at most 12 um | 10 um by construction | `top_outline_slices` | `85d9d7e` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns) | `release_engine` | `ddbdb86` |
+| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route | `release_engine` | `ddbdb86` |
+| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine | `release_top` | `8446b22` |
+| top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
+| global route, both levels | no overflow | none at either level, in the route stage and in the ECO | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); top 6,974 after the ECO's two rounds (19,358 after the route stage's one) | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| engine cells | about 24,000 (size check 72,000) | 166,460 after synthesis, 173,615 placed | `release_engine` | `ddbdb86` |
+| top cells | about 14,000 | 17,278 after synthesis | `release_top` | `8446b22` |
+| SLVT share | at most 25% | engine 5.2% placed, 4.6% routed; top 4.5% routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| engine utilization | 51% at freeze, at most 56% | 50.28% placed | `release_engine` | `ddbdb86` |
+| port registers' clock, engine | within 5% of the period (55.5 ps) of their mean | after the tree 658.1 to 730.1 ps about 715.8 ps (two pin registers 57.7 ps early); routed 689.8 to 748.3 ps about 730.9 ps at SS | `release_engine` | `ddbdb86` |
+| channel between engines | at most 12 um | 10 um by construction | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_247d609` | `247d609` |
 | `issue_interval` | at most 8 | 8 | as above | |
 | frame time (542 CTU times) | at most 7,500,000 cycles | 7.20 and 7.15 million | as above | |
