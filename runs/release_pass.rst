@@ -52,6 +52,11 @@ Engine (``release_engine``, ``ddbdb86``, 12 threads)
    * - GDS and views
      - 207 cells, 0 errors; LEF, Liberty for SS, TT and FF one session a corner, netlist, SPEF and SDC
 
+.. figure:: engine_release_routed.png
+   :alt: The engine after the release pass: cells and the SRAM banks
+
+   The routed engine of ``release_engine``: cells (green) and SRAMs (blue).
+
 The ECO's repair held on the wires it was computed on, but the second route
 from new guides moved the wires, and hold ended 30 ps worse at SS than
 before the repair. The router leaves as many markers as its first round did

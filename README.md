@@ -10,7 +10,7 @@ with its arbiter, the row-lag interlock, a 32-bit AHB-Lite register block on
 its own clock, and the port register slices. This is revision A. Revision B
 (4:2:2) follows as an ECO.
 
-![The top after one round of detailed routing, with its four engines](runs/top_outline_routed.png)
+![The top of the release pass after routing, with its four engines and six SRAMs](runs/top_release_routed.png)
 
 The design is not signed off. Both levels were built again by make from
 an empty folder on the committed scripts (run record of the release pass):
@@ -86,57 +86,59 @@ Closed:
   levels, and all of it runs in CI.
 - The flow at both levels from synthesis to GDS and the engine's views, one
   Tcl script a stage driven by make: scan swap and stitch (chains end on pin
-  registers at the engine), floorplan and grid, placement with a setup
-  repair, clock tree with the engine's port branch recorded, balanced and
-  fixed, hold repair first where setup allows, global route, detailed route,
-  final reports, GDS and views written one session a corner.
+  registers at the engine), floorplan and grid, port buffers at the top,
+  placement with a setup repair, clock tree with the engine's port branch
+  recorded, balanced and fixed, hold repair first where setup allows, global
+  route, detailed route, a post-route ECO (slew, capacitance, hold and at the
+  top setup on the extracted route, then a new global and detailed route),
+  final reports, GDS and views written one session a corner. Both levels
+  were built with it from an empty folder (run record of the release pass).
 - The engine's utilization (50.28% placed, under the 51% for the freeze),
   global route without overflow at both levels, and the top's placed timing.
+- At the top, signoff's structure (the register file's constant and unread
+  AHB bits listed with reasons), macros (the top built against the final
+  engine's LEF) and gatesim (the engine assertions now wait for the reset,
+  run record of the engine assertion guard) pass, and every port has its
+  buffer (run `release_top_signoff`).
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- Engine timing: -1,039.9 ps placed and -1,452.9 ps routed. The worst
+- Engine timing: -1,039.9 ps placed and -1,387.4 ps routed. The worst
   paths are the fetch's assembly stage, the array's first loop stage of 30
   to 40 cells, the CCLM weighting and reconstruction's depth slots, and the
   8-cycle loop leaves no stage to add. Three attempts are recorded (run
   records of the registered selects and of the engine placement copies),
   so this target stays open with its best figure.
 - Engine area: about 166,000 cells against 24,000 (R12).
-- Engine route: the detailed route at this outline needs more than the
-  machine's 48 GB in its first round. A 32 GB swap file was added, and the
-  Makefile checks for 80 GB of memory and swap. One round took 32.6 minutes
-  on 12 threads and left 125,031 markers, mostly on M2 (end-of-line
-  keep-out, shorts, spacing). Further rounds did not fit in this session,
-  so the final stage and views were made from the one-round route with the
-  ECO skipped.
-- Post-route ECO: its first run, on the routed top, repaired slew and hold
-  as planned, but its detailed route did not keep the untouched wires and
-  grew to 859,674 markers at half of its first round, so the stage is not
-  usable as it stands and was stopped (run record of the top at the new
-  outline). Both levels' routed hold and slew misses stay until it works.
-- Flat timing across the hierarchy: the crossings miss setup by 122.8 ps
-  at SS and hold by 16.4 ps at FF, against the 30 ps of hold that R6 asks
-  (run record of the project checks on the routed levels). The top's hold
-  margin is now 30 ps for the next pass.
-- Top gate-level simulation: the top's gatesim fails at the first clock
-  edge from random starts, where an engine RTL assertion
-  (`assembly_copy_equal`) fires before the engine's pin reset register has
-  taken the reset. A guard held in simulation-only code is refused by the
-  design check, so the assertions need a guard in a portable form.
-- The top's signoff structure check lists 16 constant outputs and 31 unread
-  inputs (AHB fields and data bits that the register map does not use),
-  which need listing with reasons, and the port buffer check lists 98
-  ports with no buffer: the flow inserts none at either level yet.
-- Top timing: after routing the worst paths are the register-to-register
-  crossings between a spine slice and its strip slice over an engine (about
-  370 um with no room for a repeater, -184 ps after global route) and the
-  `rec_ready` inputs, whose hold cells cost setup at SS.
-- IR drop inside the engine: 1.23% on VDD against its 0.5% share in the
-  first whole run (M5 and M6 straps of 0.12 and 0.288 um at 5.4 um).
-- The `rtl` check of signoff fails at the engine (14,634 of 15,837
-  registers not matched or not equal), while `equiv` and `gatesim` pass
-  there and `rtl` passes at the top. The cause is not found (run record of
-  the engine's first sign-off).
+- Routing: one round of the detailed router takes about 54 minutes at the
+  engine with up to 48 GB (the Makefile checks for 80 GB of memory and swap
+  together), so each of the engine's route and ECO stages runs one round and
+  126,619 markers are left; the top keeps 6,974 after the ECO's two rounds.
+- The ECO stage routes the whole block again from new guides, since keeping
+  the untouched wires failed at the top (run `top_outline_eco`). At the
+  engine the second route moved the wires that the hold repair was computed
+  on, and hold ended at -29.1 ps SS and -33.7 ps FF (was -14.7 and -34.1
+  without an ECO). A working ECO needs the new cells routed into the
+  existing wiring.
+- Top timing: -559.0 ps routed at SS on the crossings from a spine slice to
+  its strip slice over an engine, where no buffer can stand and repair put
+  small buffers with 274 to 411 ps of slew on the wire; the `rec_ready`
+  inputs take three hold cells each, since the top's registers are clocked
+  about 1.2 ns after the ports' reference.
+- Top electrical: 1,245 pins over the slew limit at SS, worst the RESETN
+  pins of the reconstruction port gates (2.05 ns).
+- Flat timing across the hierarchy on the release layouts: see the targets
+  table (run record of the release pass).
+- IR drop inside the engine: 1.13% on VDD and VSS against its 0.5% share in
+  `engine_signoff_outline` (M5 and M6 straps of 0.12 and 0.288 um at 5.4
+  um); the grid has not been reworked, so no attempt is recorded.
+- The `rtl` check of signoff fails at the engine (15,467 of 15,866
+  registers in `engine_signoff_outline`), while `equiv` and `gatesim` pass
+  there and `rtl` passes at the top. The cause is not found.
+- Port register balance after the tree: moving an outlier only within 30
+  um left two pin registers 57.7 ps from the mean after the tree; routed
+  they are within 41.1 ps at SS. Inserting a delay on the outlier's clock
+  pin, in place of moving it, is not tried yet.
 - Bench time: both benches take 37.8 s on a quiet machine and 44 to 49 s
   under load, against 40 s (run record of the bench time).
 - Mutant survivors without a better test: at the engine, 23 and 106 of the
@@ -147,8 +149,10 @@ Open (each stands in signoff/pending with its figure, or below):
   needs 320 more words of the downsampled-luma pair.
 - The MIP weight table is a stand-in (see the model's notes), so MIP is
   checked against the model only, not against the standard's tables.
-- `make signoff` has not run from a clean checkout to its end: the routed
-  results above come from the stage scripts run one by one.
+- `make signoff` has not run from a clean checkout to its end in one call:
+  the release pass ran its steps by make, but built the top against the
+  engine's route-stage views (identical LEF) to reach the top's sign-off
+  within the session.
 
 ## Test command
 
@@ -160,19 +164,26 @@ to placement in `build/ci`; `signoff run --early` on both levels; the
 floorplan check (`scripts/check_floorplan.tcl`) and the SLVT check on the
 placed engine; and the reset check of both levels' control outputs. It takes
 about 44 minutes on 8 threads (run `ci_247d609`, CI PASS in 2,619 s in a
-clean checkout of `247d609`; later commits change documents, run records,
-signoff/pending and the top's hold margin, which CI does not read). A step
+clean checkout of `247d609`). Since then the engine's assertion code, the
+place, tree and ECO scripts, the flow settings, the top's sign-off
+configuration and the Makefile's sign-off target changed; of what CI runs,
+the design and bench checks of both levels passed on the new assertion code
+(run record of the engine assertion guard) and the engine's placement
+reproduced its earlier figures (run record of the release pass), but no
+whole CI run of the head was made before this landing. A step
 that fails fails the run, except misses listed in signoff/pending, which
 signoff and the project checks report as open.
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
 (the engine's hand-off views, one session per corner; `VIEW_STAGE=7_placed`
 gives first-pass views from the placed engine), `make signoff` (every level
-from an empty folder, the full `signoff run` of both and `make own-checks`),
+from an empty folder, the full `signoff run` of both, the engine's beside
+the top's flow, and `make own-checks`),
 `make own-checks`, `make feeds` (the top's supply feed points), `make
 pictures` and `make congestion`. `THREADS` sets the thread count (8 by
 default). Stages are redone when the content of their RTL, scripts, settings
-or constraints changes, not their dates. Every call of make keeps a hash
+or constraints changes, not their dates; the top's floorplan alone also
+follows the dates of the engine's views, which are built files. Every call of make keeps a hash
 stamp of each source in `$(BUILD)/stamps` and rewrites it only when the
 content changes, so a checkout that only moves dates reruns nothing.
 
