@@ -896,7 +896,7 @@ were not kept, and their commits were not recorded.
      - 0
      - 126,619 markers
      - 166,460 (synthesis)
-     -
+     - 54.05%
    * - ``release_top`` (:doc:`release_pass`)
      - 2026-12-21
      - ``8446b22``
@@ -907,6 +907,39 @@ were not kept, and their commits were not recorded.
      - 0
      - 6,974 markers
      - 17,278 (synthesis)
+     -
+   * - ``release_engine_signoff`` (:doc:`release_pass`)
+     - 2026-12-21
+     - ``a9608b1``
+     - whole ``signoff run`` of ``release_engine``, 4 threads, with ``--record``; stopped at landing after about 1 h 35 min: 10 checks passed, size open, mutants, rtl, routing, ir, drc, lvs and timing not ended
+     - 
+     - 
+     - 
+     -
+     - 
+     -
+     -
+   * - ``release_top_signoff`` (:doc:`release_pass`)
+     - 2026-12-21
+     - ``a9608b1``
+     - whole ``signoff run`` of ``release_top``, 9 threads, with ``--record``; stopped at landing after about 50 min: 16 checks passed, structure, macros and gatesim failed only on their stale pending rows, electrical, slack and clocks open; routing, ir, drc, lvs, mutants, goals and record not ended
+     - -559.0
+     - 
+     - 
+     -
+     - 
+     -
+     -
+   * - ``release_checks`` (:doc:`release_pass`)
+     - 2026-12-21
+     - ``a9608b1``
+     - project checks on the release layouts, one target at a time: SLVT, floorplan, reset X and the engine's SS clock check pass at both levels where run; flat timing stopped after 20 min (19 GB in swap beside the sign-off runs), scan shift and other clock checks not ended
+     - 
+     - 
+     - 
+     -
+     - 
+     -
      -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run

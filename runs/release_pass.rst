@@ -48,7 +48,7 @@ Engine (``release_engine``, ``ddbdb86``, 12 threads)
    * - final
      - functional: SS -1,387.4 ps (TNS -6,738.5 ns), TT -755.6 ps, FF -402.7 ps; hold -29.1, -32.2 and -33.7 ps; 61% of the core by the stage's own figure; SLVT 4.6% of the cells
    * - port registers
-     - routed and extracted: SS 689.8 to 748.3 ps about a mean of 730.9 ps (at most 41.1 ps from it); TT 506.9 to 551.4 about 534.6; FF 406.8 to 442.9 about 427.1
+     - routed and extracted, by the final stage's record: SS 689.8 to 748.3 ps about a mean of 730.9 ps (at most 41.1 ps from it); TT 506.9 to 551.4 about 534.6; FF 406.8 to 442.9 about 427.1. The project's clock check on the same database reads 647.3 to 795.5 ps about 730.9 ps at SS; the two readings were not reconciled
    * - GDS and views
      - 207 cells, 0 errors; LEF, Liberty for SS, TT and FF one session a corner, netlist, SPEF and SDC
 
@@ -117,3 +117,55 @@ rebuild the top from its floorplan, since the engine's final views were
 newer than the top's stages; it was stopped before it wrote anything but
 the floorplan's log. (``make signoff`` builds the top after the views, so
 it does not meet this.)
+
+Project checks run that way, one target at a time with 1 thread:
+
+- ``check-vt``: engine 4.75% SLVT of 190,946 cells, top 2.78% of 32,310:
+  pass.
+- ``check-floorplan``: engine utilization 54.05% of 44,080 um2 (limit 56%),
+  8 chains of 2,024 and 2,025 flops; top channels 9.72 um (limit 12), 4
+  chains; all items pass at both levels.
+- ``check-x``: 0 unknown samples on the control outputs of both levels.
+- ``check-clock-intra_engine-SS``: pass; 16,206 clock pins, insertion 556.9
+  to 890.9 ps; port registers 647.3 to 795.5 ps about 730.9 ps.
+- ``check-flat-timing-SS`` was stopped after 20 minutes, still reading the
+  SPEF of both levels, when the machine had 19 GB in swap beside the two
+  sign-off runs. The other clock checks and the scan shift had not ended at
+  this landing.
+
+Whole sign-off runs (``release_engine_signoff``, ``release_top_signoff``)
+--------------------------------------------------------------------------
+
+Both started from the configuration of ``a9608b1`` with ``--record`` and
+their own output folders, the engine's with ``-j 4`` at the end of its
+views, the top's with ``-j 9`` at the end of its GDS. Neither had ended when
+this landing stopped them, so ``runs/signoff.csv`` still holds the figures of
+``engine_signoff_outline``. What had ended:
+
+Engine, after about 1 h 35 min::
+
+    PASS  lock, design (14 of 14), structure (6 of 6), bench (15 of 15),
+          coverage (8 of 8), placement (4 of 4), grid (7 of 7), equiv (6 of
+          6), gatesim (24 of 24, 3,249 s), power (3 of 3)
+    OPEN  size (1 of 2: synthesis cells, listed)
+    N/A   frozen, rebuilt, antenna
+
+Mutants, rtl, routing, ir, drc, lvs and the timing checks had not ended.
+
+Top, after about 50 min::
+
+    PASS  lock, placement, size, design, grid, equiv, parasitics, corners,
+          crossings (7 of 7), rtl (6 of 6), power, exceptions, constrained,
+          sdc (21 of 21), bench (10 of 10), coverage (8 of 8)
+    FAIL  structure 7 of 8, macros 11 of 12, gatesim 12 of 13: each only
+          "nothing fails under the pending row ...: remove the row"; the
+          rows are removed
+    OPEN  electrical 7 of 13 (slew at all corners; port_buffers passes),
+          slack 39 of 42 (setup -559.0 ps SS, -177.5 ps TT, scan_out[34]
+          output budget -11.4 ps), clocks 14 of 16 (5 clock pins over 60 ps
+          of slew at TT, worst 166.7 ps)
+    N/A   frozen, rebuilt, antenna
+
+Routing, ir, drc, lvs, mutants, goals, levels and record had not ended. The
+top's ``gatesim`` passing closes the miss of ``top_signoff_outline``, where
+every run stopped at an engine assertion at the first edge.

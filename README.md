@@ -50,10 +50,10 @@ release pass).
 | GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine cells | about 24,000 (size check 72,000) | 166,460 after synthesis, 173,615 placed | `release_engine` | `ddbdb86` |
 | top cells | about 14,000 | 17,278 after synthesis | `release_top` | `8446b22` |
-| SLVT share | at most 25% | engine 5.2% placed, 4.6% routed; top 4.5% routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
-| engine utilization | 51% at freeze, at most 56% | 50.28% placed | `release_engine` | `ddbdb86` |
-| port registers' clock, engine | within 5% of the period (55.5 ps) of their mean | after the tree 658.1 to 730.1 ps about 715.8 ps (two pin registers 57.7 ps early); routed 689.8 to 748.3 ps about 730.9 ps at SS | `release_engine` | `ddbdb86` |
-| channel between engines | at most 12 um | 10 um by construction | `release_top` | `8446b22` |
+| SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers) | `release_engine` | `ddbdb86` |
+| port registers' clock, engine | within 5% of the period (55.5 ps) of their mean | after the tree 658.1 to 730.1 ps about 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about 730.9 ps by the final stage's record and 647.3 to 795.5 ps about the same mean by the project's clock check, which reads 64.6 ps over the mean on the latest (the two tools' port register readings differ and were not reconciled) | `release_engine` | `ddbdb86` |
+| channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_247d609` | `247d609` |
 | `issue_interval` | at most 8 | 8 | as above | |
 | frame time (542 CTU times) | at most 7,500,000 cycles | 7.20 and 7.15 million | as above | |
@@ -61,9 +61,9 @@ release pass).
 | mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 106 change no functional output, run record of the engine's mutants) | as above | |
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 19 of 20 | as above | |
 | bench time, both levels | under 40 s | 37.8 s on a quiet machine, 44 to 49 s under load | `bench_time` | `a639bda` |
-| whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; size, rtl, routing, ir (1.13% against 0.5%), drc, lvs, slack, clocks (1 of 532 port registers over) and electrical failed; 1 h 32 min | `engine_signoff_outline` | `247d609` |
-| whole `signoff run`, top | SIGNOFF PASS | not finished: a first run was killed by the kernel after 51 min (26 GB beside other jobs), and the second was stopped at landing in DRC after about 70 min. Of the checks that ended, 18 passed (rtl, equiv, crossings, ir, power, mutants among them) and structure, electrical, slack, macros, clocks, gatesim and routing failed; drc and lvs did not end | `top_signoff_outline` | `247d609` |
-| project checks | pass | scan shift (both levels, all 36 chains through the top), reset X, SLVT, floorplan (engine channels 9.72 um) and clock checks pass; flat timing fails: crossing setup -122.8 ps at SS, crossing hold -16.4 ps at FF (51.1 ps at SS) | `own_checks_outline` | `3cb9b81` |
+| whole `signoff run`, engine | SIGNOFF PASS | not finished at this landing (started with `-j 4` and `--record`, about 1 h 35 min in): lock, design, structure, bench, coverage, placement, grid, equiv, gatesim (24 of 24) and power passed and size is open; mutants, rtl, routing, ir, drc, lvs and the timing checks had not ended. The last whole run (`engine_signoff_outline`, `247d609`) ended SIGNOFF FAIL with 19 passed | `release_engine_signoff` | `a9608b1` configuration |
+| whole `signoff run`, top | SIGNOFF PASS | not finished at this landing (started with `-j 9` and `--record`, 50 min in): lock, placement, size, design, grid, equiv, parasitics, corners, crossings, rtl, power, exceptions, constrained, sdc, bench and coverage passed; structure, macros and gatesim passed every item of their own and failed only on their pending rows, now removed; electrical, slack and clocks are open; routing, ir, drc, lvs, mutants, goals and record had not ended | `release_top_signoff` | `a9608b1` configuration |
+| project checks | pass | on the release layouts (`make own-checks` targets one by one): SLVT, floorplan (engine 54.05%, channels 9.72 um), reset X and the engine's SS clock check pass at both levels where run; flat timing was stopped after 20 minutes, still reading the levels' SPEF, when the machine had 19 GB in swap beside the two sign-off runs, and the scan shift and the other clock checks had not ended at this landing. On the earlier layouts (`own_checks_outline`) all passed but flat timing (crossing setup -122.8 ps at SS, hold -16.4 ps at FF) | `release_checks`, `own_checks_outline` | `a9608b1`, `3cb9b81` |
 
 ## RTL freeze
 
@@ -136,8 +136,11 @@ Open (each stands in signoff/pending with its figure, or below):
   registers in `engine_signoff_outline`), while `equiv` and `gatesim` pass
   there and `rtl` passes at the top. The cause is not found.
 - Port register balance after the tree: moving an outlier only within 30
-  um left two pin registers 57.7 ps from the mean after the tree; routed
-  they are within 41.1 ps at SS. Inserting a delay on the outlier's clock
+  um left two pin registers 57.7 ps from the mean after the tree. Routed,
+  the final stage's record has every port register within 41.1 ps of the
+  mean at SS, while the project's clock check reads 647.3 to 795.5 ps about
+  the same mean (64.6 ps over on the latest); the difference between the
+  two readings is not explained yet. Inserting a delay on the outlier's clock
   pin, in place of moving it, is not tried yet.
 - Bench time: both benches take 37.8 s on a quiet machine and 44 to 49 s
   under load, against 40 s (run record of the bench time).
