@@ -72,7 +72,12 @@ changed since `0b75977`; the top's last change added the command spine
 slices and the `scan_out` gating (R18). At the freeze the engine is
 297.000 x 174.690 um with 50.28% utilization placed (53.57% routed), and
 the top is 686.124 x 368.550 um. From here on an RTL change needs a reason
-from a report, a review or a failing test, recorded in runs/.
+from a report, a review or a failing test, recorded in runs/. One change
+since: the engine's assertions wait for the reset to be seen (`0a53227`,
+`ddbdb86`), for the top's gate-level runs from random starts that stopped
+at the first edge in `top_signoff_outline`; it touches simulation-only code
+and leaves the netlists unchanged (run record of the engine assertion
+guard).
 
 ## What is closed and what is open
 
