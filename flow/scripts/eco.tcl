@@ -102,7 +102,8 @@ global_connect
 check_placement -verbose
 
 # REPORTS
-# On extracted parasitics of the new route
+# The database is written first, since extraction drops the router's
+# patches from it. The report is on extracted parasitics of the new route.
+write_db $out_dir/11_eco.odb
 read_extracted 11_eco
 stage_report 11_eco
-write_db $out_dir/11_eco.odb

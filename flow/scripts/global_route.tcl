@@ -18,7 +18,8 @@ if {!$clock_ndr} {
 # GLOBAL ROUTE
 # No overflow is allowed, so the stage fails where the detailed router
 # would be left with a crowded edge.
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/9_congestion.rpt -verbose
+set global_route_options [expr {[info exists global_route_options] ? $global_route_options : {}}]
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/9_congestion.rpt -verbose {*}$global_route_options
 write_guides $out_dir/9_route.guide
 
 # ANTENNAS

@@ -121,12 +121,16 @@ set clock_routing_layers {M4 M6}
 set cts_setup_passes 0
 set hold_margin 10
 
-# Global route keeps no capacity back. On the placed database, the kit's
-# 0.25 left 7,706 edges over after five rounds, and 0.10 still left 142
-# after 30 rounds (38 minutes), while 0 had none after 3 minutes. The
-# crowding lies at the residual banks and the luma store, where the SRAMs
-# take M1 to M4.
-set global_route_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0}
+# Global route holds back half of M2 and a quarter of M3. With no capacity
+# held back it filled M2 to 56% and M5 to 8%, and the detailed router's
+# markers lay on M2 (56%) and M3 (26%), where the cells' pins are reached;
+# one round left 127,505 of them (run release_pass). On the release tree
+# these shares moved the wires up (M2 demand -45%, M4 +52%, M5 +121%) and
+# the first round's markers at 30% of its windows fell from 33,225 to
+# 17,507 (run engine_route_layers). The kit's 0.25 on every layer had left
+# 7,706 edges over after five rounds, since over the SRAMs M1 to M4 are
+# taken; holding back nothing above M3 leaves that room to the channels.
+set global_route_adjustments {M2 0.5 M3 0.25 M4 0 M5 0 M6 0}
 set congestion_iterations 50
 
 # The clock nets' non-default rules are taken off before global route. With
