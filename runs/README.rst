@@ -1129,6 +1129,83 @@ were not kept, and their commits were not recorded.
      -
      - 172,317 (placed)
      - 49.97%
+   * - ``engine_route_layers_gr`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - global route probes on ``release_engine``'s tree database, 3 threads, capacity held back on M2 and M3: region shares on five boxes (P1 to P4) wrap capacities round (``GRT-0113``/``GRT-0114``, M6 at -5,224.75% in P2), P1 and P3 end clean after 30 and 35 min at -1,531.9 and -1,538.1 ps; whole-die shares with 5 rounds and overflow allowed: Q1 (M2 0.5, M3 0.25) 94 edges over, Q2 (0.3, 0.15) 26; the flow takes Q1
+     - -1,336.3 (Q1, SS)
+     -
+     - -56.6 FF (Q1)
+     - 94 edges (Q1)
+     -
+     -
+     -
+   * - ``engine_route_layers_dr`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - detailed route of Q1's guides on ``release_engine``'s tree, 10 threads with jemalloc: first round 67,304 markers in 56 min (release 127,505), up to 36 GB; second round at 53,533 at 30% when stopped
+     -
+     -
+     -
+     -
+     - 67,304 markers
+     -
+     -
+   * - ``head_engine`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - the engine by make from synthesis with every fix since the release (synthesis fixes, port buffers, 0.504 um M5 straps, M2/M3 shares), 6 threads to the tree, 4 for global route (no overflow after 22 min of rounds), 12 for two rounds of detailed routing (1 h 19 min, 47.7 GB); a stronger share on its tree (H2) stopped at 25 of 50 rounds after 97 min
+     - -1,492.2 (global route, SS)
+     -
+     - -45.6 SS, -76.6 FF (global route)
+     - 0
+     - 72,574 after round 1, 21,341 after round 2
+     - 172,317 (placed)
+     - 49.97%
+   * - ``head_final_probe`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - the final stage on ``head_engine``'s route without an ECO, 11 min 19 s, 9.0 GB: extracted timing, functional, TT -916.3 ps, FF -501.7 ps; the GDS, picture and signoff's ir that followed left no result (machine stopped)
+     - -1,685.1 (extracted, SS)
+     - -7,798.8
+     - -65.0 SS, -76.4 TT, -85.4 FF
+     -
+     - 21,341 markers
+     -
+     -
+   * - ``irgr`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - ``signoff run --only ir`` on ``head_engine``'s global route database: failed, "extraction found no routed net"; ir needs a routed database
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``extract_patches_probe`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - the release top's ``10_detailed_route.odb`` written as DEF before and after ``extract_parasitics``: 55,447 RECT patches (45.9 MB) before, 1,148 (24.5 MB) after; the ECO stage now writes its database before it extracts
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``intra_top_ir3`` (:doc:`release_signoff`)
+     - 2026-12-22
+     - ``9e8aff5``
+     - ``signoff run --only ir`` of ``release_top``, signoff 1.6d, 4 threads, 15 min: 6.9177% VDD, 6.5651% VSS at the same engine nodes; the 'tool:' row stands
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``release_engine_signoff``; neither of the top's whole runs reached its record) and is not edited by hand. signoff's record check holds later whole runs to its figures.

@@ -157,6 +157,10 @@ current, since the shares are read only from global route on.
    * - detailed route, first round
      - 72,574 markers in about 45 minutes
      - 127,505 markers in 54 minutes
+   * - detailed route, second round
+     - 21,341 markers in about 35 minutes (1 h 19 min for both, 12 threads,
+       47.7 GB at the peak)
+     - not run (the release pass routed one round, then the ECO one more)
 
 The global route's slack is 290.6 ps below the tree's, where the release
 lost 159.1 ps: the rounds against overflow detour nets (Q1, with five rounds
@@ -164,6 +168,13 @@ and 94 edges left over, read -1,336.3 ps on the release tree). The
 engine's setup is a listed miss of over a nanosecond either way; the
 router's markers stop its drc and lvs and through them the top's LVS, so
 routability comes first here.
+
+The route stage ran with ``DETAILED_ROUTE_ITERATIONS=1``, which gives the
+router two rounds. Its marker report after the second round (21,137
+entries) by layer: M2 8,232, M4 6,120, M3 4,806, V3 808; by kind: end-of-line
+keep-out on M2 4,998 and on M4 3,420, shorts on M3 2,237, M4 1,225 and M2
+1,143. The release engine after its ECO's round had 53,531 entries with M2
+29,874 of them.
 
 A stronger set on the head's tree (H2: M2 0.6, M3 0.4, M4 0.1) had not
 ended its rounds against overflow after 25 of 50 in 97 minutes and was
@@ -192,3 +203,37 @@ untouched nets' wires (run ``top_outline_eco``, markers from 16,392 to
 859,674 at half its first round) had extracted the route in the same
 session before its edits, so it routed against wires without their patches;
 that version was not tried again.
+
+Final stage on the head's route (``head_final_probe``)
+------------------------------------------------------
+
+The final stage of this commit on ``head_engine``'s two-round route, with
+no ECO (``11_eco.odb`` a link to ``10_route.odb`` in a folder of its own),
+11 min 19 s and 9.0 GB. Extracted timing, functional mode::
+
+    SS  setup -1,685.1 ps (TNS -7,798.8 ns)   hold -65.0 ps
+    TT  setup   -916.3 ps                     hold -76.4 ps
+    FF  setup   -501.7 ps                     hold -85.4 ps
+
+against -1,387.4 ps at SS and -29.1/-33.7 ps of hold after the release
+pass's ECO. Without the ECO's repair and with the detours of the global
+route's rounds against overflow, setup is 297.7 ps worse and hold misses by
+up to 85.4 ps. The GDS, a layout picture and signoff's ir of this layout
+were running when the machine was stopped; none of them left a result, so
+the new grid's drop has still not been read by signoff on a routed layout
+(on the global route's database signoff's ir stops at "extraction found no
+routed net", run ``irgr``).
+
+What this leaves open
+---------------------
+
+- The ECO stage reroutes every net after its repair, which at the release
+  took the engine back to about one marker a cell. With the patches now
+  kept, an ECO that destroys only the wires of the nets it touches and keeps
+  the rest (signoff's help on closing gives that recipe) is the next step;
+  it was not built or run.
+- The engine's drc, lvs and routing items and, through them, the top's LVS
+  stay open until a route of the engine ends with few enough markers to
+  clean; two rounds leave 21,341, and more rounds were not run.
+- The global route's detours cost about 300 ps of setup at SS on top of the
+  engine's known miss.

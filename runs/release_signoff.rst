@@ -327,6 +327,11 @@ signoff's voltage files and judges the pins beyond those 40 um, stands in;
 it was seen to fail on a copy of the voltage file with one pin at 3%, and on
 a missing file.
 
+**The top's ir, tried again (``intra_top_ir3``).** ``signoff run --only ir``
+of ``release_top`` with the same signoff 1.6d, 4 threads, 15 minutes:
+6.9177% on VDD and 6.5651% on VSS, at the same engine nodes as in
+``release_top_signoff2``. The 'tool:' row stands.
+
 A run of the top's LVS with each engine taken as a black box (a
 configuration of its own with no GDS for the engine, meant to trace the
 top's own wiring to the engines' pins) was started beside the next try and

@@ -39,6 +39,17 @@ crossings after the ECO (a repair without a parasitic estimate), the
 engine's static drop (M5 straps of 0.504 um, estimated at 0.43% to 0.45%
 against 0.5%) and the engine's unbuffered ports.
 
+Since the release pass the engine's global route holds back half of M2 and
+a quarter of M3, where the release route had crowded its markers (run
+record of the engine's routing layers). The engine built by make from
+synthesis with every fix above (`head_engine`, `1f15536`) leaves 72,574
+markers after one round of detailed routing (127,505 at the release) and
+21,341 after two, at the cost of detours: -1,492.2 ps at SS after global
+route and -1,685.1 ps extracted after the final stage without an ECO (run
+`head_final_probe`). It has no GDS and no sign-off run yet. The ECO stage now
+writes its database before extraction, which was found to drop the
+router's patches from the release layouts.
+
 ## Targets and results
 
 Timing is at SS in functional mode, with ideal clocks and placement
@@ -52,20 +63,20 @@ release pass).
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI | `release_engine`, `release_engine_signoff`, `ci_40f0c7b` | `ddbdb86`, `40f0c7b` |
-| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route | `release_engine` | `ddbdb86` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO | `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe` | `ddbdb86`, `40f0c7b`, `1f15536` |
+| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO | `release_engine`, `head_engine`, `head_final_probe` | `ddbdb86`, `1f15536` |
 | top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns) | `release_top`, `top_eco_trial` | `8446b22`, `d41fb3a` |
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
-| global route, both levels | no overflow | none at either level, in the route stage and in the ECO | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
-| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); top 6,974 after the ECO's two rounds (19,358 after the route stage's one) | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow | `release_engine`, `release_top`, `head_engine` | `ddbdb86`, `8446b22`, `1f15536` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); top 6,974 after the ECO's two rounds (19,358 after the route stage's one) | `release_engine`, `head_engine`, `release_top` | `ddbdb86`, `1f15536`, `8446b22` |
 | GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine cells | about 24,000 (size check 72,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes) | `release_engine`, `ci_40f0c7b` | `ddbdb86`, `40f0c7b` |
 | top cells | about 14,000 | 17,278 after synthesis | `release_top` | `8446b22` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers) | `release_engine` | `ddbdb86` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
-| static drop, engine | at most 0.5% of 0.7 V | 1.1337% on VDD and VSS routed (7.94 mV), at the neighbor banks and in the M6 bus bands. The flow's new grid (M5 straps of 0.504 um) is estimated at 0.375 to 0.40 of it on the same placement and power, 0.43% to 0.45%; not yet in a layout | `release_engine_signoff`, `engine_grid_estimate` | `4e5ee0e` configuration, `d78bf2e` |
-| static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2` | `10354c8` configuration, `8446b22` layout |
+| static drop, engine | at most 0.5% of 0.7 V | 1.1337% on VDD and VSS routed (7.94 mV), at the neighbor banks and in the M6 bus bands. The flow's new grid (M5 straps of 0.504 um) is estimated at 0.375 to 0.40 of it on the same placement and power, 0.43% to 0.45%; routed in `head_engine`, but signoff's ir did not run on it | `release_engine_signoff`, `engine_grid_estimate` | `4e5ee0e` configuration, `d78bf2e` |
+| static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2`, `intra_top_ir3` | `10354c8` configuration, `8446b22` layout |
 | channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_247d609` | `247d609` |
 | `issue_interval` | at most 8 | 8 | as above | |
@@ -132,16 +143,26 @@ Open (each stands in signoff/pending with its figure, or below):
   records of the registered selects and of the engine placement copies),
   so this target stays open with its best figure.
 - Engine area: about 166,000 cells against 24,000 (R12).
-- Routing: one round of the detailed router takes about 54 minutes at the
+- Routing: one round of the detailed router takes 35 to 55 minutes at the
   engine with up to 48 GB (the Makefile checks for 80 GB of memory and swap
-  together), so each of the engine's route and ECO stages runs one round and
-  126,619 markers are left; the top keeps 6,974 after the ECO's two rounds.
+  together). The release route left 126,619 markers, most of them on M2,
+  which its global route had filled first. With half of M2 and a quarter of
+  M3 held back in global route (in the flow since `1f15536`) the engine
+  leaves 72,574 after one round and 21,341 after two (run `head_engine`),
+  but the rounds against overflow detour nets and cost about 300 ps of
+  setup; more rounds were not run. The top keeps 6,974 after the ECO's two
+  rounds.
 - The ECO stage routes the whole block again from new guides, since keeping
   the untouched wires failed at the top (run `top_outline_eco`). At the
   engine the second route moved the wires that the hold repair was computed
   on, and hold ended at -29.1 ps SS and -33.7 ps FF (was -14.7 and -34.1
   without an ECO). A working ECO needs the new cells routed into the
-  existing wiring.
+  existing wiring. The release ECO stage wrote its database after
+  extraction, which drops the router's patches (55,447 to 1,148 on the
+  release top's route, run `extract_patches_probe`), so both release
+  layouts lack them, and the failed top ECO had routed against a database
+  without them; the stage now writes before it extracts. An ECO that
+  destroys only the touched nets' wires was not built again.
 - Top timing: -559.0 ps routed at SS on the crossings from a spine slice to
   its strip slice over an engine. The ECO's slew repair ran with no
   parasitic estimate for the nets it changed and put x2 buffers on 41 to 49
@@ -171,7 +192,8 @@ Open (each stands in signoff/pending with its figure, or below):
   node at its centre and reads 6.92% there; the top reaches the engines'
   M6 supply pins through its M7 straps. This is listed as a 'tool:' row, and
   `make check-ir-intra_top` stands in (1.966% away from those nodes, run
-  `release_top_signoff2`).
+  `release_top_signoff2`). Tried again with signoff 1.6d: the same 6.9177%
+  and 6.5651% (run `intra_top_ir3`).
 - Flat timing across the hierarchy on the release layouts: crossing setup
   -152.8 ps at SS and hold 27.2 ps at FF against 30 ps (run `release_checks`).
 - IR drop inside the engine: 1.13% on VDD and VSS against its 0.5% share
@@ -180,7 +202,8 @@ Open (each stands in signoff/pending with its figure, or below):
   `d78bf2e`: M5 straps of 0.504 um with two-cut stacks from the rails,
   estimated at 0.43% to 0.45% on the release placement with signoff's power
   (run `engine_grid_estimate`); global route on the release tree with that
-  grid has no overflow (run `engine_grid_groute`). Not yet in a layout, and
+  grid has no overflow (run `engine_grid_groute`). The grid is routed in
+  `head_engine`, but signoff's ir has not run on a routed layout with it, and
   the estimate's absolute figures disagree with signoff's on the tree and
   final databases (only ratios are used).
 - The `rtl` check of signoff fails at the engine on the release netlist
@@ -189,9 +212,9 @@ Open (each stands in signoff/pending with its figure, or below):
   machines, so neither had a partner in the RTL. Both are fixed in the
   synthesis script and settings, and signoff's rtl check on a synthesis
   with both fixes passes 5 of 6 items, with 169 of 16,249 registers still
-  differing or unpaired (run `rtlfix_nofsm`). Neither fix is in a layout
-  yet, and the timing of a netlist whose state machines keep their
-  encoding is not known.
+  differing or unpaired (run `rtlfix_nofsm`). Both fixes are in
+  `head_engine`'s route (placed at -1,148.37 ps against -1,039.86 ps for the
+  release netlist), which signoff has not read.
 - Port registers: signoff holds them to 55.5 ps of the block's mean clock
   arrival, while the tree stage balances them on their own mean, 43.8 ps
   later at SS; `cmd_ready`'s register is 61.2 ps after the block's mean
@@ -208,8 +231,8 @@ Open (each stands in signoff/pending with its figure, or below):
 - The engine's ports: signoff's port_buffers item lists 7 ports that meet
   logic directly on the release engine. Since `d78bf2e` the placement stage
   buffers every port that meets more than its one register (23 ports,
-  placed timing unchanged, run `engine_place_port_buffers`); not yet in a
-  layout.
+  placed timing unchanged, run `engine_place_port_buffers`); routed in
+  `head_engine`, not yet read by signoff.
 - Bench time: both benches take 37.8 s on a quiet machine and 44 to 49 s
   under load, against 40 s (run record of the bench time).
 - Mutant survivors without a better test: at the engine, 23 and 106 of the
