@@ -1206,6 +1206,28 @@ were not kept, and their commits were not recorded.
      -
      -
      -
+   * - ``ci_1f15536``
+     - 2026-12-22
+     - ``1f15536``
+     - ``.ci/run`` in a clean checkout, 8 threads, beside the engine's build to global route (``head_rebuild``): CI PASS in 2,101 s. Function checks of both levels pass; the engine placed at 49.97% utilization, 172,317 cells, SLVT 4.47%, 8 chains of 2,024 flops; early sign-off, floorplan, SLVT and reset-X checks pass
+     -
+     -
+     -
+     -
+     -
+     - 172,317 (placed)
+     - 49.97%
+   * - ``head_rebuild`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - the engine by make from an empty folder on a new machine, 8 threads to global route (synthesis 252 s, global route done 37 min after the start): every figure to global route the same as ``head_engine``'s
+     - -1,148.37 placed; -1,492.2 (global route, SS)
+     - -7,169.7 (global route)
+     - +10.27 placed; -45.6 SS, -76.6 FF (global route)
+     - 0
+     -
+     - 172,317 (placed)
+     - 49.97%
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``release_engine_signoff``; neither of the top's whole runs reached its record) and is not edited by hand. signoff's record check holds later whole runs to its figures.

@@ -259,10 +259,9 @@ coverage and mutant checks of both levels; the engine's flow from synthesis
 to placement in `build/ci`; `signoff run --early` on both levels; the
 floorplan check (`scripts/check_floorplan.tcl`) and the SLVT check on the
 placed engine; and the reset check of both levels' control outputs. It takes
-about 75 minutes on 8 threads beside other work (run `ci_d78bf2e`, CI PASS
-in 4,355 s in a clean checkout of `d78bf2e`, which holds every flow change
-of this state; later commits add the project's stand-in for the top's
-static drop, which CI does not run, records, pending rows and this README). A step
+about 35 minutes on 8 threads (run `ci_1f15536`, CI PASS in 2,101 s in a
+clean checkout of `1f15536`, which holds every flow change of this state;
+later commits add records, pending rows and this README). A step
 that fails fails the run, except misses listed in signoff/pending, which
 signoff and the project checks report as open.
 
