@@ -1220,12 +1220,12 @@ were not kept, and their commits were not recorded.
    * - ``head_rebuild`` (:doc:`engine_route_layers`)
      - 2026-12-22
      - ``1f15536``
-     - the engine by make from an empty folder on a new machine, 8 threads to global route (synthesis 252 s, global route done 37 min after the start): every figure to global route the same as ``head_engine``'s
+     - the engine by make from an empty folder on a new machine, 8 threads to global route (synthesis 252 s, global route done 37 min after the start), then one round of detailed routing at 12 threads in 17 min 5 s (peak 47.7 GB): every figure the same as ``head_engine``'s, 72,574 markers after the round
      - -1,148.37 placed; -1,492.2 (global route, SS)
      - -7,169.7 (global route)
      - +10.27 placed; -45.6 SS, -76.6 FF (global route)
      - 0
-     -
+     - 72,574 markers
      - 172,317 (placed)
      - 49.97%
 

@@ -224,6 +224,20 @@ the new grid's drop has still not been read by signoff on a routed layout
 (on the global route's database signoff's ir stops at "extraction found no
 routed net", run ``irgr``).
 
+The same engine again (``head_rebuild``)
+---------------------------------------
+
+The engine by make from an empty folder on a new machine with ``1f15536``,
+8 threads to global route and 12 for one round of detailed routing
+(``DETAILED_ROUTE_ITERATIONS=0``), beside the CI run of the same commit.
+Placed -1,148.37 ps, global route -1,492.2 ps at SS (TNS -7,169.7 ns) with
+hold -45.6 ps SS and -76.6 ps FF, and 72,574 markers after the round: the
+same figures as ``head_engine``. The round took 17 min 5 s with a peak of
+47.7 GB (about 45 minutes on the earlier machine beside other runs)::
+
+    [INFO DRT-0199]   Number of violations = 72574.
+    [INFO DRT-0267] cpu time = 03:08:28, elapsed time = 00:17:05, memory = 4135.29 (MB), peak = 47740.10 (MB)
+
 What this leaves open
 ---------------------
 
