@@ -1228,6 +1228,39 @@ were not kept, and their commits were not recorded.
      - 72,574 markers
      - 172,317 (placed)
      - 49.97%
+   * - ``head_rebuild_final`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - the final stage on ``head_rebuild``'s one-round route, no ECO, 8 threads, 10 min; GDS 195 cells, 0 errors; functional TT -932.9 ps, FF -517.2 ps
+     - -1,700.3 (extracted, SS)
+     - -7,795.6
+     - -64.1 SS, -75.2 TT, -84.1 FF
+     -
+     - 72,574 markers
+     -
+     -
+   * - ``head_rebuild_lvs`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - ``signoff run --only lvs`` of ``head_rebuild_final``, 4 threads, 272 s: 6 of 7 items pass; 2,972 shorts (release 5,599), no missing shape (release 70)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``head_rebuild_ir`` (:doc:`engine_route_layers`)
+     - 2026-12-22
+     - ``1f15536``
+     - ``signoff run --only ir`` of ``head_rebuild_final``, 4 threads, 846 s: 1.4406% on VDD and 2.2247% on VSS against 0.5%, worst in the channel between the SRAM columns (229.4, 41.3 um); the M5 straps of 0.504 um do not meet the share (release grid 1.13%)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``release_engine_signoff``; neither of the top's whole runs reached its record) and is not edited by hand. signoff's record check holds later whole runs to its figures.

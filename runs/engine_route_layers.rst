@@ -238,6 +238,45 @@ same figures as ``head_engine``. The round took 17 min 5 s with a peak of
     [INFO DRT-0199]   Number of violations = 72574.
     [INFO DRT-0267] cpu time = 03:08:28, elapsed time = 00:17:05, memory = 4135.29 (MB), peak = 47740.10 (MB)
 
+Its final stage without an ECO (``head_rebuild_final``, 10 min), 8 threads,
+extracted, functional mode: SS -1,700.3 ps (TNS -7,795.6 ns), TT -932.9
+ps, FF -517.2 ps; hold -64.1 ps SS, -75.2 ps TT, -84.1 ps FF. Port registers'
+clock at SS 686.4 to 828.1 ps about 768.9 ps. The GDS streams with 195
+cells and 0 errors.
+
+.. image:: engine_head_routed.png
+
+signoff on this one-round layout, each check alone with an output folder of
+its own, 4 threads:
+
+``head_rebuild_lvs`` (272 s)::
+
+    OPEN  lvs          6 of 7 items passed, 272 s
+            fail shorts: 2972 shorts: VDD to VSS to _000010_ to _000035_, above_rdata[60] to net7164, ...
+
+The release engine's GDS had 5,599 shorts and 70 shapes of the database
+missing; this one has 2,972 shorts and no missing shape (the route's
+database now keeps the router's patches, above).
+
+``head_rebuild_ir`` (846 s)::
+
+    OPEN  ir           0 of 2 items passed, 846 s
+            fail drop/VDD: 1.4406 % (at most 0.5), 10.1 mV at clkbuf_4_9_0_engine_clk_regs (229.392, 41.31)
+            fail drop/VSS: 2.2247 % (at most 0.5), 15.6 mV at clkbuf_4_9_0_engine_clk_regs (229.392, 41.04)
+
+The new grid of M5 straps of 0.504 um does not meet the 0.5% share, and the
+worst drop is higher than the release grid's 1.13% (7.94 mV). The
+estimate's ratio of 0.375 to 0.40 (run ``engine_grid_estimate``) does not
+hold on the routed layout. Read from signoff's voltage files of this run
+(pins by 20 um tiles): the pins over 3.5 mV (0.5%) are 44,622 on VDD and
+50,613 on VSS, spread along the tiles at y 100 to 120 um, the M6 bus band
+and the rows beside it, across the whole width; the pins over 7 mV are few
+(42 on VDD, 893 on VSS) and all lie at x 180 to 240 um, y 20 to 60 um, in
+the channel between the SRAM columns, where the worst 63 VSS pins exceed
+10 mV. Two causes are left to find: the band rows (the straps that cross
+the band carry the current, as before) and the channel between the SRAMs,
+whose rails reach the grid only at the channel's ends. Not tried yet.
+
 What this leaves open
 ---------------------
 

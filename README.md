@@ -46,7 +46,10 @@ synthesis with every fix above (`head_engine`, `1f15536`) leaves 72,574
 markers after one round of detailed routing (127,505 at the release) and
 21,341 after two, at the cost of detours: -1,492.2 ps at SS after global
 route and -1,685.1 ps extracted after the final stage without an ECO (run
-`head_final_probe`). It has no GDS and no sign-off run yet. The ECO stage now
+`head_final_probe`). Rebuilt by make from an empty folder with one round (`head_rebuild`), it
+streams to GDS with 2,972 LVS shorts (5,599 at the release) and no missing
+shape, but its grid reads 2.22% static drop in signoff's ir, worse than the
+release grid's 1.13% (runs `head_rebuild_lvs`, `head_rebuild_ir`). The ECO stage now
 writes its database before extraction, which was found to drop the
 router's patches from the release layouts.
 
@@ -75,7 +78,7 @@ release pass).
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers) | `release_engine` | `ddbdb86` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
-| static drop, engine | at most 0.5% of 0.7 V | 1.1337% on VDD and VSS routed (7.94 mV), at the neighbor banks and in the M6 bus bands. The flow's new grid (M5 straps of 0.504 um) is estimated at 0.375 to 0.40 of it on the same placement and power, 0.43% to 0.45%; routed in `head_engine`, but signoff's ir did not run on it | `release_engine_signoff`, `engine_grid_estimate` | `4e5ee0e` configuration, `d78bf2e` |
+| static drop, engine | at most 0.5% of 0.7 V | 1.1337% on VDD and VSS routed (7.94 mV), at the neighbor banks and in the M6 bus bands. The flow's new grid (M5 straps of 0.504 um) is estimated at 0.375 to 0.40 of it on the same placement and power, 0.43% to 0.45%, but signoff reads 1.4406% on VDD and 2.2247% on VSS on the routed layout with that grid, worst in the channel between the SRAM columns | `release_engine_signoff`, `engine_grid_estimate`, `head_rebuild_ir` | `4e5ee0e` configuration, `d78bf2e`, `1f15536` |
 | static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2`, `intra_top_ir3` | `10354c8` configuration, `8446b22` layout |
 | channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_247d609` | `247d609` |
@@ -202,10 +205,14 @@ Open (each stands in signoff/pending with its figure, or below):
   `d78bf2e`: M5 straps of 0.504 um with two-cut stacks from the rails,
   estimated at 0.43% to 0.45% on the release placement with signoff's power
   (run `engine_grid_estimate`); global route on the release tree with that
-  grid has no overflow (run `engine_grid_groute`). The grid is routed in
-  `head_engine`, but signoff's ir has not run on a routed layout with it, and
-  the estimate's absolute figures disagree with signoff's on the tree and
-  final databases (only ratios are used).
+  grid has no overflow (run `engine_grid_groute`). On the routed layout
+  with that grid signoff reads 1.4406% on VDD and 2.2247% on VSS, worse than
+  the release grid: the worst pins lie in the channel between the SRAM
+  columns, and pins over 0.5% run along the M6 bus band (run
+  `head_rebuild_ir`). The estimate did not hold: its absolute figures
+  had disagreed with signoff's on the tree and final databases, and its
+  ratio, the only figure used, was wrong too. The band and the SRAM
+  channel are the next causes to read; not tried.
 - The `rtl` check of signoff fails at the engine on the release netlist
   (15,467 of 15,870 registers differ). Cause found: synthesis folded the
   pin reset register `rst_n` into its kept port copy and recoded four state
