@@ -36,6 +36,39 @@ read_constraints func
 source flow/scripts/stage_report.tcl
 stage_report 11_eco_before
 
+# NET SIGNATURES
+# Each signal net's pins, with their cells' masters, places and
+# orientations, before the repair. A net whose signature differs after it,
+# or that is new, has changed.
+proc net_signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend items [list port [$bterm getName]]
+  }
+  return [lsort $items]
+}
+proc signal_net {net} {
+  expr {!([$net getSigType] in {POWER GROUND} || [$net isSpecial])}
+}
+set incremental [expr {$eco_reroute eq "changed"}]
+if {$incremental} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[signal_net $net]} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+}
+
 # REPAIR
 # Slew and capacitance first, then setup in functional mode where the
 # design sets passes for it (the scan controls held at 0, as signoff holds
@@ -50,37 +83,117 @@ if {$eco_setup_passes > 0} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 repair_hold
-detailed_placement
-check_placement -verbose
-
-# ROUTE AGAIN FROM NEW GUIDES
-# A first version kept the wires of the untouched nets and routed only the
-# nets whose cells had changed: at the top its detailed route grew from
-# the route stage's 16,392 markers to 859,674 at half of its first round
-# (run top_outline_eco). Every signal net is now guided again by a whole
-# global route, every signal wire is removed, and the detailed router
-# routes the block anew from those guides. The special (supply) wires stay.
-foreach {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-if {!$clock_ndr} {
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
+if {$incremental} {
+  # Cells that the repair neither added nor resized are locked while the
+  # new ones are legalized, so that only those move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+} else {
+  detailed_placement
 }
-puts "ECO: the wires of $destroyed signal nets are removed"
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/11_eco_congestion.rpt -verbose
+check_placement -verbose
+
+if {$incremental} {
+  # KEEP THE UNTOUCHED WIRES
+  # Only the wires of changed nets are removed, and those of the nets on
+  # cells that abut a new, moved or resized cell in its row, since the
+  # router may find no access to their pins otherwise. Everything else
+  # keeps its detailed route, with the router's patches (the route stage's
+  # database is written before any extraction).
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed_cells $inst
+    }
+  }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set touched [dict create]
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    dict set touched $inst 1
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach other [dict get $rows [$box yMin]] {
+      set obox [$other getBBox]
+      if {[$obox xMax] >= [$box xMin] - $reach && [$obox xMin] <= [$box xMax] + $reach} {
+        dict set touched $other 1
+      }
+    }
+  }
+  set dirty [dict create]
+  foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      dict set dirty $name $net
+    }
+  }
+  foreach inst [dict keys $touched] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [signal_net $net]} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: [llength $changed_cells] cells added, moved or resized; the wires of $destroyed of [dict size $dirty] changed or neighbouring nets are removed, the rest are kept"
+  global_route -end_incremental -congestion_report_file $out_dir/11_eco_congestion.rpt
+} else {
+  # ROUTE AGAIN FROM NEW GUIDES
+  # A first version kept the wires of the untouched nets and routed only
+  # the nets whose cells had changed: at the top its detailed route grew
+  # from the route stage's 16,392 markers to 859,674 at half of its first
+  # round (run top_outline_eco), on a database whose router patches had
+  # been dropped by an extraction before the edits. Here every signal net
+  # is guided again by a whole global route, every signal wire is removed,
+  # and the detailed router routes the block anew from those guides. The
+  # special (supply) wires stay.
+  foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {!$clock_ndr} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO: the wires of $destroyed signal nets are removed"
+  global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/11_eco_congestion.rpt -verbose
+}
 if {[check_antennas -report_file $out_dir/11_antenna_global.txt]} {
   utl::error FLW 53 "antenna violations after the ECO's global route, see 11_antenna_global.txt"
 }

@@ -19,6 +19,14 @@ proc define_grids {} {
     lassign $strap layer width spacing pitch offset
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
+  # Single straps at set offsets, as layer, width, spacing and offset:
+  # pairs that the regular pitch leaves out, such as the ones beside the
+  # engine's bus bands (grid_single_straps, if the level sets it).
+  set single_straps [expr {[info exists ::grid_single_straps] ? $::grid_single_straps : {}}]
+  foreach strap $single_straps {
+    lassign $strap layer width spacing offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [expr {4 * ($width + $spacing)}] -offset $offset -number_of_straps 1
+  }
   foreach connect $grid_connects {
     lassign $connect lower upper cut_pitch options
     add_pdn_connect -grid core -layers [list $lower $upper] {*}[expr {$cut_pitch eq "" ? "" : [list -cut_pitch $cut_pitch]}] {*}$options

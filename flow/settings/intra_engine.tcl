@@ -72,20 +72,36 @@ foreach {share names} {
 # and reaches their M4 supply bars; M6 gives the block's supply pins.
 # The block is fed over its M6 pins, which the two bus bands interrupt for
 # a sixth of the height each, so across a band the current runs in M5 alone.
-# With M5 straps of 0.12 um the drop was 1.13% in signoff's ir check, at the
-# neighbor banks and in the bands (run release_engine_signoff), against the
-# engine's 0.5% share. Straps of 0.504 um (a width of M5's width table) cut
-# the estimated drop on the same placement and power to 0.375 of it
-# (scripts/ir_estimate.tcl, run engine_grid_estimate), for 20% of M5's
-# tracks, which global route used to 7.8%. The stacked vias from the rails
-# to M5 stay two cuts wide, so they take no more of M3 and M4 than the
-# narrow straps' did.
+# With M5 straps of 0.12 um the drop was 1.13% in signoff's ir check
+# (run release_engine_signoff); with straps of 0.504 um at the same 5.4 um
+# pitch it was 1.44% on VDD and 2.22% on VSS (run head_rebuild_ir), worst
+# at a clock buffer at the west end of the rails in the channel between two
+# residual banks. There the rails are 5.7 um long between the banks'
+# halos and met a VSS strap only at their east end, so a cell's current
+# ran up to 4 um along the 18 nm rails. Straps at a 1.8 um pitch put a
+# stack of each net within 1.8 um of every cell, in the channels too, and
+# the stacks are up to four cuts wide (with two, pdngen dropped the stacks
+# of the four straps nearest the west edge and left rails there
+# unconnected). On the tree's database, with the same power, the solver of
+# scripts/ir_estimate.tcl reads 23.9 mV against 116.4 mV for the earlier
+# grid, and 1.6 mV against 17.7 mV on VSS in that channel; on the placed
+# database 0.89 mV against 4.10 mV (run engine_grid_rails; the solver's
+# figures on the tree's database are several times signoff's, so only the
+# ratios are read). The straps take 35% of M5.
 set grid_pin_layer M6
 set grid_straps {
-  {M5 0.504 0.072 5.4 0.300}
+  {M5 0.312 0.072 1.8 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
-set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 2}} {M5 M6}}
+set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 4}} {M5 M6}}
+# A strap pair on M6 beside each edge of each bus band, 0.1 um off the
+# band, where the regular pitch leaves up to 4.2 um more of M5 to cross.
+set grid_single_straps {}
+foreach band $bus_bands {
+  lassign $band band_bottom band_top
+  lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_bottom - 0.1 - 0.672 + 0.144 - $core_margin}]]]
+  lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_top + 0.1 + 0.144 - $core_margin}]]]
+}
 set block_masters {}
 set block_grid_connect {}
 
@@ -141,15 +157,15 @@ set congestion_iterations 50
 set clock_ndr 0
 set global_route_repair 0
 
-# Detailed routing. The route stage's round gives the wires whose
-# extracted parasitics the ECO repairs on, and the ECO then routes the
-# engine again from new guides. A round takes about 35 minutes at 12
-# threads and up to 44 GB of memory with 8 GB of swap (run
-# engine_outline_droute), so each stage is held to one round, against the
-# router's default of 64, for a whole pass to end within a working
-# session. The markers left are counted by the checks and listed.
-set detailed_route_iterations 0
-set eco_route_iterations 0
+# Detailed routing. The route stage routes until no marker is left or
+# its rounds end; iteration 0 takes 17 minutes at 12 threads with a peak
+# of 47.7 GB, and 72,574 markers are left after it, 21,341 after two (runs
+# head_rebuild and head_engine). The ECO then removes only the wires of
+# the nets it changes and of the nets on cells beside its new ones, and
+# routes them into the kept wiring.
+set detailed_route_iterations 24
+set eco_reroute changed
+set eco_route_iterations 24
 # Setup is not repaired after routing: the engine misses the clock by far
 # more than a repair pass can mend.
 set eco_setup_passes 0

@@ -188,6 +188,7 @@ set global_route_repair 1
 # from new guides with up to two rounds. A round took about 18 minutes
 # with 6 threads (run top_outline_slices).
 set detailed_route_iterations 0
+set eco_reroute all
 set eco_route_iterations 1
 # Setup repair after routing, in functional mode
 set eco_setup_passes 3
