@@ -157,15 +157,16 @@ set congestion_iterations 50
 set clock_ndr 0
 set global_route_repair 0
 
-# Detailed routing. The route stage routes until no marker is left or
-# its rounds end; iteration 0 takes 17 minutes at 12 threads with a peak
-# of 47.7 GB, and 72,574 markers are left after it, 21,341 after two (runs
-# head_rebuild and head_engine). The ECO then removes only the wires of
-# the nets it changes and of the nets on cells beside its new ones, and
-# routes them into the kept wiring.
-set detailed_route_iterations 24
+# Detailed routing. Iteration 0 takes 17 minutes at 12 threads with a
+# peak of 47.7 GB, and leaves 72,574 markers, 21,341 after iteration 1
+# (runs head_rebuild and head_engine). The route stage runs iterations 0
+# to 5 and writes its database; the ECO then removes only the wires of the
+# nets it changes and of the nets on cells beside its new ones, and its
+# detailed route carries on repairing the markers left, up to its own
+# iteration 12. The router stops earlier where no marker is left.
+set detailed_route_iterations 5
 set eco_reroute changed
-set eco_route_iterations 24
+set eco_route_iterations 12
 # Setup is not repaired after routing: the engine misses the clock by far
 # more than a repair pass can mend.
 set eco_setup_passes 0
