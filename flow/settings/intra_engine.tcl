@@ -73,35 +73,23 @@ foreach {share names} {
 # The block is fed over its M6 pins, which the two bus bands interrupt for
 # a sixth of the height each, so across a band the current runs in M5 alone.
 # With M5 straps of 0.12 um the drop was 1.13% in signoff's ir check
-# (run release_engine_signoff); with straps of 0.504 um at the same 5.4 um
-# pitch it was 1.44% on VDD and 2.22% on VSS (run head_rebuild_ir), worst
-# at a clock buffer at the west end of the rails in the channel between two
-# residual banks. There the rails are 5.7 um long between the banks'
-# halos and met a VSS strap only at their east end, so a cell's current
-# ran up to 4 um along the 18 nm rails. Straps at a 1.8 um pitch put a
-# stack of each net within 1.8 um of every cell, in the channels too, and
-# the stacks are up to four cuts wide (with two, pdngen dropped the stacks
-# of the four straps nearest the west edge and left rails there
-# unconnected). On the tree's database, with the same power, the solver of
-# scripts/ir_estimate.tcl reads 23.9 mV against 116.4 mV for the earlier
-# grid, and 1.6 mV against 17.7 mV on VSS in that channel; on the placed
-# database 0.89 mV against 4.10 mV (run engine_grid_rails; the solver's
-# figures on the tree's database are several times signoff's, so only the
-# ratios are read). The straps take 35% of M5.
+# (run release_engine_signoff); with the straps below it was 1.44% on VDD
+# and 2.22% on VSS (run head_rebuild_ir), worst at a clock buffer at the
+# west end of the rails in the channel between two residual banks, where
+# a VSS rail met its only stack 4 um away: the 18 nm rails between stacks,
+# not the straps, make the drop (run record of the engine grid's rails).
+# Straps of 0.312 um at a 1.8 um pitch with four-cut stacks and an M6 pair
+# beside each band edge cut the solver's estimate to a fifth, but took 35%
+# of M5 over the SRAM columns too, where M5 is the only vertical layer,
+# and global route kept 170 edges over (run rails_engine). So the flow
+# keeps the grid that routes, and the drop stays open; the next grid keeps
+# the dense pitch over the rows only.
 set grid_pin_layer M6
 set grid_straps {
-  {M5 0.312 0.072 1.8 0.300}
+  {M5 0.504 0.072 5.4 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
-set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 4}} {M5 M6}}
-# A strap pair on M6 beside each edge of each bus band, 0.1 um off the
-# band, where the regular pitch leaves up to 4.2 um more of M5 to cross.
-set grid_single_straps {}
-foreach band $bus_bands {
-  lassign $band band_bottom band_top
-  lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_bottom - 0.1 - 0.672 + 0.144 - $core_margin}]]]
-  lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_top + 0.1 + 0.144 - $core_margin}]]]
-}
+set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 2}} {M5 M6}}
 set block_masters {}
 set block_grid_connect {}
 
