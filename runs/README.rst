@@ -1261,6 +1261,105 @@ were not kept, and their commits were not recorded.
      -
      -
      -
+   * - ``engine_grid_rails`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``e192924``
+     - ``scripts/ir_estimate.tcl`` on this build's placed and tree databases, six grids drawn again, 2 threads each: M5 0.312 um at 1.8 um with four-cut stacks and an M6 pair beside each band edge reads 0.890 mV placed and 23.9 mV on the tree (the grid of ``head_rebuild``: 4.101 and 116.4 mV), 1.6 mV against 17.7 mV on VSS in the residual channel; with two-cut stacks pdngen left the west edge's rails unconnected (PSM-0069)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``rails_oldgrid_route`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``5424dc4``
+     - the previous grid's global route of this build (``e192924``'s grid, 8 threads; -1,408.0 ps at SS, hold -31.5 ps SS and -55.1 ps FF, against -1,492.2 ps in ``head_rebuild``, cause not read), detailed route at 8 threads beside other runs: iteration 0 leaves 72,405 markers in 23 min 12 s (peak 47.1 GB), iteration 1 21,337 in 30 min 14 s; stopped in iteration 2 to free the machine
+     - -1,408.0 (global route)
+     - -7,171.1
+     - -31.5 SS, -55.1 FF
+     - 0
+     - 21,337 markers
+     -
+     -
+   * - ``rails_engine`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``b1875ff``
+     - the engine with the rails grid by make from the grid stage (``make -o`` for synthesis, floorplan and scan swap), 6 threads: placed and tree as before; global route stopped with GRT-0116 after 50 rounds (about 60 min), 170 edges over (M5 125, M4 36), at x 180 to 240 um beside and between the SRAM columns
+     - -1,148.37 placed; -1,205.8 tree
+     - -6,056.8 (tree)
+     - +13.6 SS, +0.2 FF (tree)
+     - 170
+     -
+     -
+     -
+   * - ``rails_gr_m3`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``b1875ff``
+     - global route of ``rails_engine``'s tree with nothing held back on M3, 4 threads: 265 edges over after 50 rounds (M5 156, M4 75), GRT-0116
+     -
+     -
+     -
+     - 265
+     -
+     -
+     -
+   * - ``rails_gr_allow`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``b1875ff``
+     - global route of ``rails_engine``'s tree, 20 rounds, then ``-allow_congestion``, 8 threads, 19 min 44 s: 937 edges over (M4 475, M5 229); for reading the grid's drop on a routed layout only
+     - -2,161.6 (global route)
+     - -7,452.1
+     - -81.5 SS, -122.0 FF
+     - 937
+     -
+     -
+     -
+   * - ````eco_logic_probe````
+     - 2026-12-22
+     - ``5424dc4``
+     - the ECO stage's new part (keep the untouched wires) up to its incremental global route, on ``rails_oldgrid_route``'s global-route database with placement parasitics, 4 threads: 42 slew buffers and 11 hold buffers, 55 cells placed with the rest locked (largest move 3.3 um), 433 changed or neighbouring nets found, ``global_route -end_incremental`` ends; the detailed route into kept wires was not run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ````ci_b1875ff````
+     - 2026-12-22
+     - ``b1875ff``
+     - ``.ci/run`` in a clean checkout, 8 threads, beside global route: CI PASS in 2,262 s. Function checks of both levels pass; the engine placed at 49.97%, 172,317 cells, SLVT 4.47%, 8 chains of 2,024 flops; early sign-off, floorplan, SLVT and reset-X checks pass
+     -
+     -
+     -
+     -
+     -
+     - 172,317 (placed)
+     - 49.97%
+   * - ``rails_droute`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``b1875ff``
+     - detailed route of ``rails_gr_allow``'s database, iterations 0 and 1, 12 threads, 68 min (peak 47.8 GB): 163,724 markers after iteration 0, 79,292 after iteration 1; its final stage without an ECO, 6 threads: functional TT -1,552.5 ps, FF -1,007.4 ps
+     - -2,533.4 (extracted, SS)
+     - -8,639.6
+     - -93.5 SS, -115.6 TT, -126.8 FF
+     - 937
+     - 79,292 markers
+     -
+     -
+   * - ``rails_ir`` (:doc:`engine_grid_rails`)
+     - 2026-12-22
+     - ``b1875ff``
+     - ``signoff run --only ir`` on ``rails_droute``'s routed database, 4 threads, 883 s: drop/VDD 0.25943% (1.82 mV) and drop/VSS 0.25929% at the neighbor banks, both within 0.5%; the item pending/* fails, since the row for the flow's grid found nothing to cover here
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``release_engine_signoff``; neither of the top's whole runs reached its record) and is not edited by hand. signoff's record check holds later whole runs to its figures.
