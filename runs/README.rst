@@ -1360,6 +1360,17 @@ were not kept, and their commits were not recorded.
      -
      -
      -
+   * - ``ci_a0d1dcc``
+     - 2026-12-22
+     - ``a0d1dcc``
+     - ``.ci/run`` in a clean checkout, 8 threads, beside signoff's ir check and the final stage of ``rails_droute``: CI PASS in 2,305 s, with the flow's grid back to the 0.504 um straps. Function checks of both levels pass; early sign-off, floorplan, SLVT and reset-X checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``release_engine_signoff``; neither of the top's whole runs reached its record) and is not edited by hand. signoff's record check holds later whole runs to its figures.

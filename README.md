@@ -287,9 +287,9 @@ coverage and mutant checks of both levels; the engine's flow from synthesis
 to placement in `build/ci`; `signoff run --early` on both levels; the
 floorplan check (`scripts/check_floorplan.tcl`) and the SLVT check on the
 placed engine; and the reset check of both levels' control outputs. It takes
-about 35 minutes on 8 threads (run `ci_1f15536`, CI PASS in 2,101 s in a
-clean checkout of `1f15536`, which holds every flow change of this state;
-later commits add records, pending rows and this README). A step
+about 35 to 40 minutes on 8 threads (run `ci_a0d1dcc`, CI PASS in 2,305 s
+in a clean checkout of `a0d1dcc`, which holds every flow change of this
+state; later commits add records, pending rows and this README). A step
 that fails fails the run, except misses listed in signoff/pending, which
 signoff and the project checks report as open.
 
