@@ -157,13 +157,15 @@ this build), 4 threads:
 ::
 
     FAIL  ir           2 of 3 items passed, 883 s
-            pass drop/VDD: 0.25943 % (at most 0.5), 1.82 mV at u_fetch.g_neighbor[0].g_0.neighbor_bank_0.u_ram (92.518, 83.184)
-            pass drop/VSS: 0.25929 % (at most 0.5), 1.81 mV at u_fetch.g_neighbor[2].g_2.neighbor_bank_2.u_ram (98.62, 83.184)
             fail pending/*: nothing fails under the pending row intra_engine:ir: remove the row
             note: static, with ideal supplies: VDD over its 24 pin shapes on M6; VSS over its 25 pin shapes on M6
 
-(the two drop lines are the items of ``report.json``; the check printed
-only its failing item). The drop falls from 2.2247% to 0.2593%, an eighth,
+and the items that passed, from the run's ``report.json``::
+
+    drop/VDD  0.25943 % (at most 0.5), 1.82 mV at u_fetch.g_neighbor[0].g_0.neighbor_bank_0.u_ram (92.518, 83.184)
+    drop/VSS  0.25929 % (at most 0.5), 1.81 mV at u_fetch.g_neighbor[2].g_2.neighbor_bank_2.u_ram (98.62, 83.184)
+
+The drop falls from 2.2247% to 0.2593%, an eighth,
 and the worst pins move from the residual channel to the neighbor banks.
 The estimate's ratio on the tree's database (a fifth) was conservative this
 time. The check failed only because the pending row, written for the
