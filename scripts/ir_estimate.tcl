@@ -17,7 +17,9 @@
 #   REPORT=... openroad -exit -no_init scripts/ir_estimate.tcl
 #
 # STRAPS empty keeps the database's grid; CONNECTS replaces the settings'
-# grid_connects in a new grid.
+# grid_connects in a new grid, and SRAM_STRAPS sets sram_grid_straps. A new
+# grid is thinned over the level's grid_thin_masters and grid_thin_areas as
+# in the grid stage.
 source flow/scripts/load.tcl
 read_db $::env(DB)
 source $::rc_script
@@ -51,6 +53,7 @@ if {[llength $straps]} {
   source flow/scripts/grid.tcl
   define_grids
   pdngen
+  thin_grid_over_macros
   check_power_grid -net VDD
   check_power_grid -net VSS
   if {[info exists ::env(WRITE_DB)]} {

@@ -47,3 +47,141 @@ proc define_grids {} {
     add_pdn_connect -grid sram -layers {M5 M6}
   }
 }
+
+# THINNED STRAPS OVER SRAM COLUMNS
+# A dense strap pitch serves the rows, where the rails between stacks make
+# the drop, but over an SRAM it only takes M5, which is the only vertical
+# layer there, and in rows where the routes to the SRAMs' pins crowd, its
+# stacks take M3 and M4. After pdngen, over each macro of grid_thin_masters
+# (its outline and halo) only every grid_thin_keep-th pair of the first M5
+# strap entry stays, and in each area of grid_thin_areas ({x0 y0 x1 y1
+# keep}, um) every keep-th pair; the other straps are cut out there with
+# every via on them above M1, and pieces shorter than grid_thin_min_piece
+# um go whole. The level leaves both unset or empty to keep the whole grid.
+proc thin_grid_over_macros {} {
+  global grid_straps macro_halo
+  set masters [expr {[info exists ::grid_thin_masters] ? $::grid_thin_masters : {}}]
+  set thin_areas [expr {[info exists ::grid_thin_areas] ? $::grid_thin_areas : {}}]
+  if {![llength $masters] && ![llength $thin_areas]} {
+    return
+  }
+  set min_piece $::grid_thin_min_piece
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set strap [lsearch -inline -index 0 $grid_straps M5]
+  if {$strap eq ""} {
+    utl::error FLW 80 "grid_thin_masters is set but the grid has no M5 straps"
+  }
+  lassign $strap layer width spacing pitch offset
+  set pitch [expr {round($pitch * $units)}]
+  set offset [expr {round($offset * $units)}]
+  set core [$block getCoreArea]
+  set origin [expr {[$core xMin] + $offset}]
+  lassign $macro_halo halo_x halo_y
+  set halo_x [expr {round($halo_x * $units)}]
+  set halo_y [expr {round($halo_y * $units)}]
+  set areas {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $masters} {
+      set box [$inst getBBox]
+      lappend areas [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}] $::grid_thin_keep]
+    }
+  }
+  if {[llength $masters] && ![llength $areas]} {
+    utl::error FLW 81 "no instance of grid_thin_masters ($masters) in the block"
+  }
+  foreach area $thin_areas {
+    lassign $area x0 y0 x1 y1 keep
+    lappend areas [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] $keep]
+  }
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set min_piece [expr {round($min_piece * $units)}]
+  set cut_straps 0
+  set cut_vias 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach wire [$net getSWires] {
+      # The cut rectangles of this wire's straps, then its vias inside them.
+      set cuts {}
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m5} {
+          continue
+        }
+        set x0 [$box xMin]
+        set x1 [$box xMax]
+        set index [expr {int(floor(double(($x0 + $x1) / 2 - $origin) / $pitch))}]
+        set spans {}
+        foreach area $areas {
+          lassign $area ax0 ay0 ax1 ay1 keep
+          if {$index % $keep != 0 && $x0 >= $ax0 && $x1 <= $ax1 && $ay1 > [$box yMin] && $ay0 < [$box yMax]} {
+            lappend spans [list $ay0 $ay1]
+          }
+        }
+        if {![llength $spans]} {
+          continue
+        }
+        # The strap's pieces outside the macros' spans.
+        set pieces [list [list [$box yMin] [$box yMax]]]
+        foreach span $spans {
+          lassign $span s0 s1
+          set next {}
+          foreach piece $pieces {
+            lassign $piece p0 p1
+            if {$s1 <= $p0 || $s0 >= $p1} {
+              lappend next $piece
+              continue
+            }
+            if {$s0 > $p0} { lappend next [list $p0 $s0] }
+            if {$s1 < $p1} { lappend next [list $s1 $p1] }
+          }
+          set pieces $next
+        }
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece p0 p1
+          if {$p1 - $p0 >= $min_piece} {
+            lappend kept $piece
+          }
+        }
+        # Everything of the strap that is not kept is cut, vias included.
+        set y [$box yMin]
+        foreach piece [concat $kept [list [list [$box yMax] [$box yMax]]]] {
+          lassign $piece p0 p1
+          if {$p0 > $y} {
+            lappend cuts [list $x0 $y $x1 $p0]
+          }
+          set y $p1
+        }
+        set shape [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        foreach piece $kept {
+          lassign $piece p0 p1
+          odb::dbSBox_create $wire $m5 $x0 $p0 $x1 $p1 $shape
+        }
+        incr cut_straps
+      }
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M1"} {
+          continue
+        }
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach cut $cuts {
+          lassign $cut c0 c1 c2 c3
+          if {$cx >= $c0 && $cx <= $c2 && $cy >= $c1 && $cy <= $c3} {
+            odb::dbSBox_destroy $box
+            incr cut_vias
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "grid thinned over [llength $areas] areas: $cut_straps M5 straps cut, $cut_vias vias removed"
+}

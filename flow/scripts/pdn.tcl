@@ -29,6 +29,7 @@ pdngen
 foreach cover $block_covers {
   odb::dbObstruction_destroy $cover
 }
+thin_grid_over_macros
 
 # CHECK
 check_power_grid -net VDD

@@ -79,17 +79,33 @@ foreach {share names} {
 # a VSS rail met its only stack 4 um away: the 18 nm rails between stacks,
 # not the straps, make the drop (run record of the engine grid's rails).
 # Straps of 0.312 um at a 1.8 um pitch with four-cut stacks and an M6 pair
-# beside each band edge cut the solver's estimate to a fifth, but took 35%
+# beside each band edge cut the solver's estimate to a fifth and read
+# 0.2594% in signoff's ir on a routed layout (run rails_ir), but took 35%
 # of M5 over the SRAM columns too, where M5 is the only vertical layer,
-# and global route kept 170 edges over (run rails_engine). So the flow
-# keeps the grid that routes, and the drop stays open; the next grid keeps
-# the dense pitch over the rows only.
+# and global route kept 170 edges over (run rails_engine). Over the big
+# SRAMs only every third pair now stays (the old 5.4 um pitch), and global
+# route ends without overflow after 42 rounds; the solver's worst pin and
+# its figure are unchanged, since it lies in the western logic (run
+# engine_grid_thin). The neighbor banks keep the dense straps: their pins
+# were the worst of rails_ir.
 set grid_pin_layer M6
 set grid_straps {
-  {M5 0.504 0.072 5.4 0.300}
+  {M5 0.312 0.072 1.8 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
-set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 2}} {M5 M6}}
+set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 4}} {M5 M6}}
+# A strap pair on M6 beside each edge of each bus band, 0.1 um off the
+# band, where the regular pitch leaves up to 4.2 um more of M5 to cross.
+set grid_single_straps {}
+foreach band $bus_bands {
+  lassign $band band_bottom band_top
+  lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_bottom - 0.1 - 0.672 + 0.144 - $core_margin}]]]
+  lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_top + 0.1 + 0.144 - $core_margin}]]]
+}
+# Over the SRAM columns only every third pair stays (a 5.4 um pitch).
+set grid_thin_masters {fakeram_256x64 fakeram_256x128}
+set grid_thin_keep 3
+set grid_thin_min_piece 2.0
 set block_masters {}
 set block_grid_connect {}
 
@@ -134,8 +150,10 @@ set hold_margin 10
 # 17,507 (run engine_route_layers). The kit's 0.25 on every layer had left
 # 7,706 edges over after five rounds, since over the SRAMs M1 to M4 are
 # taken; holding back nothing above M3 leaves that room to the channels.
+# With the thinned dense grid, the rounds against overflow ended at round
+# 42 after 54 min (run engine_grid_thin), so the stage allows 80.
 set global_route_adjustments {M2 0.5 M3 0.25 M4 0 M5 0 M6 0}
-set congestion_iterations 50
+set congestion_iterations 80
 
 # The clock nets' non-default rules are taken off before global route. With
 # them the router, short of room, dropped them one net and 50 rounds at a
