@@ -82,18 +82,22 @@ foreach {share names} {
 # beside each band edge cut the solver's estimate to a fifth and read
 # 0.2594% in signoff's ir on a routed layout (run rails_ir), but took 35%
 # of M5 over the SRAM columns too, where M5 is the only vertical layer,
-# and global route kept 170 edges over (run rails_engine). Over the big
-# SRAMs only every third pair now stays (the old 5.4 um pitch), and global
-# route ends without overflow after 42 rounds; the solver's worst pin and
-# its figure are unchanged, since it lies in the western logic (run
-# engine_grid_thin). The neighbor banks keep the dense straps: their pins
-# were the worst of rails_ir.
+# and global route kept 170 edges over (run rails_engine). Thinned to
+# every third pair over the big SRAMs alone, it routed globally without
+# overflow after 42 rounds but left 157,613 markers after the first round
+# of detailed routing (72,405 with the 0.504 um grid), most on M3 beside
+# the stacks (run engine_grid_thin). The 1.8 um pitch now stays only where
+# the drop was found: in the bus bands with 3 um beside them and in the
+# residual channels; elsewhere every third pair stays, and the stacks are
+# two cuts wide. Global route then ends after 17 rounds, and the first
+# round leaves 99,217 markers (run engine_grid_thin). The neighbor banks
+# lie in thinned rows.
 set grid_pin_layer M6
 set grid_straps {
   {M5 0.312 0.072 1.8 0.300}
   {M6 0.288 0.096 5.4 0.513}
 }
-set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 4}} {M5 M6}}
+set grid_connects {{M1 M2} {M2 M5 {} {-max_columns 2}} {M5 M6}}
 # A strap pair on M6 beside each edge of each bus band, 0.1 um off the
 # band, where the regular pitch leaves up to 4.2 um more of M5 to cross.
 set grid_single_straps {}
@@ -102,10 +106,30 @@ foreach band $bus_bands {
   lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_bottom - 0.1 - 0.672 + 0.144 - $core_margin}]]]
   lappend grid_single_straps [list M6 0.288 0.096 [format %.3f [expr {$band_top + 0.1 + 0.144 - $core_margin}]]]
 }
-# Over the SRAM columns only every third pair stays (a 5.4 um pitch).
+# Over the SRAM columns only every third pair stays (a 5.4 um pitch), and
+# in the rows too, except in each bus band with 3 um beside it, where the
+# current crosses the band in M5, and in the two residual channels (x
+# 226.24 to 236.25 and 269.71 to 279.72 um, where the macro script puts
+# them), whose rails run between two banks' halos.
 set grid_thin_masters {fakeram_256x64 fakeram_256x128}
 set grid_thin_keep 3
 set grid_thin_min_piece 2.0
+set grid_band_margin 3.0
+lassign [lindex $bus_bands 0] band_0_bottom band_0_top
+lassign [lindex $bus_bands 1] band_1_bottom band_1_top
+set thin_rows [list \
+  [list 0 [expr {$band_0_bottom - $grid_band_margin}]] \
+  [list [expr {$band_0_top + $grid_band_margin}] 88.5]]
+set grid_thin_areas {}
+foreach rows $thin_rows {
+  lassign $rows y0 y1
+  foreach {x0 x1} {0 226.24 236.25 269.71 279.72 $die_width} {
+    lappend grid_thin_areas [list $x0 [format %.2f $y0] [format %.2f [expr $x1]] [format %.2f $y1] 3]
+  }
+}
+lappend grid_thin_areas \
+  [list 0 88.50 [format %.2f $die_width] [format %.2f [expr {$band_1_bottom - $grid_band_margin}]] 3] \
+  [list 0 [format %.2f [expr {$band_1_top + $grid_band_margin}]] [format %.2f $die_width] 175.00 3]
 set block_masters {}
 set block_grid_connect {}
 
@@ -150,8 +174,9 @@ set hold_margin 10
 # 17,507 (run engine_route_layers). The kit's 0.25 on every layer had left
 # 7,706 edges over after five rounds, since over the SRAMs M1 to M4 are
 # taken; holding back nothing above M3 leaves that room to the channels.
-# With the thinned dense grid, the rounds against overflow ended at round
-# 42 after 54 min (run engine_grid_thin), so the stage allows 80.
+# With the dense grid thinned over the SRAMs alone, the rounds against
+# overflow ended at round 42 after 54 min, and with the grid below at round
+# 17 (run engine_grid_thin); the stage allows 80.
 set global_route_adjustments {M2 0.5 M3 0.25 M4 0 M5 0 M6 0}
 set congestion_iterations 80
 
