@@ -57,7 +57,8 @@ proc define_grids {} {
 # strap entry stays, and in each area of grid_thin_areas ({x0 y0 x1 y1
 # keep}, um) every keep-th pair; the other straps are cut out there with
 # every via on them above M1, and pieces shorter than grid_thin_min_piece
-# um go whole. The level leaves both unset or empty to keep the whole grid.
+# um go whole. The areas stop short of the macros of grid_dense_masters
+# (see below). The level leaves both unset or empty to keep the whole grid.
 proc thin_grid_over_macros {} {
   global grid_straps macro_halo
   set masters [expr {[info exists ::grid_thin_masters] ? $::grid_thin_masters : {}}]
@@ -91,10 +92,28 @@ proc thin_grid_over_macros {} {
   if {[llength $masters] && ![llength $areas]} {
     utl::error FLW 81 "no instance of grid_thin_masters ($masters) in the block"
   }
+  # An area of grid_thin_areas stops short of each instance of
+  # grid_dense_masters (outline, halo and grid_dense_margin um), whose
+  # straps stay dense.
+  set dense_masters [expr {[info exists ::grid_dense_masters] ? $::grid_dense_masters : {}}]
+  set exempt {}
+  if {[llength $dense_masters]} {
+    set margin [expr {round($::grid_dense_margin * $units)}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $dense_masters} {
+        set box [$inst getBBox]
+        lappend exempt [list [expr {[$box xMin] - $halo_x - $margin}] [expr {[$box yMin] - $halo_y - $margin}] \
+          [expr {[$box xMax] + $halo_x + $margin}] [expr {[$box yMax] + $halo_y + $margin}]]
+      }
+    }
+    if {![llength $exempt]} {
+      utl::error FLW 82 "no instance of grid_dense_masters ($dense_masters) in the block"
+    }
+  }
   foreach area $thin_areas {
     lassign $area x0 y0 x1 y1 keep
     lappend areas [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
-      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] $keep]
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] $keep exempt]
   }
   set m5 [[ord::get_db_tech] findLayer M5]
   set min_piece [expr {round($min_piece * $units)}]
@@ -114,9 +133,27 @@ proc thin_grid_over_macros {} {
         set index [expr {int(floor(double(($x0 + $x1) / 2 - $origin) / $pitch))}]
         set spans {}
         foreach area $areas {
-          lassign $area ax0 ay0 ax1 ay1 keep
+          lassign $area ax0 ay0 ax1 ay1 keep with_exempt
           if {$index % $keep != 0 && $x0 >= $ax0 && $x1 <= $ax1 && $ay1 > [$box yMin] && $ay0 < [$box yMax]} {
-            lappend spans [list $ay0 $ay1]
+            set area_spans [list [list $ay0 $ay1]]
+            if {$with_exempt ne ""} {
+              foreach rect $exempt {
+                lassign $rect ex0 ey0 ex1 ey1
+                if {$x1 <= $ex0 || $x0 >= $ex1} continue
+                set next {}
+                foreach span $area_spans {
+                  lassign $span s0 s1
+                  if {$ey1 <= $s0 || $ey0 >= $s1} {
+                    lappend next $span
+                    continue
+                  }
+                  if {$ey0 > $s0} { lappend next [list $s0 $ey0] }
+                  if {$ey1 < $s1} { lappend next [list $ey1 $s1] }
+                }
+                set area_spans $next
+              }
+            }
+            lappend spans {*}$area_spans
           }
         }
         if {![llength $spans]} {

@@ -115,6 +115,11 @@ set grid_thin_masters {fakeram_256x64 fakeram_256x128}
 set grid_thin_keep 3
 set grid_thin_min_piece 2.0
 set grid_band_margin 3.0
+# The neighbor banks keep the 1.8 um pitch over them and 1.8 um around
+# their halos: in the thinned rows their supply pins read 0.549% on VDD
+# and 0.531% on VSS (run vc_ir), against 0.26% with the dense straps.
+set grid_dense_masters {fakeram_32x46}
+set grid_dense_margin 1.8
 lassign [lindex $bus_bands 0] band_0_bottom band_0_top
 lassign [lindex $bus_bands 1] band_1_bottom band_1_top
 set thin_rows [list \
