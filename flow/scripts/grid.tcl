@@ -59,6 +59,21 @@ proc define_grids {} {
 # every via on them above M1, and pieces shorter than grid_thin_min_piece
 # um go whole. The areas stop short of the macros of grid_dense_masters
 # (see below). The level leaves both unset or empty to keep the whole grid.
+# The intervals of a list less the interval from low to high.
+proc subtract_span {intervals low high} {
+  set rest {}
+  foreach interval $intervals {
+    lassign $interval start end
+    if {$high <= $start || $low >= $end} {
+      lappend rest $interval
+      continue
+    }
+    if {$low > $start} { lappend rest [list $start $low] }
+    if {$high < $end} { lappend rest [list $high $end] }
+  }
+  return $rest
+}
+
 proc thin_grid_over_macros {} {
   global grid_straps macro_halo
   set masters [expr {[info exists ::grid_thin_masters] ? $::grid_thin_masters : {}}]
@@ -140,17 +155,7 @@ proc thin_grid_over_macros {} {
               foreach rect $exempt {
                 lassign $rect ex0 ey0 ex1 ey1
                 if {$x1 <= $ex0 || $x0 >= $ex1} continue
-                set next {}
-                foreach span $area_spans {
-                  lassign $span s0 s1
-                  if {$ey1 <= $s0 || $ey0 >= $s1} {
-                    lappend next $span
-                    continue
-                  }
-                  if {$ey0 > $s0} { lappend next [list $s0 $ey0] }
-                  if {$ey1 < $s1} { lappend next [list $ey1 $s1] }
-                }
-                set area_spans $next
+                set area_spans [subtract_span $area_spans $ey0 $ey1]
               }
             }
             lappend spans {*}$area_spans
@@ -162,18 +167,7 @@ proc thin_grid_over_macros {} {
         # The strap's pieces outside the macros' spans.
         set pieces [list [list [$box yMin] [$box yMax]]]
         foreach span $spans {
-          lassign $span s0 s1
-          set next {}
-          foreach piece $pieces {
-            lassign $piece p0 p1
-            if {$s1 <= $p0 || $s0 >= $p1} {
-              lappend next $piece
-              continue
-            }
-            if {$s0 > $p0} { lappend next [list $p0 $s0] }
-            if {$s1 < $p1} { lappend next [list $s1 $p1] }
-          }
-          set pieces $next
+          set pieces [subtract_span $pieces {*}$span]
         }
         set kept {}
         foreach piece $pieces {
