@@ -1371,6 +1371,160 @@ were not kept, and their commits were not recorded.
      -
      -
      -
+   * - ``engine_grid_thin`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``a0d1dcc`` tree, ``01d7a75``
+     - global route probes on the tree database of ``rails_engine``, the grid drawn again by ``scripts/ir_estimate.tcl``, three rounds then congestion allowed, 4 threads each: 744 edges over with the 0.504 um grid (p0), 1,768 with the dense grid thinned over the SRAMs (thin3q), 983 and 1,228 with the rows east of x 176 um thinned too (p1, p2); thin3q's horizontal overflow lies at x 176 to 230 um
+     -
+     -
+     -
+     - 1,768 (thin3q)
+     -
+     -
+     -
+   * - ``thin3`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``01d7a75``
+     - global route of the dense grid thinned over the SRAM columns, on ``rails_engine``'s tree with the grid drawn again, 8 threads: no overflow after 42 rounds, 54 min
+     - -1,764.5
+     - -7,907.1
+     - -208.5 SS, -184.2 FF
+     - 0
+     -
+     -
+     -
+   * - ``thin3_route`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``01d7a75``
+     - route stage on ``thin3``'s database, 12 threads: iteration 0 in 31 min (peak 47.4 GB), stopped in iteration 1
+     -
+     -
+     -
+     -
+     - 157,613 markers
+     -
+     -
+   * - ``ci_01d7a75``
+     - 2026-12-23
+     - ``01d7a75``
+     - ``.ci/run`` in a clean checkout, 4 threads, beside ``thin3_route`` at 12: CI PASS in 3,018 s; engine placed at -1,148.37 ps
+     - -1,148.37 (placed)
+     -
+     -
+     -
+     -
+     -
+     - 49.97%
+   * - ``va``, ``vb`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``14cd1ad`` tree
+     - global route of two-cut grids drawn again on make's tree database, 3 threads each: va (1.8 um in all rows) no overflow after 44 rounds, 56 min, FF -689.7 ps; vb (2.7 um) stopped at round 54 after 68 min
+     - -1,807.1 (va)
+     - -7,870.7 (va)
+     - -100.0 SS, -125.0 FF (va)
+     - 0 (va)
+     -
+     -
+     -
+   * - ``vc`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``14cd1ad``
+     - global route of the 1.8 um pitch in the bands and residual channels only, two-cut stacks (the grid of ``14cd1ad``), drawn again on make's tree database, 3 threads: no overflow after 17 rounds, 11 min 44 s; FF -353.6 ps
+     - -1,604.0
+     - -7,329.4
+     - -83.1 SS, -87.7 FF
+     - 0
+     -
+     -
+     -
+   * - ``vc_route`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``14cd1ad``
+     - route stage on ``vc``'s database, iterations 0 and 1, 12 threads beside CI, 1 h 11 min (peak 46.8 GB): 99,217 markers after iteration 0, 37,044 after iteration 1
+     -
+     -
+     -
+     -
+     - 37,044 markers
+     -
+     -
+   * - ``vc_ir`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``14cd1ad``
+     - ``signoff run --only ir`` on ``vc_route``'s database, 3 threads, 928 s: drop/VDD 0.54943% (3.85 mV) and drop/VSS 0.531% (3.72 mV), at the neighbor banks' pins (7 pins over 3.5 mV); every other pin under 2.6 mV
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ci_14cd1ad``
+     - 2026-12-23
+     - ``14cd1ad``
+     - ``.ci/run`` in a clean checkout, 4 threads, beside ``vc_route`` at 12: CI PASS in 3,336 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``vc_eco`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``14cd1ad``
+     - ECO stage (``eco_reroute changed``, ``DETAILED_ROUTE_ITERATIONS=3``) on ``vc_route``'s database, 8 threads: extracted before the repair -2,194.4 ps SS, FF -1,276.2 ps; 1,502 slew buffers, 450 resized, 6,706 hold buffers; wires of 34,473 nets removed; the incremental global route had not ended after 22 min, stopped
+     - -2,194.4 (before repair)
+     - -20,530.0
+     - -113.4 SS, -109.5 FF (before repair)
+     -
+     -
+     -
+     -
+   * - ``vd`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``fd57940``
+     - global route of the flow's grid (dense around the neighbor banks too), drawn again on make's tree database, 4 threads: no overflow after 14 rounds, 10 min 17 s; FF -319.3 ps
+     - -1,521.8
+     - -7,200.9
+     - -56.4 SS, -90.3 FF
+     - 0
+     -
+     -
+     -
+   * - ``vd_route`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``fd57940``
+     - route stage on ``vd``'s database, iteration 0 only, 12 threads beside CI, 35 min (peak 47.9 GB)
+     -
+     -
+     -
+     -
+     - 98,648 markers
+     -
+     -
+   * - ``vd_ir`` (:doc:`engine_grid_thin`)
+     - 2026-12-23
+     - ``fd57940``
+     - ``signoff run --only ir`` on ``vd_route``'s database, 6 threads, 775 s: drop/VDD 0.33686% (2.36 mV) and drop/VSS 0.36829% (2.58 mV), both within 0.5%, at a clock buffer at (8.91, 2.16 um); the item pending/* fails, since the row intra_engine:ir found nothing to cover, and the row is removed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``ci_20fd149``
+     - 2026-12-23
+     - ``20fd149``
+     - ``.ci/run`` in a clean checkout, 4 threads, beside ``vd_route`` at 12 and signoff's ir check: CI PASS in 2,794 s, with the flow's grid of ``fd57940``. Function checks of both levels pass; early sign-off, floorplan, SLVT and reset-X checks pass. (``ci_01d7a75`` and ``ci_14cd1ad`` also ran at 4 threads; a run of ``fd57940`` was stopped for ``20fd149``)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 ``signoff.csv`` is written by ``signoff run --record`` (the whole run
 ``release_engine_signoff``; neither of the top's whole runs reached its record) and is not edited by hand. signoff's record check holds later whole runs to its figures.

@@ -55,11 +55,23 @@ router's patches from the release layouts.
 
 The engine's drop was then traced to the rails between the stacks to M5,
 not the straps (run record of the engine grid's rails). A grid with a
-stack every 1.8 um reads 0.2594% on VDD and 0.2593% on VSS (1.82 mV, at the neighbor banks), within the 0.5% share in signoff's ir on a routed layout, but
-takes so much of M5 over the SRAM columns that global route keeps 170
-edges over, so the flow keeps its grid that routes and the drop stays
-open. The ECO stage can now keep the wires of the nets it does not touch
-(the engine's setting); that part ran on a global-route database only.
+stack every 1.8 um reads 0.2594% on VDD and 0.2593% on VSS (1.82 mV, at
+the neighbor banks), within the 0.5% share in signoff's ir on a routed
+layout, but takes so much of M5 over the SRAM columns that global route
+keeps 170 edges over. Thinned over the SRAM columns it routes globally,
+but its stacks leave 157,613 router markers after one round. The flow now
+keeps the 1.8 um pitch only in the bus bands, the residual channels and
+around the neighbor banks, with every third strap pair elsewhere and
+two-cut stacks (run record of the thinned engine grid, `fd57940`). On a
+routed probe of that grid signoff's ir reads **0.3369% on VDD and 0.3683%
+on VSS (2.58 mV)**, within the 0.5% share (run `vd_ir`; make's tree
+database with the grid drawn again and one round of detailed routing, not
+a layout by make), and the pending row for the engine's drop is gone.
+Global route ends without overflow in 14 rounds; one round of detailed
+routing leaves 98,648 markers, against 72,405 with the 0.504 um grid.
+The ECO stage can keep the wires of the nets it does not touch (the
+engine's setting); on a routed probe its incremental global route had not
+ended after 22 minutes (run `vc_eco`).
 
 ## Targets and results
 
@@ -78,15 +90,15 @@ release pass).
 | engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO | `release_engine`, `head_engine`, `head_final_probe` | `ddbdb86`, `1f15536` |
 | top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns) | `release_top`, `top_eco_trial` | `8446b22`, `d41fb3a` |
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
-| global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt (not in the flow): 170 edges over (M5 125, M4 36) | `release_engine`, `release_top`, `head_engine`, `rails_engine` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff` |
-| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; top 6,974 after the ECO's two rounds (19,358 after the route stage's one) | `release_engine`, `head_engine`, `rails_droute`, `release_top` | `ddbdb86`, `1f15536`, `b1875ff`, `8446b22` |
+| global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14 | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; top 6,974 after the ECO's two rounds (19,358 after the route stage's one) | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `release_top` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8446b22` |
 | GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine cells | about 24,000 (size check 72,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes) | `release_engine`, `ci_40f0c7b` | `ddbdb86`, `40f0c7b` |
 | top cells | about 14,000 | 17,278 after synthesis | `release_top` | `8446b22` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers) | `release_engine` | `ddbdb86` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
-| static drop, engine | at most 0.5% of 0.7 V | 1.1337% on VDD and VSS routed (7.94 mV) with the release grid; 1.4406% on VDD and 2.2247% on VSS with the flow's grid of 0.504 um M5 straps, worst at the rails' end in the channel between two residual banks. A denser grid (0.312 um straps at 1.8 um, not in the flow, since global route overflows with it): 0.2594% on VDD and 0.2593% on VSS (1.82 mV, at the neighbor banks), within the 0.5% share on a route from a congested global route | `release_engine_signoff`, `head_rebuild_ir`, `rails_ir` | `4e5ee0e` configuration, `1f15536`, `b1875ff` |
+| static drop, engine | at most 0.5% of 0.7 V | **0.3369% on VDD and 0.3683% on VSS (2.58 mV) with the flow's grid** on a routed probe (make's tree, grid drawn again, one round of detailed routing; no ECO, no final stage). Earlier: 1.1337% with the release grid; 1.4406% / 2.2247% with 0.504 um straps; 0.2594% with 1.8 um straps everywhere (overflows global route); 0.5494% / 0.5310% with the flow's grid less its part at the neighbor banks | `vd_ir`, `release_engine_signoff`, `head_rebuild_ir`, `rails_ir`, `vc_ir` | `fd57940`, `4e5ee0e` configuration, `1f15536`, `b1875ff`, `14cd1ad` |
 | static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2`, `intra_top_ir3` | `10354c8` configuration, `8446b22` layout |
 | channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_247d609` | `247d609` |
@@ -165,8 +177,11 @@ Open (each stands in signoff/pending with its figure, or below):
   to its iteration 12; neither was run to its end with these settings. On
   this session's rebuild of the same grid at 8 threads beside other runs,
   iterations 0 and 1 left 72,405 and 21,337 markers in 23 and 30 minutes
-  (run `rails_oldgrid_route`). The top keeps 6,974 after the ECO's two
-  rounds.
+  (run `rails_oldgrid_route`). With the thinned grid of the static drop's
+  fourth attempt (the flow's grid less its part at the neighbor banks),
+  99,217 and 37,044 after iterations 0 and 1, gathered over the upper bus
+  band east of x 150 um and in the rows between it and the SRAM columns
+  (run `vc_route`). The top keeps 6,974 after the ECO's two rounds.
 - The ECO stage routes the whole block again from new guides, since keeping
   the untouched wires failed at the top (run `top_outline_eco`). At the
   engine the second route moved the wires that the hold repair was computed
@@ -176,7 +191,12 @@ Open (each stands in signoff/pending with its figure, or below):
   engine's setting: the cells it adds or resizes are legalized with the
   rest locked, and only the changed nets and the nets on cells beside them
   lose their wires), but only its part up to the incremental global route
-  has run, on a global-route database (run `eco_logic_probe`). The release ECO stage wrote its database after
+  has run, on a global-route database (run `eco_logic_probe`). On the
+  routed `vc_route` the stage added 1,502 slew and 6,706 hold buffers,
+  legalized 8,658 cells with the rest locked and removed the wires of
+  34,473 nets; its incremental global route had not ended after 22
+  minutes when it was stopped (run `vc_eco`), so its detailed route into
+  the kept wires has still not run. The release ECO stage wrote its database after
   extraction, which drops the router's patches (55,447 to 1,148 on the
   release top's route, run `extract_patches_probe`), so both release
   layouts lack them, and the failed top ECO had routed against a database
@@ -215,25 +235,16 @@ Open (each stands in signoff/pending with its figure, or below):
   and 6.5651% (run `intra_top_ir3`).
 - Flat timing across the hierarchy on the release layouts: crossing setup
   -152.8 ps at SS and hold 27.2 ps at FF against 30 ps (run `release_checks`).
-- IR drop inside the engine: 1.13% on VDD and VSS against its 0.5% share
-  (`release_engine_signoff`) with 0.12 um M5 straps, and 1.4406% on VDD
-  and 2.2247% on VSS with the 0.504 um straps of the flow (run
-  `head_rebuild_ir`). Cause found (run record of the engine grid's rails):
-  the worst pin is a clock buffer at the west end of the rails in the
-  channel between two residual banks, where a VSS rail meets its only
-  stack to M5 4 um away; the drop is in the 18 nm rails between stacks,
-  not in the straps, and the M6 straps stop 4.2 um short of each bus band.
-  Second attempt: M5 straps of 0.312 um at a 1.8 um pitch with four-cut
-  stacks and an M6 pair beside each band edge, which the solver of
-  `scripts/ir_estimate.tcl` puts at a fifth of the old drop (run
-  `engine_grid_rails`). Global route then kept 170 edges over, beside and
-  between the SRAM columns, where M5 is the only vertical layer and the
-  straps took 35% of it (run `rails_engine`; 265 with nothing held back on
-  M3). Routed anyway from a global route that allows congestion (not a
-  layout the flow accepts), signoff's ir reads 0.2594% on VDD and 0.2593% on VSS (1.82 mV, at the neighbor banks), within the 0.5% share (run
-  `rails_ir`). The flow keeps the 0.504 um grid that routes; the next grid
-  keeps the dense pitch over the rows and sparse straps over the SRAMs (not
-  built).
+- IR drop inside the engine: met on a routed probe of the flow's grid
+  (0.3683%, run `vd_ir`), not yet read on a layout by make. The path there
+  (run records of the engine grid's rails and of the thinned engine grid):
+  0.12 um straps 1.13%, 0.504 um straps 2.22%, the drop being in the 18 nm
+  rails between stacks; 1.8 um straps everywhere 0.26% but 170 edges over
+  in global route; thinned over the SRAMs, 157,613 router markers after one
+  round; the 1.8 um pitch in the bands and channels only, 0.549% at the
+  neighbor banks' pins alone (`vc_ir`); and with the neighbor banks dense
+  too, the flow's grid, 0.3683%. The grid costs router markers (98,648
+  after one round against 72,405).
 - The `rtl` check of signoff fails at the engine on the release netlist
   (15,467 of 15,870 registers differ). Cause found: synthesis folded the
   pin reset register `rst_n` into its kept port copy and recoded four state
@@ -287,9 +298,11 @@ coverage and mutant checks of both levels; the engine's flow from synthesis
 to placement in `build/ci`; `signoff run --early` on both levels; the
 floorplan check (`scripts/check_floorplan.tcl`) and the SLVT check on the
 placed engine; and the reset check of both levels' control outputs. It takes
-about 35 to 40 minutes on 8 threads (run `ci_a0d1dcc`, CI PASS in 2,305 s
-in a clean checkout of `a0d1dcc`, which holds every flow change of this
-state; later commits add records, pending rows and this README). A step
+about 35 to 40 minutes on 8 threads (run `ci_a0d1dcc`, CI PASS in 2,305 s),
+and 47 minutes on 4 threads beside a detailed route (run `ci_20fd149`, CI
+PASS in 2,794 s in a clean checkout of `20fd149`, which holds every flow
+change of this state; later commits add records, pending rows and this
+README). A step
 that fails fails the run, except misses listed in signoff/pending, which
 signoff and the project checks report as open.
 
