@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 ENGINE := $(BUILD)/intra_engine
 TOP := $(BUILD)/intra_top
 ENGINE_VIEWS := $(ENGINE)/intra_engine.lef $(ENGINE)/intra_engine_ss.lib $(ENGINE)/intra_engine_tt.lib $(ENGINE)/intra_engine_ff.lib
-ENGINE_HANDOFF := $(ENGINE_VIEWS) $(ENGINE)/intra_engine.gds $(ENGINE)/intra_engine.v $(ENGINE)/intra_engine.spef $(ENGINE)/intra_engine.sdc
+ENGINE_HANDOFF := $(ENGINE_VIEWS) $(ENGINE)/intra_engine.gds $(ENGINE)/intra_engine.v $(ENGINE)/intra_engine.spef $(ENGINE)/intra_engine_func.sdc $(ENGINE)/intra_engine_shift.sdc
 RTL_COMMON := $(wildcard rtl/common/*.sv)
 RTL_ENGINE := $(wildcard rtl/engine/*.sv)
 RTL_TOP := $(wildcard rtl/top/*.sv)
@@ -114,7 +114,13 @@ $(ENGINE_VIEWS) &: $(ENGINE)/$(VIEW_STAGE).odb $(call stamp,flow/scripts/abstrac
 	done
 $(ENGINE)/intra_engine.%: $(ENGINE)/final.%
 	cp $< $@
-$(ENGINE)/final.v $(ENGINE)/final.spef $(ENGINE)/final.sdc: $(ENGINE)/final.odb
+$(ENGINE)/final.v $(ENGINE)/final.spef: $(ENGINE)/final.odb
+
+# The constraints of each mode as sign-off reads them, with the port
+# budgets resolved on the layout. The final stage's final.sdc leaves the
+# test controls free for the flow's hold repair and is not handed off.
+$(ENGINE)/intra_engine_%.sdc: $(ENGINE)/$(VIEW_STAGE).odb $(call stamp,flow/scripts/handoff_sdc.tcl constraints/intra_engine_%.sdc)
+	MODE=$* STAGE=$(VIEW_STAGE) DESIGN=intra_engine OUT_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/handoff_sdc.tcl > $(ENGINE)/handoff_sdc_$*.log 2>&1 || { tail -20 $(ENGINE)/handoff_sdc_$*.log; exit 1; }
 
 # LAYOUT PICTURES AND CONGESTION
 # A stage's database is written as DEF and drawn with the kit's LEFs and

@@ -374,8 +374,10 @@ that fails fails the run, except misses listed in signoff/pending, which
 signoff and the project checks report as open.
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
-(the engine's hand-off views, one session per corner; `VIEW_STAGE=7_placed`
-gives first-pass views from the placed engine), `make signoff` (every level
+(the engine's hand-off views: LEF, a timing model for each corner written in
+a session of its own, GDS, netlist, SPEF, and the SDC of the `func` and
+`shift` modes as sign-off reads them; `VIEW_STAGE=7_placed` gives
+first-pass views from the placed engine), `make signoff` (every level
 from an empty folder, the full `signoff run` of both, the engine's beside
 the top's flow, and `make own-checks`),
 `make own-checks`, `make feeds` (the top's supply feed points), `make
