@@ -151,7 +151,8 @@ between pictures. Revision A reconstructs 4:2:0 only. With any other
 ``cfg_chroma_format`` and ``cfg_enable`` high, the engine raises
 ``stat_error[0]`` and holds ``cmd_ready`` low, so the commands of such a picture
 wait in the stream and nothing is reconstructed. With ``cfg_enable`` low the
-engine holds ``cmd_ready`` low and requests nothing.
+engine holds ``cmd_ready`` low, requests nothing and does not raise
+``stat_error[0]``, whatever the format.
 
 Command stream
 ~~~~~~~~~~~~~~
@@ -189,19 +190,19 @@ beat in ``cmd_data[16k+15:16k]`` as a two's complement number.
      - intra mode: 0 planar, 1 DC, 2 to 66 angular. For chroma, the mode after chroma mode derivation and before the 4:2:2 mode mapping, which the engine applies itself.
    * - 30:29
      - ``cclm``
-     - chroma only: 0 none, 1 LM (above and left), 2 LM_L (left), 3 LM_T (above). When not 0, ``mode`` is not used.
+     - chroma only, 0 on a luma block: 0 none, 1 LM (above and left), 2 LM_L (left), 3 LM_T (above). When not 0, ``mode`` is not used.
    * - 31
      - ``mip``
-     - luma only: matrix intra prediction
+     - luma only, 0 on a chroma block: matrix intra prediction
    * - 35:32
      - ``mip_mode``
-     - MIP mode: 0 to 15 for 4x4, 0 to 7 for 4x8, 8x4 and 8x8, 0 to 5 otherwise
+     - MIP mode: 0 to 15 for 4x4, 0 to 7 for 8x8 and for every other block with a side of 4, 0 to 5 otherwise
    * - 36
      - ``mip_transpose``
      - MIP transposed input and output
    * - 38:37
      - ``ref_idx``
-     - luma only: reference line index 0, 1 or 2, which selects the line at distance 0, 1 or 3 from the block
+     - luma only, 0 on a chroma block: reference line index 0, 1 or 2, which selects the line at distance 0, 1 or 3 from the block. It is 0 where ``y0`` is 0 (the CTU's top edge, where the above line holds a single row) and for planar and MIP blocks, as H.266 codes it.
    * - 39
      - ``ctu_last``
      - the last block of its CTU
@@ -226,12 +227,19 @@ video. The reconstructed sample is the prediction plus the residual, clipped to
 A command error (``stat_error[1]``) is raised by a command beat whose ``comp``
 is 3, whose size is outside the table above, whose chroma block has fewer than
 16 samples, or a residual beat where a command beat is expected, which is
-dropped. A block with a command error is reconstructed as if the field were
-legal where it can be: the block is still taken with its residual beats, so the
-stream stays framed. ``stat_error`` bits stay set until ``core_rst_n``. A
-``mip_mode`` above the range of its size class is not a command error. Such a
-block is taken and reconstructed with its framing, but its samples are not
-specified.
+dropped. ``stat_error`` bits stay set until ``core_rst_n``.
+
+A block with a command error is still taken with its residual beats, w·h/8 for
+the sizes as sent and at least one, so the stream stays framed. It is
+reconstructed as if the field were legal where it can be. A size field below
+the table is taken as 4 samples, one above it as the component's largest size,
+and ``comp`` 3 as luma with ``cclm`` taken as 0. The block therefore gives the
+reconstruction beats of that size, in order with the other blocks.
+
+A ``mip_mode`` above the range of its size class, and a ``cclm``, ``mip`` or
+``ref_idx`` that is not 0 where the table above asks for 0, are not command
+errors. Such a block is taken and reconstructed with its framing, but its
+samples are not specified.
 
 Decoding order
 ~~~~~~~~~~~~~~
