@@ -149,8 +149,9 @@ enabled for a full picture.
 Test mode and scan
 ------------------
 
-- ``test_mode`` high opens every clock gate and bypasses the core reset
-  synchronizer, so ``core_rst_n`` acts directly on the core domain.
+- ``test_mode`` is held low in functional operation. High, it opens every
+  clock gate and bypasses the core reset synchronizer, so ``core_rst_n`` acts
+  directly on the core domain.
 - ``scan_en`` selects shift. Shift runs at 100 MHz on both clocks.
 - ``scan_in[35:0]`` and ``scan_out[35:0]`` are 36 chains. Bits 8e to 8e + 7
   are engine e's, bits 32 to 34 the top's chains on ``core_clk``, and bit 35

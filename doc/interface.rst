@@ -136,7 +136,7 @@ with a copy of the pin's reset register that serves only them (see Resets). The 
    * - ``test_mode``
      - in
      - 1
-     - test mode (clock gates open)
+     - test mode (clock gates open), held low in functional operation
    * - ``scan_in``
      - in
      - 8
@@ -411,7 +411,7 @@ latency and unchanged order and content.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan shift enable, test mode
+     - scan shift enable, test mode (held low in functional operation)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36
