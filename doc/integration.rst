@@ -164,7 +164,7 @@ Test mode and scan
 Hand-off views
 --------------
 
-The Makefile builds these views of ``intra_top`` for each revision:
+Each revision of ``intra_top`` is handed off as these views:
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +185,10 @@ The Makefile builds these views of ``intra_top`` for each revision:
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 
+Of these, only the GDS is built yet: ``make top`` streams it from the top's
+final layout. No make target writes the other views of ``intra_top``
+(``make views`` writes the engine's views for the top).
+
 The power grid is fed from above at pad-sized areas on the M9 mesh, about
 40 um apart, which stand for the chip's bumps. The IR-drop budget of 3% per
 rail is taken inside the block from those feed points down.
@@ -192,5 +196,3 @@ rail is taken inside the block from those feed points down.
 The 4:2:2 revision (B) has the same outline, pins, LEF and register map as
 revision A. It accepts ``FORMAT.CHROMA`` = 2, which revision A reports as
 unsupported in ``ERROR.FORMAT``.
-
-These views are built by the flow's later stages and are not yet available.
