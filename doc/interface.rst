@@ -495,7 +495,7 @@ an unmapped address return 0, and writes to it are ignored.
      - ``PROGRESS.ROWS_DONE`` [5:0]
      - RO
      - 0
-     - CTU rows that enabled engines finished in the running or last picture (the rows of a disabled engine are not counted)
+     - CTU rows that enabled engines finished in the running or last picture (the rows of a disabled engine are not counted). A core reset returns the count to 0 in one step, so a read in the first four ``fabric_clk`` cycles after ``core_rst_n`` falls can return any count. ``ERROR.CORE_RESET`` tells software so.
 
 Status and error inputs come from ``core_clk`` through two-flop synchronizers,
 so a register reads a core event two to three ``fabric_clk`` cycles after it.

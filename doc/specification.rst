@@ -138,9 +138,14 @@ The synchronizing flops of every crossing are in a wrapper (``synchronizer``,
      - pin to fabric
      - released synchronously by the system, used directly
 
-The row count changes by one at a time, at least a CTU time apart, so a Gray
-code lets the fabric side read it through plain synchronizers without seeing
-a torn value.
+The Gray word steps by one count per ``core_clk`` cycle toward the row count,
+also when a picture start returns the count to 0, so one bit changes at a
+time and the fabric side reads it through plain synchronizers without seeing a
+torn value. A core reset is the exception. It clears the Gray word at one edge
+(110011 to 000000 after a 34-row picture), and the six synchronizers can
+resolve differently, so ``PROGRESS.ROWS_DONE`` can show a count that never
+existed for one ``fabric_clk`` cycle (interface specification, section
+Registers).
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
