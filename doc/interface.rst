@@ -509,7 +509,8 @@ Picture start and configuration
 Writes to ``CTRL.ENGINE_EN``, ``PIC_SIZE`` and ``FORMAT`` take effect in the
 register block at once and read back at once, but reach the core domain only
 with a picture start. Writing 1 to ``CTRL.START`` copies them for that start
-and raises a four-phase request to the core domain. The core domain
+and raises a four-phase request to the core domain. The start takes the
+``ENGINE_EN`` value written in that same write. The core domain
 takes the request when no picture runs, or at the end of the running picture,
 applies the held configuration to the ``cfg_*`` pins of the engines and to the
 interlock, starts the picture and acknowledges. A write of 1 to ``CTRL.START``
