@@ -518,9 +518,14 @@ while a start is pending is ignored. A configuration write during a running
 picture therefore never changes it.
 
 A picture runs from its start until every enabled engine has finished its
-rows, the rows of row r being done when its engine has pulsed ``ctu_done``
+rows, row r being done when its engine has pulsed ``ctu_done``
 ``PIC_SIZE.WIDTH`` times for that row. An engine that is not enabled holds
-``cmd{e}_ready`` low and its rows are taken as finished.
+``cmd{e}_ready`` low, and the picture does not wait for its rows, which
+reconstruct nothing and write no record. A row below a disabled row therefore
+predicts from the above-line records as the nearest enabled row above left
+them (that row's bottom sample row), and takes them as available. Where no
+enabled row is above it, it predicts from the records that the store held
+when the picture started.
 
 Row interlock at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,7 +533,10 @@ Row interlock at the top
 The interlock holds, for each engine, its current row and the number of CTUs it
 has finished in that row. Row r may start column c when r = 0, or when row r - 1
 has finished ``min(c + 2, WIDTH)`` CTUs, or when the engine of row r - 1 has
-moved on to a later row. ``ctu_allow`` of engine e is that condition for its
+moved on to a later row. A row of a disabled engine counts as having finished
+what the nearest enabled row above it has finished, and as complete where no
+enabled row is above it, so no row writes a record before the enabled rows
+above it have read it. ``ctu_allow`` of engine e is that condition for its
 current row and next column. It reflects a ``ctu_done`` pulse of any engine,
 including the last CTU of a row, three cycles after the pulse.
 

@@ -934,8 +934,8 @@ So row r may start column c when row r - 1 has finished min(c + 2, WIDTH)
 CTUs. Row 0 needs no permission, and a row whose engine has moved on to a
 later row counts as complete. The interlock keeps this rule per row. It holds
 each engine's current row and the number of CTUs it has finished in it. The
-port-level rule is in the interface specification, section Row interlock at
-the top.
+port-level rule, with what the rows of a disabled engine count as, is in the
+interface specification, section Row interlock at the top.
 
 The engine's own writes are the one case that the rule does not order. CTU
 (r, c) overwrites record c when it ends, but CTU (r, c + 1) needs the last
@@ -1081,7 +1081,9 @@ next edge and the engines at the one after it. A beat that was already in a
 slice or an engine's pin register is lost with the picture.
 
 The above-line store's contents are not cleared by either reset. Every record
-that a picture reads is written by the same picture first.
+that a picture reads is written by the same picture first, except where no
+enabled row is above the reading row (interface specification, section Picture
+start and configuration).
 
 Throughput
 ----------
