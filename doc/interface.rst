@@ -332,12 +332,15 @@ engines, so a read granted after a write to its address returns the written
 word, and a read granted before it returns the old word.
 
 Before the first block of CTU (r, c) with r > 0 is predicted, the engine reads
-record c, and record c + 1 where c + 1 is inside the picture. It keeps the last
-luma, Cb and Cr samples of record c in registers as the above-left corner of
-CTU (r, c + 1), because it overwrites record c itself when CTU (r, c) ends.
-At the end of every CTU it writes its bottom row as record c, and pulses
-``ctu_done`` two cycles after the last write is granted (one cycle after it
-sees the registered grant).
+the 20 words of record c and, where c + 1 is inside the picture, words 0 to 4,
+10 to 12 and 15 to 17 of record c + 1, 31 reads in all. These are the first 64
+luma, 32 Cb and 32 Cr samples of record c + 1, as far as a top-right reference
+reaches. The engine reads the words in that order and requests each only after
+the data of the one before has arrived. It keeps the last luma, Cb and Cr
+samples of record c in registers as the above-left corner of CTU (r, c + 1),
+because it overwrites record c itself when CTU (r, c) ends. At the end of every
+CTU it writes its bottom row as record c, and pulses ``ctu_done`` two cycles
+after the last write is granted (one cycle after it sees the registered grant).
 
 Row interlock
 ~~~~~~~~~~~~~

@@ -416,9 +416,9 @@ Above-line store:
   chroma row is still 64 samples wide, so the record is the same.
 - An 8K picture is 60 CTUs wide, so the store needs 1,200 words. The six banks
   hold 1,536, and 336 are spare.
-- Each engine reads 40 words and writes 20 per CTU. Four engines make 240
-  accesses in a CTU time of at least 12,288 cycles, so the arbiter is busy in
-  2% of the cycles.
+- Each engine reads at most 31 words and writes 20 per CTU. Four engines make
+  204 accesses in a CTU time of at least 12,288 cycles, so the arbiter is busy
+  in about 1.7% of the cycles.
 
 Residual ring:
 
@@ -1097,10 +1097,18 @@ spare (see Neighbor loop).
 - The command stream carries one command and two residual beats per 4x4
   block, 0.375 beats per cycle at the bound. The reconstruction stream carries
   two beats per block, 0.25 per cycle.
-- Before the first block of a CTU the engine reads 40 above-line words. The
-  arbiter never grants one engine in two consecutive cycles, and with four
-  engines requesting each waits at most four grants, so the reads take at most
-  160 cycles plus 8 of read latency, 168 cycles.
+- Before the first block of a CTU in every row but row 0 the engine reads 31
+  above-line words, and it requests each word only after the one before has
+  arrived and been unpacked. A read takes 9 cycles from one request to the
+  next: one to present the request, one to the grant, the top's two from grant
+  to data, two for the engine's pin register and sequencer, and three to
+  unpack the word's groups. The five words that hold four groups (words 4, 9,
+  14 and 19 of record c and word 4 of record c + 1) take 10. The 31 reads take
+  284 cycles and hold the CTU's first block back by 286 cycles against a CTU
+  of row 0 (run records, above-line reads).
+- With four engines requesting, the other three can be granted ahead of any
+  read, which costs it 3 cycles more. The reads then hold a CTU back by at
+  most 286 + 31 x 3 = 379 cycles.
 
 An 8K picture (7,680 x 4,320) is 60 CTUs wide and 34 rows high. At 120 frames
 per second and 900 MHz a picture has 7,500,000 cycles. Rows are dealt in turn,
@@ -1176,12 +1184,17 @@ the steady-state budget.
      - holds
 
 The budget holds at the 8-cycle bound of 12,288 cycles per CTU, and still
-holds with the 168 cycles of above-line reads added (12,456, 6,751,152 cycles
-per picture). It does not hold at the locked goal of 13,888 once start and end
-are included. The picture needs at most 13,837 cycles per CTU, and
-verification holds the workload's ``ctu_cycles`` figure to that bound as well
-as to the locked goal. The start handshake and the pipeline's fill and drain
-add a few tens of cycles, which we neglect.
+holds with the above-line reads added at their worst of 379 cycles (12,667
+cycles per CTU, 6,865,514 per picture). It does not hold at the locked goal of
+13,888 once start and end are included. The picture needs at most 13,837
+cycles per CTU, and verification holds the workload's ``ctu_cycles`` figure to
+that bound as well as to the locked goal. The start handshake and the
+pipeline's fill and drain add a few tens of cycles, which we neglect.
+
+In the top bench's ``workload`` run a CTU of 4x4 blocks takes 12,900 cycles in
+row 0, which reads nothing, and at most 13,190 in rows 1 to 3. At 13,190
+cycles per CTU a picture takes 7,148,980 cycles, so the measured design holds
+both bounds.
 
 The last row of a 4,320-line picture is 96 lines high, so its CTUs carry three
 quarters of the blocks. That shortens the picture to 541.5T and moves the
