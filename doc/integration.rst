@@ -185,7 +185,7 @@ Each revision of ``intra_top`` is handed off as these views:
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 
-Of these, only the GDS is built yet: ``make top`` streams it from the top's
+Of these, only the GDS is built yet, which ``make top`` streams from the top's
 final layout. No make target writes the other views of ``intra_top``
 (``make views`` writes the engine's views for the top).
 
