@@ -149,8 +149,9 @@ enabled for a full picture.
 Test mode and scan
 ------------------
 
-- ``test_mode`` high opens every clock gate and bypasses the core reset
-  synchronizer, so ``core_rst_n`` acts directly on the core domain.
+- ``test_mode`` is held low in functional operation. High, it opens every
+  clock gate and bypasses the core reset synchronizer, so ``core_rst_n`` acts
+  directly on the core domain.
 - ``scan_en`` selects shift. Shift runs at 100 MHz on both clocks.
 - ``scan_in[35:0]`` and ``scan_out[35:0]`` are 36 chains. Bits 8e to 8e + 7
   are engine e's, bits 32 to 34 the top's chains on ``core_clk``, and bit 35
@@ -163,7 +164,7 @@ Test mode and scan
 Hand-off views
 --------------
 
-The Makefile builds these views of ``intra_top`` for each revision:
+Each revision of ``intra_top`` is handed off as these views:
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +185,10 @@ The Makefile builds these views of ``intra_top`` for each revision:
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 
+Of these, only the GDS is built yet, which ``make top`` streams from the top's
+final layout. No make target writes the other views of ``intra_top``
+(``make views`` writes the engine's views for the top).
+
 The power grid is fed from above at pad-sized areas on the M9 mesh, about
 40 um apart, which stand for the chip's bumps. The IR-drop budget of 3% per
 rail is taken inside the block from those feed points down.
@@ -191,5 +196,3 @@ rail is taken inside the block from those feed points down.
 The 4:2:2 revision (B) has the same outline, pins, LEF and register map as
 revision A. It accepts ``FORMAT.CHROMA`` = 2, which revision A reports as
 unsupported in ``ERROR.FORMAT``.
-
-These views are built by the flow's later stages and are not yet available.

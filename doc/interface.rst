@@ -136,7 +136,7 @@ with a copy of the pin's reset register that serves only them (see Resets). The 
    * - ``test_mode``
      - in
      - 1
-     - test mode (clock gates open)
+     - test mode (clock gates open), held low in functional operation
    * - ``scan_in``
      - in
      - 8
@@ -151,7 +151,8 @@ between pictures. Revision A reconstructs 4:2:0 only. With any other
 ``cfg_chroma_format`` and ``cfg_enable`` high, the engine raises
 ``stat_error[0]`` and holds ``cmd_ready`` low, so the commands of such a picture
 wait in the stream and nothing is reconstructed. With ``cfg_enable`` low the
-engine holds ``cmd_ready`` low and requests nothing.
+engine holds ``cmd_ready`` low, requests nothing and does not raise
+``stat_error[0]``, whatever the format.
 
 Command stream
 ~~~~~~~~~~~~~~
@@ -189,19 +190,19 @@ beat in ``cmd_data[16k+15:16k]`` as a two's complement number.
      - intra mode: 0 planar, 1 DC, 2 to 66 angular. For chroma, the mode after chroma mode derivation and before the 4:2:2 mode mapping, which the engine applies itself.
    * - 30:29
      - ``cclm``
-     - chroma only: 0 none, 1 LM (above and left), 2 LM_L (left), 3 LM_T (above). When not 0, ``mode`` is not used.
+     - chroma only, 0 on a luma block: 0 none, 1 LM (above and left), 2 LM_L (left), 3 LM_T (above). When not 0, ``mode`` is not used.
    * - 31
      - ``mip``
-     - luma only: matrix intra prediction
+     - luma only, 0 on a chroma block: matrix intra prediction
    * - 35:32
      - ``mip_mode``
-     - MIP mode: 0 to 15 for 4x4, 0 to 7 for 4x8, 8x4 and 8x8, 0 to 5 otherwise
+     - MIP mode: 0 to 15 for 4x4, 0 to 7 for 8x8 and for every other block with a side of 4, 0 to 5 otherwise
    * - 36
      - ``mip_transpose``
      - MIP transposed input and output
    * - 38:37
      - ``ref_idx``
-     - luma only: reference line index 0, 1 or 2, which selects the line at distance 0, 1 or 3 from the block
+     - luma only, 0 on a chroma block: reference line index 0, 1 or 2, which selects the line at distance 0, 1 or 3 from the block. It is 0 where ``y0`` is 0 (the CTU's top edge, where the above line holds a single row) and for planar and MIP blocks, as H.266 codes it.
    * - 39
      - ``ctu_last``
      - the last block of its CTU
@@ -226,12 +227,19 @@ video. The reconstructed sample is the prediction plus the residual, clipped to
 A command error (``stat_error[1]``) is raised by a command beat whose ``comp``
 is 3, whose size is outside the table above, whose chroma block has fewer than
 16 samples, or a residual beat where a command beat is expected, which is
-dropped. A block with a command error is reconstructed as if the field were
-legal where it can be: the block is still taken with its residual beats, so the
-stream stays framed. ``stat_error`` bits stay set until ``core_rst_n``. A
-``mip_mode`` above the range of its size class is not a command error. Such a
-block is taken and reconstructed with its framing, but its samples are not
-specified.
+dropped. ``stat_error`` bits stay set until ``core_rst_n``.
+
+A block with a command error is still taken with its residual beats, w·h/8 for
+the sizes as sent and at least one, so the stream stays framed. It is
+reconstructed as if the field were legal where it can be. A size field below
+the table is taken as 4 samples, one above it as the component's largest size,
+and ``comp`` 3 as luma with ``cclm`` taken as 0. The block therefore gives the
+reconstruction beats of that size, in order with the other blocks.
+
+A ``mip_mode`` above the range of its size class, and a ``cclm``, ``mip`` or
+``ref_idx`` that is not 0 where the table above asks for 0, are not command
+errors. Such a block is taken and reconstructed with its framing, but its
+samples are not specified.
 
 Decoding order
 ~~~~~~~~~~~~~~
@@ -324,12 +332,15 @@ engines, so a read granted after a write to its address returns the written
 word, and a read granted before it returns the old word.
 
 Before the first block of CTU (r, c) with r > 0 is predicted, the engine reads
-record c, and record c + 1 where c + 1 is inside the picture. It keeps the last
-luma, Cb and Cr samples of record c in registers as the above-left corner of
-CTU (r, c + 1), because it overwrites record c itself when CTU (r, c) ends.
-At the end of every CTU it writes its bottom row as record c, and pulses
-``ctu_done`` two cycles after the last write is granted (one cycle after it
-sees the registered grant).
+the 20 words of record c and, where c + 1 is inside the picture, words 0 to 4,
+10 to 12 and 15 to 17 of record c + 1, 31 reads in all. These are the first 64
+luma, 32 Cb and 32 Cr samples of record c + 1, as far as a top-right reference
+reaches. The engine reads the words in that order and requests each only after
+the data of the one before has arrived. It keeps the last luma, Cb and Cr
+samples of record c in registers as the above-left corner of CTU (r, c + 1),
+because it overwrites record c itself when CTU (r, c) ends. At the end of every
+CTU it writes its bottom row as record c, and pulses ``ctu_done`` two cycles
+after the last write is granted (one cycle after it sees the registered grant).
 
 Row interlock
 ~~~~~~~~~~~~~
@@ -403,7 +414,7 @@ latency and unchanged order and content.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - scan shift enable, test mode
+     - scan shift enable, test mode (held low in functional operation)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36
@@ -487,7 +498,7 @@ an unmapped address return 0, and writes to it are ignored.
      - ``PROGRESS.ROWS_DONE`` [5:0]
      - RO
      - 0
-     - CTU rows that enabled engines finished in the running or last picture (the rows of a disabled engine are not counted)
+     - CTU rows that enabled engines finished in the running or last picture (the rows of a disabled engine are not counted). A core reset returns the count to 0 in one step, so a read in the first four ``fabric_clk`` cycles after ``core_rst_n`` falls can return any count. ``ERROR.CORE_RESET`` tells software so.
 
 Status and error inputs come from ``core_clk`` through two-flop synchronizers,
 so a register reads a core event two to three ``fabric_clk`` cycles after it.
@@ -501,7 +512,8 @@ Picture start and configuration
 Writes to ``CTRL.ENGINE_EN``, ``PIC_SIZE`` and ``FORMAT`` take effect in the
 register block at once and read back at once, but reach the core domain only
 with a picture start. Writing 1 to ``CTRL.START`` copies them for that start
-and raises a four-phase request to the core domain. The core domain
+and raises a four-phase request to the core domain. The start takes the
+``ENGINE_EN`` value written in that same write. The core domain
 takes the request when no picture runs, or at the end of the running picture,
 applies the held configuration to the ``cfg_*`` pins of the engines and to the
 interlock, starts the picture and acknowledges. A write of 1 to ``CTRL.START``
@@ -509,9 +521,14 @@ while a start is pending is ignored. A configuration write during a running
 picture therefore never changes it.
 
 A picture runs from its start until every enabled engine has finished its
-rows, the rows of row r being done when its engine has pulsed ``ctu_done``
+rows, row r being done when its engine has pulsed ``ctu_done``
 ``PIC_SIZE.WIDTH`` times for that row. An engine that is not enabled holds
-``cmd{e}_ready`` low and its rows are taken as finished.
+``cmd{e}_ready`` low, and the picture does not wait for its rows, which
+reconstruct nothing and write no record. A row below a disabled row therefore
+predicts from the above-line records as the nearest enabled row above left
+them (that row's bottom sample row), and takes them as available. Where no
+enabled row is above it, it predicts from the records that the store held
+when the picture started.
 
 Row interlock at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -519,7 +536,10 @@ Row interlock at the top
 The interlock holds, for each engine, its current row and the number of CTUs it
 has finished in that row. Row r may start column c when r = 0, or when row r - 1
 has finished ``min(c + 2, WIDTH)`` CTUs, or when the engine of row r - 1 has
-moved on to a later row. ``ctu_allow`` of engine e is that condition for its
+moved on to a later row. A row of a disabled engine counts as having finished
+what the nearest enabled row above it has finished, and as complete where no
+enabled row is above it, so no row writes a record before the enabled rows
+above it have read it. ``ctu_allow`` of engine e is that condition for its
 current row and next column. It reflects a ``ctu_done`` pulse of any engine,
 including the last CTU of a row, three cycles after the pulse.
 
