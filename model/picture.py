@@ -227,10 +227,10 @@ class Picture:
 
         positions = im.cclm_pick_positions(block.cclm, available_top, available_left,
                                            count_top, count_left)
-        selected_luma = [luma_left(position) for position in positions["left"]]
-        selected_chroma = [self.read(comp, x - 1, y + position) for position in positions["left"]]
-        selected_luma += [luma_above(position) for position in positions["top"]]
-        selected_chroma += [self.read(comp, x + position, y - 1) for position in positions["top"]]
+        selected_luma = [luma_above(position) for position in positions["top"]]
+        selected_chroma = [self.read(comp, x + position, y - 1) for position in positions["top"]]
+        selected_luma += [luma_left(position) for position in positions["left"]]
+        selected_chroma += [self.read(comp, x - 1, y + position) for position in positions["left"]]
         report["downsampled_above"] = [luma_above(position) for position in range(count_top)]
         report["downsampled_left"] = [luma_left(position) for position in range(count_left)]
 

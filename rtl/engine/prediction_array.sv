@@ -1366,14 +1366,15 @@ module prediction_array #(
   end
 
   // P1: CCLM PICKS
-  // The model lists the left picks first, then the above picks, as the
-  // pick index of H.266 8.4.5.2.14 does.
+  // The above picks take the first slots and the left picks follow them, as
+  // in H.266 8.4.5.2.14. Keep this order, because where luma values tie the
+  // slots decide which chroma samples the extremes average.
   logic [9:0] pick_luma [4];
   logic [9:0] pick_chroma [4];
   logic [9:0] next_luma [4];
   logic [9:0] next_chroma [4];
-  logic [7:0] near_left [4];
   logic [7:0] near_above [4];
+  logic [7:0] near_left [4];
 
   always_comb begin
     next_luma = pick_luma;
@@ -1385,27 +1386,27 @@ module prediction_array #(
       end
     end
     for (int slot = 0; slot < 4; slot++) begin
-      near_left[slot] = left_first + 8'(left_step * 8'(slot));
-      near_above[slot] = above_first + 8'(above_step * 8'(3'(slot) - left_picks));
+      near_above[slot] = above_first + 8'(above_step * 8'(slot));
+      near_left[slot] = left_first + 8'(left_step * 8'(3'(slot) - above_picks));
     end
     if (d_near) begin
       for (int slot = 0; slot < 4; slot++) begin
-        if (3'(slot) < left_picks) begin
-          next_luma[slot] = cclm_luma_left[32'(near_left[slot][2:0])*10 +: 10];
-          next_chroma[slot] = ref_left[(32'(near_left[slot][2:0]) + 1)*10 +: 10];
-        end else if (3'(slot) < left_picks + above_picks) begin
+        if (3'(slot) < above_picks) begin
           next_luma[slot] = cclm_luma_above[32'(near_above[slot][2:0])*10 +: 10];
           next_chroma[slot] = ref_above[(32'(near_above[slot][2:0]) + 1)*10 +: 10];
+        end else if (3'(slot) < above_picks + left_picks) begin
+          next_luma[slot] = cclm_luma_left[32'(near_left[slot][2:0])*10 +: 10];
+          next_chroma[slot] = ref_left[(32'(near_left[slot][2:0]) + 1)*10 +: 10];
         end
       end
     end
-    if (d_pick && d_left_pick) begin
-      next_luma[d_pick_step] = cclm_luma_left[32'(d_left_position[5:0])*10 +: 10];
-      next_chroma[d_pick_step] = side_window[9:0];
-    end
     if (d_pick && d_above_pick) begin
-      next_luma[2'(left_picks + 3'(d_pick_step))] = cclm_luma_above[32'(d_above_position[5:0])*10 +: 10];
-      next_chroma[2'(left_picks + 3'(d_pick_step))] = main_window[9:0];
+      next_luma[d_pick_step] = cclm_luma_above[32'(d_above_position[5:0])*10 +: 10];
+      next_chroma[d_pick_step] = main_window[9:0];
+    end
+    if (d_pick && d_left_pick) begin
+      next_luma[2'(above_picks + 3'(d_pick_step))] = cclm_luma_left[32'(d_left_position[5:0])*10 +: 10];
+      next_chroma[2'(above_picks + 3'(d_pick_step))] = side_window[9:0];
     end
   end
 
