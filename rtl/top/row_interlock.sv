@@ -59,20 +59,39 @@ module row_interlock (
   end
 
   // ALLOW
-  // Row r may start column c once row r - 1 has finished min(c + 2, width)
-  // CTUs. Row r - 1 belongs to the engine before, whose disabled state or
-  // later row counts as finished.
+  // Row r may start column c once the nearest enabled row above it has
+  // finished min(c + 2, width) CTUs or moved on to a later row, and at once
+  // when no enabled row is above it. Disabled rows in between count as having
+  // finished what that row has finished. Row r must still wait for it, because
+  // its record writes would otherwise overtake that row's reads.
   for (genvar e = 0; e < 4; e++) begin : gen_allow
-    localparam int ABOVE = (e + 3) % 4;
-
     logic [6:0] needed;
+    logic [3:0] nearest;                 // the nearest enabled row is k rows up, one-hot by k, bit 0 for four
+    logic [3:0] reached;                 // row r - k has finished what column c needs, by k
     logic       above_clear;
 
     assign needed = count[e] + 7'd2 < 7'(cfg_width) ? count[e] + 7'd2 : 7'(cfg_width);
-    assign above_clear = row[e] == 7'd0
-                      || !cfg_enable[ABOVE]
-                      || row[ABOVE] >= row[e]
-                      || (row[ABOVE] + 7'd1 == row[e] && 7'(count[ABOVE]) >= needed);
+
+    // Nearest enabled row above
+    assign nearest[1] = cfg_enable[(e + 3) % 4];
+    assign nearest[2] = !cfg_enable[(e + 3) % 4] && cfg_enable[(e + 2) % 4];
+    assign nearest[3] = !cfg_enable[(e + 3) % 4] && !cfg_enable[(e + 2) % 4] && cfg_enable[(e + 1) % 4];
+    assign nearest[0] = !cfg_enable[(e + 3) % 4] && !cfg_enable[(e + 2) % 4] && !cfg_enable[(e + 1) % 4];
+
+    // Progress of the rows above
+    // Four rows up is the engine's own previous row, which it has finished,
+    // and a row above row 0 counts as complete.
+    assign reached[0] = 1'b1;
+
+    for (genvar k = 1; k < 4; k++) begin : gen_above
+      localparam int ABOVE = (e + 4 - k) % 4;
+
+      assign reached[k] = row[e] < 7'(k)
+                       || row[ABOVE] + 7'(k) > row[e]
+                       || (row[ABOVE] + 7'(k) == row[e] && 7'(count[ABOVE]) >= needed);
+    end
+
+    assign above_clear = |(nearest & reached);
     assign allow[e] = picture_busy && active[e] && above_clear;
   end
 
