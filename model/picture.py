@@ -294,18 +294,28 @@ def load_record(store, column):
 
 
 # ROW INTERLOCK
-# Row r may start column c when r = 0, when row r-1 has finished
-# min(c+2, width) CTUs, or when the engine of row r-1 has moved on to a
-# later row. Engine e holds rows e, e+4, ... and its progress is
-# (current row, CTUs finished in it).
+# Engine e holds rows e, e+4, ... and its progress is (current row, CTUs
+# finished in it). A disabled engine decodes none of its rows and writes no
+# record, so a row reads the records of the nearest enabled row above it.
+# Row r may start column c when that row has finished min(c+2, width) CTUs
+# or its engine has moved on to a later row, and at once when no enabled row
+# is above it.
 
-def interlock_allows(row, column, progress, width_ctus, engines=4):
-    if row == 0:
+def nearest_enabled_row(row, enables):
+    for above in range(row - 1, max(row - 5, -1), -1):
+        if enables >> (above % 4) & 1:
+            return above
+    return -1
+
+
+def interlock_allows(row, column, progress, width_ctus, enables=0xF):
+    above = nearest_enabled_row(row, enables)
+    if above < 0:
         return True
-    previous_row, finished = progress[(row - 1) % engines]
-    if previous_row > row - 1:
+    above_row, finished = progress[above % 4]
+    if above_row > above:
         return True
-    return previous_row == row - 1 and finished >= min(column + 2, width_ctus)
+    return above_row == above and finished >= min(column + 2, width_ctus)
 
 
 # DECODING ORDER
@@ -432,7 +442,15 @@ def replay_case(streams, above_words, width_ctus, height_ctus, watch=None):
     if first_row > 0 and above_words is not None:
         records = [load_record(above_words, column) for column in range(width_ctus)]
         picture.seed_above(first_row, records)
+
+    # Rows of a disabled engine are missing from the streams, and the row
+    # below them reads the records of the last row decoded.
+    last_row = first_row
     for blocks in ctus:
+        row = blocks[0].ctu_row
+        if row > last_row + 1:
+            picture.seed_above(row, [picture.record(column, last_row) for column in range(width_ctus)])
+        last_row = row
         for block in blocks:
             _, report = picture.reconstruct(block, block.residual)
             if watch is not None:

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import intra_model as im
 import formats
 from picture import (Block, Picture, CTU_SIZE, ABOVE_WORDS, store_record, interlock_allows,
-                     replay_case, check_decoding_order)
+                     nearest_enabled_row, replay_case, check_decoding_order)
 from tables import MIP_MODES
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -296,8 +296,12 @@ def engine_case(name, seed, width_ctus, row, plan_for):
 # Rows in replaced_rows take their blocks from plan_for with a generator of
 # their own. The shared generator still draws the blocks of replaced_plan
 # there, on a copy of the picture, so the rows after them keep the blocks and
-# residual kinds that they had before.
+# residual kinds that they had before. Rows of a disabled engine are not
+# decoded, and the row below them predicts from the records of the nearest
+# enabled row above. Engine 0 must be enabled, because otherwise rows would
+# read records that an earlier picture left (top/no_engine0 builds that).
 def top_case(name, seed, width_ctus, height, plan_for, engines=0xF, replaced_rows=(), replaced_plan=None):
+    assert engines & 1, "top_case needs engine 0 enabled"
     rng = random.Random(seed)
     height_ctus = (height + CTU_SIZE - 1) // CTU_SIZE
     picture = Picture(width_ctus, height)
@@ -305,6 +309,13 @@ def top_case(name, seed, width_ctus, height, plan_for, engines=0xF, replaced_row
     reconstruction = [[] for _ in range(4)]
     stream = []
     for row in range(height_ctus):
+        engine = row % 4
+        if not engines >> engine & 1:
+            continue
+        above = nearest_enabled_row(row, engines)
+        if 0 <= above < row - 1:
+            picture.seed_above(row, [picture.record(column, above) for column in range(width_ctus)])
+
         row_rng = rng
         if row in replaced_rows:
             row_rng = random.Random(100 * seed + row)
@@ -313,7 +324,6 @@ def top_case(name, seed, width_ctus, height, plan_for, engines=0xF, replaced_row
                 decode_ctu(scratch, build_ctu(column, row, replaced_plan(rng, column, row), height), rng, DEFAULT_POLICY)
         for column in range(width_ctus):
             blocks = build_ctu(column, row, plan_for(row_rng, column, row), height)
-            engine = row % 4
             reconstruction[engine] += decode_ctu(picture, blocks, row_rng, DEFAULT_POLICY)
             for block in blocks:
                 command[engine] += formats.command_lines(block)
@@ -327,7 +337,7 @@ def top_case(name, seed, width_ctus, height, plan_for, engines=0xF, replaced_row
         formats.write_lines(os.path.join(folder, "rec%d.hex" % engine), reconstruction[engine])
     formats.write_lines(os.path.join(folder, "params.hex"), ["%x" % value for value in params])
     replay_check(folder, reconstruction)
-    schedules = check_interlock(width_ctus, height_ctus, random.Random(seed + 1))
+    schedules = check_interlock(width_ctus, height_ctus, random.Random(seed + 1), engines)
     summary("top/" + name, stream, sum(command, []), sum(reconstruction, []),
             ", %dx%d CTUs, interlock legal in %d random schedules" % (width_ctus, height_ctus, schedules))
     return stream
@@ -357,49 +367,54 @@ def replay_check(folder, expected, above_words=None):
 
 
 # ROW INTERLOCK CHECK
-# Runs the engines at random relative speeds under the interlock rule, one
-# CTU start or end at a time. A CTU start reads records c and c+1 (and keeps
-# the corner of record c for column c+1), a CTU end writes record c. Every read
-# must see the record of the row above, and every row must finish.
+# Runs the enabled engines at random relative speeds under the interlock
+# rule, one CTU start or end at a time. A CTU start reads records c and c+1
+# (and keeps the corner of record c for column c+1), a CTU end writes record
+# c. Every read must see the record of the nearest enabled row above, or
+# none at all when there is no such row, and every row must finish.
 
-def check_interlock(width_ctus, height_ctus, rng, schedules=200, engines=4):
+def check_interlock(width_ctus, height_ctus, rng, enables=0xF, schedules=200):
+    engines = [engine for engine in range(4) if enables >> engine & 1]
+    last_row = max((row for row in range(height_ctus) if row % 4 in engines), default=-1)
     for _ in range(schedules):
         record_row = [-1] * width_ctus
-        progress = [(engine, 0) for engine in range(engines)]
-        inside = [False] * engines
-        corner_row = [None] * engines
-        weights = [rng.uniform(0.2, 1.0) for _ in range(engines)]
+        progress = [(engine, 0) for engine in range(4)]
+        inside = [False] * 4
+        corner_row = [None] * 4
+        weights = [rng.uniform(0.2, 1.0) for _ in range(4)]
         while True:
             ready = []
-            for engine in range(engines):
+            for engine in engines:
                 row, finished = progress[engine]
                 if row >= height_ctus or finished == width_ctus:
                     continue
-                if inside[engine] or interlock_allows(row, finished, progress, width_ctus, engines):
+                if inside[engine] or interlock_allows(row, finished, progress, width_ctus, enables):
                     ready.append(engine)
             if not ready:
                 break
             engine = rng.choices(ready, weights=[weights[e] for e in ready])[0]
             row, column = progress[engine]
             if not inside[engine]:
-                if row > 0:
-                    assert record_row[column] == row - 1, "record read before the row above wrote it"
-                    if column + 1 < width_ctus:
-                        assert record_row[column + 1] == row - 1, "record read too early"
-                    if column > 0:
-                        assert corner_row[engine] == row - 1, "corner from the wrong row"
-                    corner_row[engine] = record_row[column]
+                above = nearest_enabled_row(row, enables)
+                assert record_row[column] == above, "record %d read while it holds row %d, not row %d" % (
+                    column, record_row[column], above)
+                if column + 1 < width_ctus:
+                    assert record_row[column + 1] == above, "record %d read while it holds row %d, not row %d" % (
+                        column + 1, record_row[column + 1], above)
+                if column > 0:
+                    assert corner_row[engine] == above, "corner from the wrong row"
+                corner_row[engine] = record_row[column]
                 inside[engine] = True
             else:
                 record_row[column] = row
                 inside[engine] = False
                 column += 1
-                if column == width_ctus and row + engines < height_ctus:
-                    progress[engine] = (row + engines, 0)
+                if column == width_ctus and row + 4 < height_ctus:
+                    progress[engine] = (row + 4, 0)
                 else:
                     progress[engine] = (row, column)
-        assert all(value == height_ctus - 1 for value in record_row), "interlock deadlock"
-        for engine in range(engines):
+        assert all(value == last_row for value in record_row), "interlock deadlock"
+        for engine in engines:
             row, finished = progress[engine]
             assert row >= height_ctus or finished == width_ctus, "a row did not finish"
     return schedules
