@@ -665,6 +665,27 @@ module intra_top_tb;
     phase = "";
   endtask
 
+  // Engine 2 is disabled, so row 3 follows row 1 and predicts from its
+  // records, while rows 0 and 1 run as usual. Row 3's output is held back
+  // in about a third of the cycles.
+  task automatic run_disabled_row_picture();
+    gap_percent   = '{default: 0};
+    ready_percent = '{100, 100, 100, 67};
+    hold_max      = '{default: 0};
+    rec_period    = '{default: 0};
+    rec_length    = '{default: 0};
+    cmd_period    = '{default: 0};
+    cmd_length    = '{default: 0};
+    phase = " (engine 2 disabled)";
+    load_case("top/no_engine2");
+    program_picture();
+    -> start_streams;
+    start_picture();
+    wait_streams(1'b0);
+    end_picture(32'h0);
+    phase = "";
+  endtask
+
   // core_rst_n alone: the ports close at once, and a start written during the
   // reset is taken after it.
   task automatic run_core_reset();
@@ -1061,6 +1082,7 @@ module intra_top_tb;
       "interlock": begin
         run_rows_picture();
         run_stall_picture();
+        run_disabled_row_picture();
       end
       default:        run_picture(1'b0);
     endcase
