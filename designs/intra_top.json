@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=block_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -151,3 +151,8 @@ output_ns = [0.0, 2.0]
 figure = "frame_cycles"
 value = "bench_ctu_cycles * 542"
 max = 7500000
+
+# Larger blocks run one sample per lane per cycle (the requirements, Throughput), so a luma block of N samples leaves in N/LANES cycles.
+[[goal]]
+figure = "bench_luma_block_excess"
+max = 0

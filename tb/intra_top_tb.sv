@@ -283,12 +283,14 @@ module intra_top_tb;
       "interlock": case_name = "top/rows9";
       "workload":  case_name = "top/workload";
       "wide":      case_name = "top/wide";
+      "block_rate": case_name = "top/block_rate";
       default:     case_name = "top/short";
     endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
+    void'($value$plusargs("lanes=%d", lanes));
     u_ahb.random_state ^= 32'(seed) * 32'h6c8e_9cf5;
 
     case (test)
@@ -355,6 +357,16 @@ module intra_top_tb;
   longint ctu_offered [int];
   longint ctu_ended [int];
 
+  // Luma blocks by their beat count: blocks seen, and the fewest and most
+  // cycles from the first beat to the last beat taken
+  bit     measure_blocks = 0;
+  int     lanes = 8;                   // the engines' LANES, which the bench cannot read
+  longint block_first [4];
+  int     block_beats [4] = '{default: 0};
+  int     rate_blocks [int];
+  int     rate_fewest [int];
+  int     rate_most [int];
+
   // The port gates close the ports from the moment of assertion.
   always @(negedge core_rst_n) begin
     #0.01;
@@ -380,6 +392,15 @@ module intra_top_tb;
       foreach (rec_valid[e])
         if (core_rst_n && rec_valid[e])
           note_ctu_beat(64 * int'(rec_info[e][27:22]) + int'(rec_info[e][21:16]), rec_ready[e] && rec_info[e][29]);
+
+    if (measure_blocks)
+      foreach (rec_valid[e])
+        if (core_rst_n && rec_valid[e]) begin
+          if (!rec_ready[e])
+            fail($sformatf("rec%0d_ready low while block rates are measured", e));
+          if (rec_info[e][1:0] == 2'd0)
+            note_luma_beat(e, rec_info[e][28]);
+        end
 
     if (picture_running)
       foreach (cmd_ready[e])
@@ -408,6 +429,33 @@ module intra_top_tb;
       ctu_offered[key] = cycle;
     if (last_taken)
       ctu_ended[key] = cycle;
+  endfunction
+
+  // A beat of eight samples leaves the lanes in 8/LANES cycles, so the
+  // block's cycles are counted to the end of its last beat.
+  function automatic void note_luma_beat(int e, bit last);
+    int beats;
+    int cycles;
+
+    if (block_beats[e] == 0)
+      block_first[e] = cycle;
+    block_beats[e]++;
+    if (!last)
+      return;
+
+    beats = block_beats[e];
+    block_beats[e] = 0;
+    cycles = int'(cycle - block_first[e]) + 8 / lanes;
+    if (!rate_blocks.exists(beats)) begin
+      rate_blocks[beats] = 0;
+      rate_fewest[beats] = cycles;
+      rate_most[beats]   = cycles;
+    end
+    rate_blocks[beats]++;
+    if (cycles < rate_fewest[beats])
+      rate_fewest[beats] = cycles;
+    if (cycles > rate_most[beats])
+      rate_most[beats] = cycles;
   endfunction
 
   task automatic check_quiet(string when);
@@ -557,6 +605,35 @@ module intra_top_tb;
       $display("FIGURE ctu_cycles %0d", worst_ctu);
       $display("FIGURE issue_interval %0d", worst_issue);
     end
+  endtask
+
+  // Square luma blocks of 8x8 to 64x64, planar and angular without
+  // negative angles or side projections, with every output ready. A block
+  // of N samples must leave over N/LANES cycles. The run passes whatever it
+  // measures and prints the worst excess as a figure, which sign-off holds
+  // to its goal.
+  task automatic run_block_rate();
+    int sizes [4] = '{8, 16, 32, 64};
+    int beats;
+    int worst_excess = 0;
+
+    rate_blocks.delete();
+    rate_fewest.delete();
+    rate_most.delete();
+    measure_blocks = 1'b1;
+    run_picture(1'b0);
+    measure_blocks = 1'b0;
+
+    foreach (sizes[i]) begin
+      beats = sizes[i] * sizes[i] / 8;
+      if (!rate_blocks.exists(beats))
+        fail($sformatf("no %0dx%0d luma block was measured", sizes[i], sizes[i]));
+      $display("luma %0dx%0d: %0d blocks over %0d to %0d cycles, N/LANES %0d",
+               sizes[i], sizes[i], rate_blocks[beats], rate_fewest[beats], rate_most[beats], 8 * beats / lanes);
+      if (i == 0 || rate_most[beats] - 8 * beats / lanes > worst_excess)
+        worst_excess = rate_most[beats] - 8 * beats / lanes;
+    end
+    $display("FIGURE luma_block_excess %0d", worst_excess);
   endtask
 
   // STALE CTU_ALLOW
@@ -1079,6 +1156,7 @@ module intra_top_tb;
       "fabric_reset": run_fabric_reset();
       "registers":    run_registers();
       "backpressure": run_picture(1'b1);
+      "block_rate":   run_block_rate();
       "interlock": begin
         run_rows_picture();
         run_stall_picture();

@@ -1135,6 +1135,38 @@ def case_top_no_engine2():
             % (width_ctus, height_ctus, engines, schedules))
 
 
+# BLOCK RATE
+# One row 64 samples high, four CTUs on engine 0, one luma block size per CTU:
+# 16x16, 32x32, 64x64 and 8x8. The luma modes are planar and angular modes
+# that leave the lanes at one sample per lane per cycle: no negative angle,
+# and no PDPC but that of modes 18 and 50, whose side sample is one per beat
+# or consecutive. Chroma is one 32x32 planar block per unit.
+RATE_SIZES = (16, 32, 64, 8)
+RATE_MODES = (0, 50, 18, 51, 17)
+
+
+def case_top_block_rate():
+    height = UNIT
+    counter = [0]
+
+    def plan_for(rng, column, row):
+        size = RATE_SIZES[column]
+
+        def luma(block):
+            block.mode = RATE_MODES[counter[0] % len(RATE_MODES)]
+            counter[0] += 1
+
+        def plan(unit_x, unit_y):
+            return ([leaf + (luma,) for leaf in tile(unit_x, unit_y, UNIT, UNIT, size, size)],
+                    [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, setter(mode=0))])
+        return plan
+    stream = top_case("block_rate", 1901, len(RATE_SIZES), height, plan_for, engines=0x1)
+    for block in stream:
+        if block.comp == 0:
+            scale = im.pdpc_scale(block.width, block.height, block.mode)
+            assert block.mode in (0, 18, 50) or scale is None or scale < 0
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -1156,6 +1188,7 @@ CASE_LIST = {
     "top/restart": case_top_restart,
     "top/no_engine0": case_top_no_engine0,
     "top/no_engine2": case_top_no_engine2,
+    "top/block_rate": case_top_block_rate,
 }
 
 
