@@ -429,6 +429,8 @@ module reference_fetch #(
 
   logic [3:0] bank_write_granted;
   logic [3:0] left_here;
+  logic [3:0] bank_written;        // a line word is written, initialization aside
+  logic [4:0] bank_address [4];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_neighbor
     localparam logic ROW = bank[0];
@@ -504,6 +506,9 @@ module reference_fetch #(
       end
     end
 
+    assign bank_written[bank] = we && !init_running;
+    assign bank_address[bank] = address;
+
     if (bank == 0) begin : g_0
       sram_32x46 neighbor_bank_0 (
         .clk (clk), .ce (ce), .we (we), .addr (address), .wdata (wdata), .rdata (bank_rdata[bank])
@@ -520,6 +525,26 @@ module reference_fetch #(
       sram_32x46 neighbor_bank_3 (
         .clk (clk), .ce (ce), .we (we), .addr (address), .wdata (wdata), .rdata (bank_rdata[bank])
       );
+    end
+  end
+
+  // COLUMN LINE WORDS OF THIS CTU
+  // A CTU in row 0 loads no above record, so the column line still holds the
+  // last CTU's bottom words. Where that CTU was cut by the picture's bottom
+  // edge, their markers equal the y group of blocks in the next CTU, so a
+  // word counts only once the running CTU has written it. The flags clear
+  // with the corner entries at every CTU end.
+  logic [1:0][31:0] column_written;  // by bank, even groups then odd, and address
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || corner_clear) begin
+      column_written <= '0;
+    end else begin
+      for (int odd = 0; odd < 2; odd++) begin
+        if (bank_written[2 * odd]) begin
+          column_written[odd][bank_address[2 * odd]] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -926,6 +951,17 @@ module reference_fetch #(
   logic        raw_valid;
   logic        assemble;
 
+  // The flags are looked up from the captured groups, off the bank address
+  // path. A word is never written in the cycle that reads it, because the
+  // read holds its bank, so the flag seen a cycle later still fits the word.
+  logic [1:0] capture_written;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      capture_written[k] = column_written[capture_above_group[k][0]][line_address(comp, capture_above_group[k])];
+    end
+  end
+
   logic raw_clk;
   logic far_clk;
 
@@ -945,9 +981,11 @@ module reference_fetch #(
 
   always_ff @(posedge raw_clk) begin
     for (int k = 0; k < 2; k++) begin
+      // a word left by an earlier CTU takes the marker that matches no block
       raw_above[k] <= capture_above_next[k] ? {6'd0, (capture_above_group[k] == ctu_groups) ? next_first[comp]
                                                                                             : fetch_rdata[capture_above_group[k][0]][39:0]}
-                                            : bank_rdata[capture_above_group[k][0] ? 2 : 0];
+                                            : (bank_rdata[capture_above_group[k][0] ? 2 : 0]
+                                               | {{6{!capture_written[k]}}, 40'd0});
       raw_left[k] <= bank_rdata[capture_left_group[k][0] ? 3 : 1];
       raw_above_far[k] <= fetch_rdata[depth_half(capture_above_group[k][4:0], distance[1])][39:0];
     end
