@@ -54,6 +54,7 @@ module command_frontend (
   logic [9:0]  ring_left;         // words the block still needs in the ring
   logic        expect_residual;
   logic        padding;           // the source sent fewer beats than the clamped size needs
+  logic        ring_room;         // a padding word can be written
   logic [1:0]  field_comp;
   logic [2:0]  field_log2w;
   logic [2:0]  field_log2h;
@@ -68,6 +69,8 @@ module command_frontend (
   logic        residual_beat;
   logic        stray_residual;
   logic        stray_head;
+  logic [11:0] residual_left_next;
+  logic [9:0]  ring_left_next;
 
   assign expect_residual = (residual_left != '0);
 
@@ -109,12 +112,24 @@ module command_frontend (
 
   // An illegal size is predicted clamped, so the ring gets the clamped
   // block's words: surplus beats are dropped and missing ones padded with zeros.
+  // Padding words wait while the ring is full, because the ready keeps room
+  // for source beats only.
   assign head_beat = beat && !expect_residual && pin_head;
   assign source_beat = beat && expect_residual;
-  assign residual_beat = (source_beat && (ring_left != '0)) || padding;
+  assign residual_beat = (source_beat && (ring_left != '0)) || (padding && ring_room);
   assign padding = !expect_residual && (ring_left != '0);
   assign stray_residual = beat && !expect_residual && !pin_head;
   assign stray_head = source_beat && pin_head;
+
+  always_comb begin
+    if (head_beat) begin
+      residual_left_next = source_words;
+      ring_left_next = block_words;
+    end else begin
+      residual_left_next = source_beat ? residual_left - 1'b1 : residual_left;
+      ring_left_next = residual_beat ? ring_left - 1'b1 : ring_left;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,17 +137,8 @@ module command_frontend (
       ring_left <= '0;
       command_error <= 1'b0;
     end else begin
-      if (head_beat) begin
-        residual_left <= source_words;
-        ring_left <= block_words;
-      end else begin
-        if (source_beat) begin
-          residual_left <= residual_left - 1'b1;
-        end
-        if (residual_beat) begin
-          ring_left <= ring_left - 1'b1;
-        end
-      end
+      residual_left <= residual_left_next;
+      ring_left <= ring_left_next;
 
       command_error <= (head_beat && (size_error || comp_error)) || stray_residual || stray_head;
     end
@@ -454,16 +460,24 @@ module command_frontend (
 
   // READY
   // The ring keeps room for the beat in the pin register and one more.
+  // A beat taken while this ready is high is in the pin register two cycles
+  // later. Ready stays low while a padding word could still be due then,
+  // because a command beat that meets padding would restart the counts. That
+  // is while ring words are left and no source beat, or while two or more are
+  // left with one source beat that the ready of this cycle can still let in.
   logic [11:0] write_pointer_next;
   logic [11:0] read_pointer_next;
   logic        hold_next;
   logic [11:0] committed_next;
+  logic        padding_ahead;
 
   always_comb begin
     write_pointer_next = residual_beat ? advance(write_pointer) : write_pointer;
     read_pointer_next = read_issue ? advance(read_pointer) : read_pointer;
     hold_next = pin_to_hold || (hold_valid && !hold_write);
     committed_next = hold_next ? (pin_to_hold ? write_pointer : hold_address) : write_pointer_next;
+    padding_ahead = ((residual_left_next == 12'd0) && (ring_left_next != 10'd0))
+                 || ((residual_left_next == 12'd1) && (ring_left_next >= 10'd2) && cmd_ready);
   end
 
   always_ff @(posedge clk) begin
@@ -476,10 +490,18 @@ module command_frontend (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ring_room <= 1'b1;
+    end else begin
+      ring_room <= (distance(read_pointer_next, write_pointer_next) < 12'(RING));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
       cmd_ready <= enable && (distance(read_pointer_next, write_pointer_next) <= 12'(RING - 3)) && !hold_next
-                && !(head_beat && (source_words < {2'b00, block_words})) && !padding;
+                && !padding_ahead;
     end
   end
 
