@@ -102,6 +102,14 @@ module command_frontend (
     clean_fields[1:0] = field_comp;
     clean_fields[18:16] = field_log2w;
     clean_fields[21:19] = field_log2h;
+
+    // A block taken as luma has its cclm field cleared, because the array
+    // would otherwise wait for downsampled luma that reference fetch gathers
+    // for chroma only.
+    if (field_comp == 2'd0) begin
+      clean_fields[30:29] = 2'd0;
+    end
+
     block_words = 10'd1 << ({1'b0, field_log2w} + {1'b0, field_log2h} - 4'd3);
     if ({1'b0, pin_data[18:16]} + {1'b0, pin_data[21:19]} >= 4'd3) begin
       source_words = 12'd1 << ({1'b0, pin_data[18:16]} + {1'b0, pin_data[21:19]} - 4'd3);
