@@ -121,11 +121,16 @@ module intra_engine #(
   assign cmd_ready = frontend_ready && ports_open;
   assign rec_valid = output_valid && ports_open;
 
+  // Commands of any chroma format but 4:2:0 wait in the stream.
+  logic frontend_enable;
+
+  assign frontend_enable = enable && (chroma_format == 2'd1);
+
   command_frontend u_frontend (
     .clk            (engine_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
-    .enable         (enable),
+    .enable         (frontend_enable),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (frontend_ready),
     .cmd_head       (cmd_head),
