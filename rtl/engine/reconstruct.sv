@@ -332,7 +332,8 @@ module reconstruct #(
   // NEEDED SLOTS
   logic       take;
   logic       entry_busy;       // the entry stage still holds the block before
-  logic [1:0] tile_pending;
+  logic [1:0] tile_pending;     // tiles of the set at the head of the tile queue
+  logic [1:0] tile_count;       // tile sets in the queue
   logic       tile_due;         // the beat completes tiles
   logic       tile_coming;      // the tiles of last cycle's beat load the slots now
   logic       tiles_clear;      // no tile waits in the downsampler or the slots
@@ -437,7 +438,7 @@ module reconstruct #(
                    && !(needs_row && row_write_valid)
                    && !(column_depth_words && ((depth_pending & beat_flags.depth_halves) != 2'b00))
                    && !(row_depth_words && row_pending)
-                   && !(luma && beat_flags.tile && ((tile_pending != 2'b00) || tile_coming))
+                   && !(luma && beat_flags.tile && ((tile_count == 2'd3) || ((tile_count == 2'd2) && tile_coming)))
                    && !(luma && !left_ready);
 
   assign pred_ready = (state == BEATS) && !info_empty && residual_valid && beat_space && slots_free
@@ -1057,15 +1058,52 @@ module reconstruct #(
     return place;
   endfunction
 
-  tile_place_t tile_place;
+  // TILE QUEUE
+  // A beat's tiles arrive the cycle after the beat and are written a cycle
+  // later at the earliest, so tile beats back to back keep three sets in
+  // flight. The queue holds three, so that a tile beat needs no free place
+  // until its tiles arrive, even when the luma store is refused meanwhile.
+  localparam int TILES = (LANES == 8) ? 2 : 1;
+  localparam int SET_BITS = $bits(tile_place_t) + 1 + 8 + 40 * TILES;
 
-  always_ff @(posedge clk) begin
-    if (tile_new[0]) begin
-      tile_place <= place_of(tile_new_index[0], tile_new[1]);
+  tile_place_t         tile_place;
+  logic [SET_BITS-1:0] tile_set_in;
+  logic [SET_BITS-1:0] tile_set;
+  logic [40*TILES-1:0] tile_new_words;
+  logic                tile_empty;
+  logic                tile_two;          // the head set has two tiles
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_new_words[40 * t +: 40] = tile_new_data[t];
     end
   end
 
-  assign tiles_clear = (tile_pending == 2'b00) && !tile_coming;
+  assign tile_set_in = {place_of(tile_new_index[0], tile_new[1]), tile_new[1], tile_new_index[0], tile_new_words};
+
+  stream_fifo #(.WIDTH(SET_BITS), .DEPTH(3)) u_tiles (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .push      (tile_new[0]),
+    .push_data (tile_set_in),
+    .pop       (tile_write_done),
+    .empty     (tile_empty),
+    .head      (tile_set),
+    .count     (tile_count)
+  );
+
+  assign {tile_place, tile_two, tile_index[0]} = tile_set[SET_BITS-1:40*TILES];
+  assign tile_index[1] = tile_index[0] + 8'd1;
+  assign tile_pending = {tile_two && !tile_empty, !tile_empty};
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      tile_data[t] = (t < TILES) ? tile_set[40 * (t % TILES) +: 40] : '0;
+    end
+  end
+
+  assign tiles_clear = tile_empty && !tile_coming;
   assign tiles_settled = tiles_clear;
 
   always_ff @(posedge clk) begin
@@ -1121,7 +1159,6 @@ module reconstruct #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_pending <= 2'b00;
       tile_phase <= 2'd0;
       cache_valid <= 2'b00;
       patch_written <= '0;
@@ -1140,14 +1177,6 @@ module reconstruct #(
         end
       end
 
-      for (int t = 0; t < 2; t++) begin
-        if (tile_new[t]) begin
-          tile_pending[t] <= 1'b1;
-        end else if (tile_write_done) begin
-          tile_pending[t] <= 1'b0;
-        end
-      end
-
       if (tile_op && (tile_phase == 2'd0) && !tile_write && store_op_done) begin
         tile_phase <= 2'd1;
       end else if (tile_phase == 2'd1) begin
@@ -1156,27 +1185,6 @@ module reconstruct #(
         tile_phase <= 2'd0;
       end
     end
-  end
-
-  for (genvar t = 0; t < 2; t++) begin : g_tile_slot
-    logic        tile_clk;
-    logic [7:0]  held_index;
-    logic [39:0] held_data;
-
-    clock_gate u_tile_gate (
-      .clk       (clk),
-      .enable    (tile_new[t]),
-      .test_mode (test_mode),
-      .gated_clk (tile_clk)
-    );
-
-    always_ff @(posedge tile_clk) begin
-      held_index <= tile_new_index[t];
-      held_data <= tile_new_data[t];
-    end
-
-    assign tile_index[t] = held_index;
-    assign tile_data[t] = held_data;
   end
 
   // UNIT COPY
@@ -1334,7 +1342,7 @@ module reconstruct #(
   logic [7:0]  slot_busy;           // column 0, 1, row, depth 0, 1, row depth, tile 0, 1
   logic [7:0]  slot_owner;
 
-  assign slot_busy = {tile_pending, row_pending, depth_pending, row_write_valid, column_write_valid};
+  assign slot_busy = {1'b0, !tile_empty, row_pending, depth_pending, row_write_valid, column_write_valid};
   // the ownership check counts the slots as they will be after this cycle
   logic owned_after;
   logic [7:0] slot_leaving;
@@ -1344,7 +1352,7 @@ module reconstruct #(
   logic       depth_op;
   logic       row_op;
 
-  assign slot_leaving = {{2{tile_write_done}} & tile_pending,
+  assign slot_leaving = {1'b0, tile_write_done && (tile_count == 2'd1),
                          row_op && store_op_done,
                          {2{depth_op && store_op_done}} & depth_pending,
                          row_write_done, column_write_done};
@@ -1676,7 +1684,7 @@ module reconstruct #(
       store_op[138 +: 8] = store_op[64 +: 8];
       store_op[63:0] = {24'd0, copy_values[39:0]};
       store_op[74 +: 64] = {24'd0, copy_values[79:40]};
-    end else if ((tile_pending != 2'b00) && (tile_phase != 2'd1)) begin
+    end else if (!tile_empty && (tile_phase != 2'd1)) begin
       store_op_valid = 1'b1;
       tile_op = 1'b1;
       for (int half = 0; half < 2; half++) begin
