@@ -904,34 +904,56 @@ module reconstruct #(
   // blocks of its 64x64 unit. The leftmost tap column comes from the row
   // line: for a 4x4 block from reference fetch, which saw the bypass, for a
   // taller one by a read of the row line before the block overwrites it.
+  // Two words alternate, so the next group of rows is read while the
+  // present one is in use. A read waits while the row line's write slot
+  // holds the same group, which it would overtake in the bank.
   logic [1:0]  tile_new;
   logic [7:0]  tile_new_index [2];
   logic [39:0] tile_new_data [2];
   logic [7:0]  tile_index [2];
   logic [39:0] tile_data [2];
-  logic [39:0] left_word;
-  logic [4:0]  left_word_group;
-  logic        left_word_valid;
+  logic [39:0] left_word [2];
+  logic [4:0]  left_word_group [2];
+  logic [1:0]  left_word_valid;
+  logic [1:0]  left_match;        // the word holds the present group
   logic        left_pending;      // a read is granted, its data comes next cycle
+  logic        left_pending_place;
   logic [4:0]  left_needed;
+  logic [4:0]  left_next;
+  logic        left_ahead;        // the next group is in the block and not held
+  logic [4:0]  left_target;
   logic [39:0] left_samples;
 
   assign left_needed = beat_flags.left_group;
-  assign left_ready = beat_flags.left_short || (left_word_valid && (left_word_group == left_needed));
-  assign left_samples = (log2h == 3'd2) ? left_group[39:0] : left_word;
-  assign left_read = (state == BEATS) && luma && (log2h != 3'd2) && !left_ready && !left_pending;
-  assign left_read_group = left_needed;
+  assign left_next = left_needed + 5'd1;
+  assign left_target = left_ready ? left_next : left_needed;
+
+  always_comb begin
+    left_ahead = ({1'b0, left_next} != {1'b0, y0[6:2]} + {1'b0, height[6:2]});
+    for (int k = 0; k < 2; k++) begin
+      left_match[k] = left_word_valid[k] && (left_word_group[k] == left_needed);
+      if (left_word_valid[k] && (left_word_group[k] == left_next)) begin
+        left_ahead = 1'b0;
+      end
+    end
+  end
+
+  assign left_ready = beat_flags.left_short || (left_match != 2'b00);
+  assign left_samples = (log2h == 3'd2) ? left_group[39:0] : (left_match[1] ? left_word[1] : left_word[0]);
+  assign left_read = (state == BEATS) && luma && (log2h != 3'd2) && (!left_ready || left_ahead) && !left_pending
+                  && !(row_write_valid && (row_write_comp == 2'd0) && (row_write_group == left_target));
+  assign left_read_group = left_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      left_word_valid <= 1'b0;
+      left_word_valid <= 2'b00;
       left_pending <= 1'b0;
     end else begin
       left_pending <= left_read && left_read_granted;
-      if (left_pending) begin
-        left_word_valid <= 1'b1;
-      end else if (handoff) begin
-        left_word_valid <= 1'b0;
+      if (handoff) begin
+        left_word_valid <= 2'b00;
+      end else if (left_pending) begin
+        left_word_valid[left_pending_place] <= 1'b1;
       end
     end
   end
@@ -939,23 +961,31 @@ module reconstruct #(
   // the group is taken with its data, so that the old word never passes for the new one
   logic [4:0] left_pending_group;
 
-  logic left_clk;
+  for (genvar k = 0; k < 2; k++) begin : g_left_word
+    logic        left_clk;
+    logic [39:0] word;
+    logic [4:0]  group;
 
-  clock_gate u_left_gate (
-    .clk       (clk),
-    .enable    (left_pending),
-    .test_mode (test_mode),
-    .gated_clk (left_clk)
-  );
+    clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    (left_pending && (left_pending_place == 1'(k))),
+      .test_mode (test_mode),
+      .gated_clk (left_clk)
+    );
 
-  always_ff @(posedge left_clk) begin
-    left_word <= left_read_data;
-    left_word_group <= left_pending_group;
+    always_ff @(posedge left_clk) begin
+      word <= left_read_data;
+      group <= left_pending_group;
+    end
+
+    assign left_word[k] = word;
+    assign left_word_group[k] = group;
   end
 
   always_ff @(posedge clk) begin
     if (left_read && left_read_granted) begin
-      left_pending_group <= left_needed;
+      left_pending_group <= left_target;
+      left_pending_place <= left_match[0];
     end
   end
 
