@@ -345,6 +345,8 @@ module reconstruct #(
   logic row_depth_words;        // the beat completes four rows of the right edge
   logic slots_free;
   logic [1:0] depth_pending;
+  logic [1:0] depth_tail_valid; // a second word waits behind the slot
+  logic [1:0] column_tail_valid;
   logic [1:0] depth_need;       // halves that the beat's depth words take
   logic       row_pending;
 
@@ -434,9 +436,17 @@ module reconstruct #(
   assign needs_row = beat_flags.row;
   assign column_depth_words = luma && beat_flags.depth;
   assign row_depth_words = luma && needs_row;
-  assign slots_free = !(needs_column && (column_write_valid != 2'b00))
+  // A 4x4 block's words go into empty slots only, where reference fetch
+  // forwards them. A larger block's beats may also fill the place behind a
+  // slot, since the slot is written the cycle after it loads. Nothing reads
+  // a larger block's words before all of them have landed, so the places
+  // behind the slots are not forwarded.
+  assign slots_free = !(needs_column && four_by_four && (column_write_valid != 2'b00))
+                   && !(needs_column && !four_by_four
+                        && ((column_tail_valid != 2'b00) || ((column_write_valid != 2'b00) && (column_write_comp != comp))))
                    && !(needs_row && row_write_valid)
-                   && !(column_depth_words && ((depth_pending & beat_flags.depth_halves) != 2'b00))
+                   && !(column_depth_words && (((four_by_four ? depth_pending : depth_tail_valid)
+                                                & beat_flags.depth_halves) != 2'b00))
                    && !(row_depth_words && row_pending)
                    && !(luma && beat_flags.tile && ((tile_count == 2'd3) || ((tile_count == 2'd2) && tile_coming)))
                    && !(luma && !left_ready);
@@ -572,17 +582,29 @@ module reconstruct #(
     end
   end
 
+  // A slot loads from the beat when it is empty or is written now with
+  // nothing behind it, else the word waits behind the slot.
+  logic [1:0] column_head_load;
+  logic [1:0] column_from_tail;
+  logic [1:0] column_tail_load;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      column_from_tail[k] = column_write_done[k] && column_tail_valid[k];
+      column_head_load[k] = column_load[k] && (!column_write_valid[k] || (column_write_done[k] && !column_tail_valid[k]));
+      column_tail_load[k] = column_load[k] && !column_head_load[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_write_valid <= 2'b00;
+      column_tail_valid <= 2'b00;
       row_write_valid <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (column_load[k]) begin
-          column_write_valid[k] <= 1'b1;
-        end else if (column_write_done[k]) begin
-          column_write_valid[k] <= 1'b0;
-        end
+        column_write_valid[k] <= column_head_load[k] || column_from_tail[k] || (column_write_valid[k] && !column_write_done[k]);
+        column_tail_valid[k] <= column_tail_load[k] || (column_tail_valid[k] && !column_write_done[k]);
       end
 
       if (take && needs_row) begin
@@ -595,19 +617,39 @@ module reconstruct #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_column_slot
     logic        slot_clk;
+    logic        tail_clk;
     logic [4:0]  slot_group;
     logic [45:0] slot_word;
+    logic [4:0]  new_group;
+    logic [45:0] new_word;
+    logic [4:0]  tail_group;
+    logic [45:0] tail_word;
+
+    assign new_group = bottom_first_group + 5'(slot ^ 32'(bottom_first_group[0]));
+    assign new_word = {column_marker, bottom_group[slot ^ 32'(bottom_first_group[0])]};
 
     clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (column_load[slot]),
+      .enable    (column_head_load[slot] || column_from_tail[slot]),
       .test_mode (test_mode),
       .gated_clk (slot_clk)
     );
 
+    clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (column_tail_load[slot]),
+      .test_mode (test_mode),
+      .gated_clk (tail_clk)
+    );
+
     always_ff @(posedge slot_clk) begin
-      slot_group <= bottom_first_group + 5'(slot ^ 32'(bottom_first_group[0]));
-      slot_word <= {column_marker, bottom_group[slot ^ 32'(bottom_first_group[0])]};
+      slot_group <= column_from_tail[slot] ? tail_group : new_group;
+      slot_word <= column_from_tail[slot] ? tail_word : new_word;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_group <= new_group;
+      tail_word <= new_word;
     end
 
     assign column_write_group[slot] = slot_group;
@@ -721,26 +763,56 @@ module reconstruct #(
 
   assign depth_load = (take && column_depth_words) ? beat_flags.depth_halves : 2'b00;
 
+  // As on line 0, a word waits behind a slot that is not written now.
+  logic [1:0] depth_head_load;
+  logic [1:0] depth_from_tail;
+  logic [1:0] depth_tail_load;
+  logic       depth_op;
+  logic       depth_written;
+
+  assign depth_written = depth_op && store_op_done;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      depth_from_tail[half] = depth_written && depth_tail_valid[half];
+      depth_head_load[half] = depth_load[half] && (!depth_pending[half] || (depth_written && !depth_tail_valid[half]));
+      depth_tail_load[half] = depth_load[half] && !depth_head_load[half];
+    end
+  end
+
   for (genvar half = 0; half < 2; half++) begin : g_depth_slot
     logic        depth_clk;
+    logic        tail_clk;
     logic        second;            // the beat's second word lands in this half
+    logic [55:0] new_word;          // group, kind, data
+    logic [55:0] tail_word;
     logic [4:0]  held_group;
     logic        held_kind;
     logic [49:0] held_data;
 
     assign second = load_valid[1] && (depth_half(load_group[1], load_kind[1]) == 1'(half));
+    assign new_word = second ? {load_group[1], load_kind[1], load_data[1]} : {load_group[0], load_kind[0], load_data[0]};
 
     clock_gate u_depth_gate (
       .clk       (clk),
-      .enable    (depth_load[half]),
+      .enable    (depth_head_load[half] || depth_from_tail[half]),
       .test_mode (test_mode),
       .gated_clk (depth_clk)
     );
 
+    clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (depth_tail_load[half]),
+      .test_mode (test_mode),
+      .gated_clk (tail_clk)
+    );
+
     always_ff @(posedge depth_clk) begin
-      held_group <= second ? load_group[1] : load_group[0];
-      held_kind <= second ? load_kind[1] : load_kind[0];
-      held_data <= second ? load_data[1] : load_data[0];
+      {held_group, held_kind, held_data} <= depth_from_tail[half] ? tail_word : new_word;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_word <= new_word;
     end
 
     assign depth_group[half] = held_group;
@@ -1369,24 +1441,25 @@ module reconstruct #(
   logic        entry_reader_later;  // its reader is the block in reference fetch, two blocks on
   logic        entry_held;          // a Cb block, whose entries wait for its Cr block
   logic        stage_retire;        // the stage's block has every write landed
-  logic [7:0]  slot_busy;           // column 0, 1, row, depth 0, 1, row depth, tile 0, 1
-  logic [7:0]  slot_owner;
+  logic [11:0] slot_busy;           // column 0, 1, row, depth 0, 1, row depth, tiles, -, behind depth 0, 1, column 0, 1
+  logic [11:0] slot_owner;
 
-  assign slot_busy = {1'b0, !tile_empty, row_pending, depth_pending, row_write_valid, column_write_valid};
+  assign slot_busy = {column_tail_valid, depth_tail_valid, 1'b0, !tile_empty, row_pending, depth_pending, row_write_valid,
+                      column_write_valid};
   // the ownership check counts the slots as they will be after this cycle
   logic owned_after;
-  logic [7:0] slot_leaving;
+  logic [11:0] slot_leaving;
   logic       entry_op;
   logic       spill_op;
   logic       save_op;
-  logic       depth_op;
   logic       row_op;
 
-  assign slot_leaving = {1'b0, tile_write_done && (tile_count == 2'd1),
+  // a word moving up from behind a slot counts as staying
+  assign slot_leaving = {4'b0000, 1'b0, tile_write_done && (tile_count == 2'd1),
                          row_op && store_op_done,
                          {2{depth_op && store_op_done}} & depth_pending,
                          row_write_done, column_write_done};
-  assign owned_after = |(slot_busy & ~slot_leaving & ~(slot_owner ^ {8{entry_parity}}));
+  assign owned_after = |(slot_busy & ~slot_leaving & ~(slot_owner ^ {12{entry_parity}}));
   // The reader of an entry takes it from reference fetch's copy of the block
   // two back when it follows a 4x4 block that follows the writer. Such an
   // entry is left out once that reader is known, which is usually before
@@ -1427,7 +1500,7 @@ module reconstruct #(
   logic [63:0] spill_column_far;
   logic [63:0] spill_column_near;
 
-  assign stage_owned = |(slot_busy & ~(slot_owner ^ {8{entry_parity}}));
+  assign stage_owned = |(slot_busy & ~(slot_owner ^ {12{entry_parity}}));
   assign spill_ready = entry_busy && entry_luma && (spill_valid == 2'b00) && !stage_owned && !tile_coming;
   assign spill_load = handoff && entry_busy && !stage_retire && spill_ready;
   assign spill_done = spill_op && store_op_done;
@@ -1624,11 +1697,21 @@ module reconstruct #(
       slot_owner <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (column_load[k]) begin
+        if (column_from_tail[k]) begin
+          slot_owner[k] <= slot_owner[10 + k];
+        end else if (column_head_load[k]) begin
           slot_owner[k] <= clip_count[0];
         end
-        if (depth_load[k]) begin
+        if (column_tail_load[k]) begin
+          slot_owner[10 + k] <= clip_count[0];
+        end
+        if (depth_from_tail[k]) begin
+          slot_owner[3 + k] <= slot_owner[8 + k];
+        end else if (depth_head_load[k]) begin
           slot_owner[3 + k] <= clip_count[0];
+        end
+        if (depth_tail_load[k]) begin
+          slot_owner[8 + k] <= clip_count[0];
         end
         if (tile_new[k]) begin
           slot_owner[6 + k] <= tile_owner;
@@ -1820,6 +1903,7 @@ module reconstruct #(
       save_slot <= '0;
       save_running <= 1'b0;
       depth_pending <= 2'b00;
+      depth_tail_valid <= 2'b00;
       row_pending <= 1'b0;
       read_back <= 1'b0;
     end else begin
@@ -1876,11 +1960,8 @@ module reconstruct #(
 
       // depth words leave when granted, and a beat may load new ones then
       for (int half = 0; half < 2; half++) begin
-        if (depth_load[half]) begin
-          depth_pending[half] <= 1'b1;
-        end else if (depth_op && store_op_done) begin
-          depth_pending[half] <= 1'b0;
-        end
+        depth_pending[half] <= depth_head_load[half] || depth_from_tail[half] || (depth_pending[half] && !depth_written);
+        depth_tail_valid[half] <= depth_tail_load[half] || (depth_tail_valid[half] && !depth_written);
       end
 
       if (take && row_depth_words) begin
