@@ -1206,6 +1206,64 @@ module reconstruct #(
   end
 
   assign tiles_clear = tile_empty && !tile_coming;
+
+  // LEFT PATCH READ
+  // The first tiles of a row share their patch with the block on the left
+  // unless the block starts a patch. Reading that patch when the tiles come
+  // would hold up the tile beats behind them, so in a block of three or
+  // more tile sets per row it is read into the tile cache beforehand, once
+  // the queue is empty in the last two rows of the group.
+  logic       wide;               // three or more tile sets per row
+  logic [4:0] patch_group;        // group of rows of the patch below
+  logic       patch_half;
+  logic [6:0] patch_address;
+  logic       patch_due;
+  logic       patch_needed;
+  logic       patch_read;
+  logic       patch_back;         // its data comes back now
+  logic       patch_back_half;
+  logic       patch_done;         // the group below needs no more read
+  logic [4:0] patch_done_group;
+
+  assign wide = (log2w >= 3'($clog2(LANES) + 2));
+
+  // registered from the present position, and used only when it matches it
+  always_ff @(posedge clk) begin
+    logic [7:0] index;
+    index = patch_index(y0[5:2] + beat_y[5:2], third({1'b0, x0[5:2], 1'b0}));
+    patch_group <= y0[6:2] + beat_y[6:2];
+    patch_half <= index[0];
+    patch_address <= index[7:1];
+  end
+
+  assign patch_due = (state == BEATS) && luma && wide && beat_y[1] && !(beat_y[0] && (beat_x != 7'd0))
+                  && (patch_group == beat_flags.left_group) && !(patch_done && (patch_done_group == patch_group))
+                  && tile_empty && !tile_coming;
+  assign patch_needed = patch_written[{patch_address, patch_half}]
+                     && !(cache_valid[patch_half] && (cache_address[patch_half] == patch_address));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      patch_done <= 1'b0;
+      patch_back <= 1'b0;
+    end else begin
+      patch_back <= patch_read && store_op_done;
+      if (handoff) begin
+        patch_done <= 1'b0;
+      end else if (patch_due && (!patch_needed || (patch_read && store_op_done))) begin
+        patch_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (patch_due) begin
+      patch_done_group <= patch_group;
+    end
+    if (patch_read) begin
+      patch_back_half <= patch_half;
+    end
+  end
   assign tiles_settled = tiles_clear;
 
   always_ff @(posedge clk) begin
@@ -1255,7 +1313,12 @@ module reconstruct #(
       end else if (tile_write_done && tile_halves[half]) begin
         tile_old[half] <= tile_merged[half];
         cache_address[half] <= tile_address[half];
+      end else if (patch_back && (patch_back_half == 1'(half))) begin
+        tile_old[half] <= store_read_data[64 * half +: 60];
       end
+    end
+    if (patch_read && store_op_done) begin
+      cache_address[patch_half] <= patch_address;
     end
   end
 
@@ -1267,6 +1330,8 @@ module reconstruct #(
     end else begin
       if (tile_write_done) begin
         cache_valid <= cache_valid | tile_halves;
+      end else if (patch_read && store_op_done) begin
+        cache_valid[patch_half] <= 1'b1;
       end
 
       if (unit_start) begin
@@ -1757,8 +1822,9 @@ module reconstruct #(
   assign save_allowed = previous_four_luma || ((depth_pending == 2'b00) && !row_pending);
 
   // STORE OPERATIONS
-  // One operation per cycle, in this order: the unit copy, the save reads,
-  // the depth words of the column line, those of the row line, the entries.
+  // One operation per cycle, in this order: the unit copy, the tiles or the
+  // left patch read, the save reads, the depth words of the column line,
+  // those of the row line, the entries.
   logic       saving;
 
   // save reads start in the cycle the block is ready, without a unit copy
@@ -1775,6 +1841,7 @@ module reconstruct #(
     entry_op = 1'b0;
     spill_op = 1'b0;
     tile_op = 1'b0;
+    patch_read = 1'b0;
     if (copy_op && (copy_phase != 2'd3)) begin
       store_op_valid = 1'b1;
       for (int half = 0; half < 2; half++) begin
@@ -1797,13 +1864,20 @@ module reconstruct #(
       store_op[138 +: 8] = store_op[64 +: 8];
       store_op[63:0] = {24'd0, copy_values[39:0]};
       store_op[74 +: 64] = {24'd0, copy_values[79:40]};
-    end else if (!tile_empty && (tile_phase != 2'd1)) begin
+    end else if ((!tile_empty && (tile_phase != 2'd1)) || (patch_due && patch_needed)) begin
+      // the left patch read takes the tile queue's turn while the queue is empty
       store_op_valid = 1'b1;
-      tile_op = 1'b1;
+      tile_op = !tile_empty;
+      patch_read = tile_empty;
       for (int half = 0; half < 2; half++) begin
-        store_op[74 * half + 73] = tile_write ? tile_halves[half] : tile_miss[half];
-        store_op[74 * half + 72] = tile_write;
-        store_op[74 * half + 64 +: 8] = {1'b0, tile_address[half]};
+        if (tile_empty) begin
+          store_op[74 * half + 73] = (patch_half == 1'(half));
+          store_op[74 * half + 64 +: 8] = {1'b0, patch_address};
+        end else begin
+          store_op[74 * half + 73] = tile_write ? tile_halves[half] : tile_miss[half];
+          store_op[74 * half + 72] = tile_write;
+          store_op[74 * half + 64 +: 8] = {1'b0, tile_address[half]};
+        end
         store_op[74 * half +: 64] = {4'd0, tile_merged[half]};
       end
     end else if (saving && (save_slot < save_slots) && save_allowed) begin
