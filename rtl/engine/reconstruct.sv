@@ -332,7 +332,8 @@ module reconstruct #(
   // NEEDED SLOTS
   logic       take;
   logic       entry_busy;       // the entry stage still holds the block before
-  logic [1:0] tile_pending;
+  logic [1:0] tile_pending;     // tiles of the set at the head of the tile queue
+  logic [1:0] tile_count;       // tile sets in the queue
   logic       tile_due;         // the beat completes tiles
   logic       tile_coming;      // the tiles of last cycle's beat load the slots now
   logic       tiles_clear;      // no tile waits in the downsampler or the slots
@@ -344,6 +345,8 @@ module reconstruct #(
   logic row_depth_words;        // the beat completes four rows of the right edge
   logic slots_free;
   logic [1:0] depth_pending;
+  logic [1:0] depth_tail_valid; // a second word waits behind the slot
+  logic [1:0] column_tail_valid;
   logic [1:0] depth_need;       // halves that the beat's depth words take
   logic       row_pending;
 
@@ -433,11 +436,19 @@ module reconstruct #(
   assign needs_row = beat_flags.row;
   assign column_depth_words = luma && beat_flags.depth;
   assign row_depth_words = luma && needs_row;
-  assign slots_free = !(needs_column && (column_write_valid != 2'b00))
+  // A 4x4 block's words go into empty slots only, where reference fetch
+  // forwards them. A larger block's beats may also fill the place behind a
+  // slot, since the slot is written the cycle after it loads. Nothing reads
+  // a larger block's words before all of them have landed, so the places
+  // behind the slots are not forwarded.
+  assign slots_free = !(needs_column && four_by_four && (column_write_valid != 2'b00))
+                   && !(needs_column && !four_by_four
+                        && ((column_tail_valid != 2'b00) || ((column_write_valid != 2'b00) && (column_write_comp != comp))))
                    && !(needs_row && row_write_valid)
-                   && !(column_depth_words && ((depth_pending & beat_flags.depth_halves) != 2'b00))
+                   && !(column_depth_words && (((four_by_four ? depth_pending : depth_tail_valid)
+                                                & beat_flags.depth_halves) != 2'b00))
                    && !(row_depth_words && row_pending)
-                   && !(luma && beat_flags.tile && ((tile_pending != 2'b00) || tile_coming))
+                   && !(luma && beat_flags.tile && ((tile_count == 2'd3) || ((tile_count == 2'd2) && tile_coming)))
                    && !(luma && !left_ready);
 
   assign pred_ready = (state == BEATS) && !info_empty && residual_valid && beat_space && slots_free
@@ -571,17 +582,29 @@ module reconstruct #(
     end
   end
 
+  // A slot loads from the beat when it is empty or is written now with
+  // nothing behind it, else the word waits behind the slot.
+  logic [1:0] column_head_load;
+  logic [1:0] column_from_tail;
+  logic [1:0] column_tail_load;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      column_from_tail[k] = column_write_done[k] && column_tail_valid[k];
+      column_head_load[k] = column_load[k] && (!column_write_valid[k] || (column_write_done[k] && !column_tail_valid[k]));
+      column_tail_load[k] = column_load[k] && !column_head_load[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_write_valid <= 2'b00;
+      column_tail_valid <= 2'b00;
       row_write_valid <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (column_load[k]) begin
-          column_write_valid[k] <= 1'b1;
-        end else if (column_write_done[k]) begin
-          column_write_valid[k] <= 1'b0;
-        end
+        column_write_valid[k] <= column_head_load[k] || column_from_tail[k] || (column_write_valid[k] && !column_write_done[k]);
+        column_tail_valid[k] <= column_tail_load[k] || (column_tail_valid[k] && !column_write_done[k]);
       end
 
       if (take && needs_row) begin
@@ -594,19 +617,39 @@ module reconstruct #(
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_column_slot
     logic        slot_clk;
+    logic        tail_clk;
     logic [4:0]  slot_group;
     logic [45:0] slot_word;
+    logic [4:0]  new_group;
+    logic [45:0] new_word;
+    logic [4:0]  tail_group;
+    logic [45:0] tail_word;
+
+    assign new_group = bottom_first_group + 5'(slot ^ 32'(bottom_first_group[0]));
+    assign new_word = {column_marker, bottom_group[slot ^ 32'(bottom_first_group[0])]};
 
     clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (column_load[slot]),
+      .enable    (column_head_load[slot] || column_from_tail[slot]),
       .test_mode (test_mode),
       .gated_clk (slot_clk)
     );
 
+    clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (column_tail_load[slot]),
+      .test_mode (test_mode),
+      .gated_clk (tail_clk)
+    );
+
     always_ff @(posedge slot_clk) begin
-      slot_group <= bottom_first_group + 5'(slot ^ 32'(bottom_first_group[0]));
-      slot_word <= {column_marker, bottom_group[slot ^ 32'(bottom_first_group[0])]};
+      slot_group <= column_from_tail[slot] ? tail_group : new_group;
+      slot_word <= column_from_tail[slot] ? tail_word : new_word;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_group <= new_group;
+      tail_word <= new_word;
     end
 
     assign column_write_group[slot] = slot_group;
@@ -720,26 +763,56 @@ module reconstruct #(
 
   assign depth_load = (take && column_depth_words) ? beat_flags.depth_halves : 2'b00;
 
+  // As on line 0, a word waits behind a slot that is not written now.
+  logic [1:0] depth_head_load;
+  logic [1:0] depth_from_tail;
+  logic [1:0] depth_tail_load;
+  logic       depth_op;
+  logic       depth_written;
+
+  assign depth_written = depth_op && store_op_done;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      depth_from_tail[half] = depth_written && depth_tail_valid[half];
+      depth_head_load[half] = depth_load[half] && (!depth_pending[half] || (depth_written && !depth_tail_valid[half]));
+      depth_tail_load[half] = depth_load[half] && !depth_head_load[half];
+    end
+  end
+
   for (genvar half = 0; half < 2; half++) begin : g_depth_slot
     logic        depth_clk;
+    logic        tail_clk;
     logic        second;            // the beat's second word lands in this half
+    logic [55:0] new_word;          // group, kind, data
+    logic [55:0] tail_word;
     logic [4:0]  held_group;
     logic        held_kind;
     logic [49:0] held_data;
 
     assign second = load_valid[1] && (depth_half(load_group[1], load_kind[1]) == 1'(half));
+    assign new_word = second ? {load_group[1], load_kind[1], load_data[1]} : {load_group[0], load_kind[0], load_data[0]};
 
     clock_gate u_depth_gate (
       .clk       (clk),
-      .enable    (depth_load[half]),
+      .enable    (depth_head_load[half] || depth_from_tail[half]),
       .test_mode (test_mode),
       .gated_clk (depth_clk)
     );
 
+    clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (depth_tail_load[half]),
+      .test_mode (test_mode),
+      .gated_clk (tail_clk)
+    );
+
     always_ff @(posedge depth_clk) begin
-      held_group <= second ? load_group[1] : load_group[0];
-      held_kind <= second ? load_kind[1] : load_kind[0];
-      held_data <= second ? load_data[1] : load_data[0];
+      {held_group, held_kind, held_data} <= depth_from_tail[half] ? tail_word : new_word;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_word <= new_word;
     end
 
     assign depth_group[half] = held_group;
@@ -903,34 +976,56 @@ module reconstruct #(
   // blocks of its 64x64 unit. The leftmost tap column comes from the row
   // line: for a 4x4 block from reference fetch, which saw the bypass, for a
   // taller one by a read of the row line before the block overwrites it.
+  // Two words alternate, so the next group of rows is read while the
+  // present one is in use. A read waits while the row line's write slot
+  // holds the same group, which it would overtake in the bank.
   logic [1:0]  tile_new;
   logic [7:0]  tile_new_index [2];
   logic [39:0] tile_new_data [2];
   logic [7:0]  tile_index [2];
   logic [39:0] tile_data [2];
-  logic [39:0] left_word;
-  logic [4:0]  left_word_group;
-  logic        left_word_valid;
+  logic [39:0] left_word [2];
+  logic [4:0]  left_word_group [2];
+  logic [1:0]  left_word_valid;
+  logic [1:0]  left_match;        // the word holds the present group
   logic        left_pending;      // a read is granted, its data comes next cycle
+  logic        left_pending_place;
   logic [4:0]  left_needed;
+  logic [4:0]  left_next;
+  logic        left_ahead;        // the next group is in the block and not held
+  logic [4:0]  left_target;
   logic [39:0] left_samples;
 
   assign left_needed = beat_flags.left_group;
-  assign left_ready = beat_flags.left_short || (left_word_valid && (left_word_group == left_needed));
-  assign left_samples = (log2h == 3'd2) ? left_group[39:0] : left_word;
-  assign left_read = (state == BEATS) && luma && (log2h != 3'd2) && !left_ready && !left_pending;
-  assign left_read_group = left_needed;
+  assign left_next = left_needed + 5'd1;
+  assign left_target = left_ready ? left_next : left_needed;
+
+  always_comb begin
+    left_ahead = ({1'b0, left_next} != {1'b0, y0[6:2]} + {1'b0, height[6:2]});
+    for (int k = 0; k < 2; k++) begin
+      left_match[k] = left_word_valid[k] && (left_word_group[k] == left_needed);
+      if (left_word_valid[k] && (left_word_group[k] == left_next)) begin
+        left_ahead = 1'b0;
+      end
+    end
+  end
+
+  assign left_ready = beat_flags.left_short || (left_match != 2'b00);
+  assign left_samples = (log2h == 3'd2) ? left_group[39:0] : (left_match[1] ? left_word[1] : left_word[0]);
+  assign left_read = (state == BEATS) && luma && (log2h != 3'd2) && (!left_ready || left_ahead) && !left_pending
+                  && !(row_write_valid && (row_write_comp == 2'd0) && (row_write_group == left_target));
+  assign left_read_group = left_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      left_word_valid <= 1'b0;
+      left_word_valid <= 2'b00;
       left_pending <= 1'b0;
     end else begin
       left_pending <= left_read && left_read_granted;
-      if (left_pending) begin
-        left_word_valid <= 1'b1;
-      end else if (handoff) begin
-        left_word_valid <= 1'b0;
+      if (handoff) begin
+        left_word_valid <= 2'b00;
+      end else if (left_pending) begin
+        left_word_valid[left_pending_place] <= 1'b1;
       end
     end
   end
@@ -938,23 +1033,31 @@ module reconstruct #(
   // the group is taken with its data, so that the old word never passes for the new one
   logic [4:0] left_pending_group;
 
-  logic left_clk;
+  for (genvar k = 0; k < 2; k++) begin : g_left_word
+    logic        left_clk;
+    logic [39:0] word;
+    logic [4:0]  group;
 
-  clock_gate u_left_gate (
-    .clk       (clk),
-    .enable    (left_pending),
-    .test_mode (test_mode),
-    .gated_clk (left_clk)
-  );
+    clock_gate u_left_gate (
+      .clk       (clk),
+      .enable    (left_pending && (left_pending_place == 1'(k))),
+      .test_mode (test_mode),
+      .gated_clk (left_clk)
+    );
 
-  always_ff @(posedge left_clk) begin
-    left_word <= left_read_data;
-    left_word_group <= left_pending_group;
+    always_ff @(posedge left_clk) begin
+      word <= left_read_data;
+      group <= left_pending_group;
+    end
+
+    assign left_word[k] = word;
+    assign left_word_group[k] = group;
   end
 
   always_ff @(posedge clk) begin
     if (left_read && left_read_granted) begin
-      left_pending_group <= left_needed;
+      left_pending_group <= left_target;
+      left_pending_place <= left_match[0];
     end
   end
 
@@ -1057,15 +1160,110 @@ module reconstruct #(
     return place;
   endfunction
 
-  tile_place_t tile_place;
+  // TILE QUEUE
+  // A beat's tiles arrive the cycle after the beat and are written a cycle
+  // later at the earliest, so tile beats back to back keep three sets in
+  // flight. The queue holds three, so that a tile beat needs no free place
+  // until its tiles arrive, even when the luma store is refused meanwhile.
+  localparam int TILES = (LANES == 8) ? 2 : 1;
+  localparam int SET_BITS = $bits(tile_place_t) + 1 + 8 + 40 * TILES;
 
-  always_ff @(posedge clk) begin
-    if (tile_new[0]) begin
-      tile_place <= place_of(tile_new_index[0], tile_new[1]);
+  tile_place_t         tile_place;
+  logic [SET_BITS-1:0] tile_set_in;
+  logic [SET_BITS-1:0] tile_set;
+  logic [40*TILES-1:0] tile_new_words;
+  logic                tile_empty;
+  logic                tile_two;          // the head set has two tiles
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_new_words[40 * t +: 40] = tile_new_data[t];
     end
   end
 
-  assign tiles_clear = (tile_pending == 2'b00) && !tile_coming;
+  assign tile_set_in = {place_of(tile_new_index[0], tile_new[1]), tile_new[1], tile_new_index[0], tile_new_words};
+
+  stream_fifo #(.WIDTH(SET_BITS), .DEPTH(3)) u_tiles (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .push      (tile_new[0]),
+    .push_data (tile_set_in),
+    .pop       (tile_write_done),
+    .empty     (tile_empty),
+    .head      (tile_set),
+    .count     (tile_count)
+  );
+
+  assign {tile_place, tile_two, tile_index[0]} = tile_set[SET_BITS-1:40*TILES];
+  assign tile_index[1] = tile_index[0] + 8'd1;
+  assign tile_pending = {tile_two && !tile_empty, !tile_empty};
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      tile_data[t] = (t < TILES) ? tile_set[40 * (t % TILES) +: 40] : '0;
+    end
+  end
+
+  assign tiles_clear = tile_empty && !tile_coming;
+
+  // LEFT PATCH READ
+  // The first tiles of a row share their patch with the block on the left
+  // unless the block starts a patch. Reading that patch when the tiles come
+  // would hold up the tile beats behind them, so in a block of three or
+  // more tile sets per row it is read into the tile cache beforehand, once
+  // the queue is empty in the last two rows of the group.
+  logic       wide;               // three or more tile sets per row
+  logic [4:0] patch_group;        // group of rows of the patch below
+  logic       patch_half;
+  logic [6:0] patch_address;
+  logic       patch_due;
+  logic       patch_needed;
+  logic       patch_read;
+  logic       patch_back;         // its data comes back now
+  logic       patch_back_half;
+  logic       patch_done;         // the group below needs no more read
+  logic [4:0] patch_done_group;
+
+  assign wide = (log2w >= 3'($clog2(LANES) + 2));
+
+  // registered from the present position, and used only when it matches it
+  always_ff @(posedge clk) begin
+    logic [7:0] index;
+    index = patch_index(y0[5:2] + beat_y[5:2], third({1'b0, x0[5:2], 1'b0}));
+    patch_group <= y0[6:2] + beat_y[6:2];
+    patch_half <= index[0];
+    patch_address <= index[7:1];
+  end
+
+  assign patch_due = (state == BEATS) && luma && wide && beat_y[1] && !(beat_y[0] && (beat_x != 7'd0))
+                  && (patch_group == beat_flags.left_group) && !(patch_done && (patch_done_group == patch_group))
+                  && tile_empty && !tile_coming;
+  assign patch_needed = patch_written[{patch_address, patch_half}]
+                     && !(cache_valid[patch_half] && (cache_address[patch_half] == patch_address));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      patch_done <= 1'b0;
+      patch_back <= 1'b0;
+    end else begin
+      patch_back <= patch_read && store_op_done;
+      if (handoff) begin
+        patch_done <= 1'b0;
+      end else if (patch_due && (!patch_needed || (patch_read && store_op_done))) begin
+        patch_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (patch_due) begin
+      patch_done_group <= patch_group;
+    end
+    if (patch_read) begin
+      patch_back_half <= patch_half;
+    end
+  end
   assign tiles_settled = tiles_clear;
 
   always_ff @(posedge clk) begin
@@ -1115,19 +1313,25 @@ module reconstruct #(
       end else if (tile_write_done && tile_halves[half]) begin
         tile_old[half] <= tile_merged[half];
         cache_address[half] <= tile_address[half];
+      end else if (patch_back && (patch_back_half == 1'(half))) begin
+        tile_old[half] <= store_read_data[64 * half +: 60];
       end
+    end
+    if (patch_read && store_op_done) begin
+      cache_address[patch_half] <= patch_address;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_pending <= 2'b00;
       tile_phase <= 2'd0;
       cache_valid <= 2'b00;
       patch_written <= '0;
     end else begin
       if (tile_write_done) begin
         cache_valid <= cache_valid | tile_halves;
+      end else if (patch_read && store_op_done) begin
+        cache_valid[patch_half] <= 1'b1;
       end
 
       if (unit_start) begin
@@ -1140,14 +1344,6 @@ module reconstruct #(
         end
       end
 
-      for (int t = 0; t < 2; t++) begin
-        if (tile_new[t]) begin
-          tile_pending[t] <= 1'b1;
-        end else if (tile_write_done) begin
-          tile_pending[t] <= 1'b0;
-        end
-      end
-
       if (tile_op && (tile_phase == 2'd0) && !tile_write && store_op_done) begin
         tile_phase <= 2'd1;
       end else if (tile_phase == 2'd1) begin
@@ -1156,27 +1352,6 @@ module reconstruct #(
         tile_phase <= 2'd0;
       end
     end
-  end
-
-  for (genvar t = 0; t < 2; t++) begin : g_tile_slot
-    logic        tile_clk;
-    logic [7:0]  held_index;
-    logic [39:0] held_data;
-
-    clock_gate u_tile_gate (
-      .clk       (clk),
-      .enable    (tile_new[t]),
-      .test_mode (test_mode),
-      .gated_clk (tile_clk)
-    );
-
-    always_ff @(posedge tile_clk) begin
-      held_index <= tile_new_index[t];
-      held_data <= tile_new_data[t];
-    end
-
-    assign tile_index[t] = held_index;
-    assign tile_data[t] = held_data;
   end
 
   // UNIT COPY
@@ -1331,24 +1506,25 @@ module reconstruct #(
   logic        entry_reader_later;  // its reader is the block in reference fetch, two blocks on
   logic        entry_held;          // a Cb block, whose entries wait for its Cr block
   logic        stage_retire;        // the stage's block has every write landed
-  logic [7:0]  slot_busy;           // column 0, 1, row, depth 0, 1, row depth, tile 0, 1
-  logic [7:0]  slot_owner;
+  logic [11:0] slot_busy;           // column 0, 1, row, depth 0, 1, row depth, tiles, -, behind depth 0, 1, column 0, 1
+  logic [11:0] slot_owner;
 
-  assign slot_busy = {tile_pending, row_pending, depth_pending, row_write_valid, column_write_valid};
+  assign slot_busy = {column_tail_valid, depth_tail_valid, 1'b0, !tile_empty, row_pending, depth_pending, row_write_valid,
+                      column_write_valid};
   // the ownership check counts the slots as they will be after this cycle
   logic owned_after;
-  logic [7:0] slot_leaving;
+  logic [11:0] slot_leaving;
   logic       entry_op;
   logic       spill_op;
   logic       save_op;
-  logic       depth_op;
   logic       row_op;
 
-  assign slot_leaving = {{2{tile_write_done}} & tile_pending,
+  // a word moving up from behind a slot counts as staying
+  assign slot_leaving = {4'b0000, 1'b0, tile_write_done && (tile_count == 2'd1),
                          row_op && store_op_done,
                          {2{depth_op && store_op_done}} & depth_pending,
                          row_write_done, column_write_done};
-  assign owned_after = |(slot_busy & ~slot_leaving & ~(slot_owner ^ {8{entry_parity}}));
+  assign owned_after = |(slot_busy & ~slot_leaving & ~(slot_owner ^ {12{entry_parity}}));
   // The reader of an entry takes it from reference fetch's copy of the block
   // two back when it follows a 4x4 block that follows the writer. Such an
   // entry is left out once that reader is known, which is usually before
@@ -1389,7 +1565,7 @@ module reconstruct #(
   logic [63:0] spill_column_far;
   logic [63:0] spill_column_near;
 
-  assign stage_owned = |(slot_busy & ~(slot_owner ^ {8{entry_parity}}));
+  assign stage_owned = |(slot_busy & ~(slot_owner ^ {12{entry_parity}}));
   assign spill_ready = entry_busy && entry_luma && (spill_valid == 2'b00) && !stage_owned && !tile_coming;
   assign spill_load = handoff && entry_busy && !stage_retire && spill_ready;
   assign spill_done = spill_op && store_op_done;
@@ -1586,11 +1762,21 @@ module reconstruct #(
       slot_owner <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (column_load[k]) begin
+        if (column_from_tail[k]) begin
+          slot_owner[k] <= slot_owner[10 + k];
+        end else if (column_head_load[k]) begin
           slot_owner[k] <= clip_count[0];
         end
-        if (depth_load[k]) begin
+        if (column_tail_load[k]) begin
+          slot_owner[10 + k] <= clip_count[0];
+        end
+        if (depth_from_tail[k]) begin
+          slot_owner[3 + k] <= slot_owner[8 + k];
+        end else if (depth_head_load[k]) begin
           slot_owner[3 + k] <= clip_count[0];
+        end
+        if (depth_tail_load[k]) begin
+          slot_owner[8 + k] <= clip_count[0];
         end
         if (tile_new[k]) begin
           slot_owner[6 + k] <= tile_owner;
@@ -1636,8 +1822,9 @@ module reconstruct #(
   assign save_allowed = previous_four_luma || ((depth_pending == 2'b00) && !row_pending);
 
   // STORE OPERATIONS
-  // One operation per cycle, in this order: the unit copy, the save reads,
-  // the depth words of the column line, those of the row line, the entries.
+  // One operation per cycle, in this order: the unit copy, the tiles or the
+  // left patch read, the save reads, the depth words of the column line,
+  // those of the row line, the entries.
   logic       saving;
 
   // save reads start in the cycle the block is ready, without a unit copy
@@ -1654,6 +1841,7 @@ module reconstruct #(
     entry_op = 1'b0;
     spill_op = 1'b0;
     tile_op = 1'b0;
+    patch_read = 1'b0;
     if (copy_op && (copy_phase != 2'd3)) begin
       store_op_valid = 1'b1;
       for (int half = 0; half < 2; half++) begin
@@ -1676,13 +1864,20 @@ module reconstruct #(
       store_op[138 +: 8] = store_op[64 +: 8];
       store_op[63:0] = {24'd0, copy_values[39:0]};
       store_op[74 +: 64] = {24'd0, copy_values[79:40]};
-    end else if ((tile_pending != 2'b00) && (tile_phase != 2'd1)) begin
+    end else if ((!tile_empty && (tile_phase != 2'd1)) || (patch_due && patch_needed)) begin
+      // the left patch read takes the tile queue's turn while the queue is empty
       store_op_valid = 1'b1;
-      tile_op = 1'b1;
+      tile_op = !tile_empty;
+      patch_read = tile_empty;
       for (int half = 0; half < 2; half++) begin
-        store_op[74 * half + 73] = tile_write ? tile_halves[half] : tile_miss[half];
-        store_op[74 * half + 72] = tile_write;
-        store_op[74 * half + 64 +: 8] = {1'b0, tile_address[half]};
+        if (tile_empty) begin
+          store_op[74 * half + 73] = (patch_half == 1'(half));
+          store_op[74 * half + 64 +: 8] = {1'b0, patch_address};
+        end else begin
+          store_op[74 * half + 73] = tile_write ? tile_halves[half] : tile_miss[half];
+          store_op[74 * half + 72] = tile_write;
+          store_op[74 * half + 64 +: 8] = {1'b0, tile_address[half]};
+        end
         store_op[74 * half +: 64] = {4'd0, tile_merged[half]};
       end
     end else if (saving && (save_slot < save_slots) && save_allowed) begin
@@ -1782,6 +1977,7 @@ module reconstruct #(
       save_slot <= '0;
       save_running <= 1'b0;
       depth_pending <= 2'b00;
+      depth_tail_valid <= 2'b00;
       row_pending <= 1'b0;
       read_back <= 1'b0;
     end else begin
@@ -1838,11 +2034,8 @@ module reconstruct #(
 
       // depth words leave when granted, and a beat may load new ones then
       for (int half = 0; half < 2; half++) begin
-        if (depth_load[half]) begin
-          depth_pending[half] <= 1'b1;
-        end else if (depth_op && store_op_done) begin
-          depth_pending[half] <= 1'b0;
-        end
+        depth_pending[half] <= depth_head_load[half] || depth_from_tail[half] || (depth_pending[half] && !depth_written);
+        depth_tail_valid[half] <= depth_tail_load[half] || (depth_tail_valid[half] && !depth_written);
       end
 
       if (take && row_depth_words) begin
