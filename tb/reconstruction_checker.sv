@@ -14,6 +14,7 @@ module reconstruction_checker #(
   // Expected beat: rec_info zero-extended to 32 bits, then rec_data
   localparam int BLOCK_LAST = 80 + 28;
   localparam int CTU_LAST   = 80 + 29;
+  localparam int UNSPECIFIED = 80 + 30;  // samples not specified, rec_info alone is compared
 
   logic [111:0] expected [DEPTH];
 
@@ -26,6 +27,7 @@ module reconstruction_checker #(
   bit running = 0;
   bit unchecked = 0;                     // take any beats without comparing them
   int unchecked_beats = 0;
+  int unspecified_beats = 0;             // beats whose samples were not compared
 
   // Stimulus shape
   int ready_percent = 100;
@@ -79,7 +81,7 @@ module reconstruction_checker #(
     if (count == 0)
       return;
 
-    // Bits 111:110 are zero on every legal line, so all ones marks a file that ends early.
+    // Bit 111 is zero on every legal line, so all ones marks a file that ends early.
     expected[count - 1] = '1;
     $readmemh(path, expected, 0, count - 1);
     if (expected[count - 1] === '1)
@@ -225,10 +227,14 @@ module reconstruction_checker #(
     end else if (rst_n && valid && ready) begin
       if (!running || index >= count)
         fail($sformatf("beat %0d beyond the %0d expected: %s", index, count, describe(info, data)));
-      if (expected[index][111:110] != 0 || {info, data} != expected[index][109:0])
+      if (expected[index][111] != 0
+          || info != expected[index][109:80]
+          || (!expected[index][UNSPECIFIED] && data != expected[index][79:0]))
         fail($sformatf("beat %0d of block %0d%s mismatches%s\n  expected %s\n  received %s", index, block,
                        describe_block(), differing_samples(expected[index][79:0], data),
                        describe(expected[index][109:80], expected[index][79:0]), describe(info, data)));
+      if (expected[index][UNSPECIFIED])
+        unspecified_beats++;
 
       if (index == 0 || expected[index - 1][BLOCK_LAST])
         note_block_start();
