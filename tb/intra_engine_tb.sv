@@ -145,6 +145,10 @@ module intra_engine_tb;
         case_name      = "engine/cclm";
         repeated_cases = '{"engine/repeat"};
       end
+      "edge": begin
+        case_name  = "engine/edge";
+        more_cases = '{"engine/cut"};
+      end
       "pdpc":         case_name = "engine/pdpc4";
       "backpressure": case_name = "engine/cclm";
       "reset":        case_name = "engine/ring";

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import copy
+import dataclasses
 import os
 import random
 import shutil
@@ -11,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import intra_model as im
 import formats
 from picture import (Block, Picture, CTU_SIZE, ABOVE_WORDS, store_record, interlock_allows,
-                     replay_case, check_decoding_order)
+                     replay_case, check_decoding_order, parse_tree, DecodingOrderError)
 from tables import MIP_MODES
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -1000,6 +1001,261 @@ def case_top_no_engine0():
             ", %d CTUs of row 1 on engine 1, from the records of top/records" % width_ctus)
 
 
+
+# PICTURE SEQUENCES
+# One stream holds several pictures one CTU wide, each in row 0 and each
+# started right after the one before with no reset, as a pending start does.
+# Nothing of one picture is available to the next, so each is decoded on a
+# fresh model picture. A picture may end at any multiple of 8 lines. Each
+# unit across the bottom edge is then split implicitly into halves until the
+# parts lie inside, and plan(comp, part) gives the leaves of each part, with
+# comp 1 for the chroma pair.
+#
+# A leaf may carry a dict of extras:
+#   residual     function (block, x, y, prediction) giving the residual
+#   sent         command fields sent in place of the model's legal ones; a
+#                changed size sends zero residual beats for the size sent
+#   unspecified  the block's samples are not specified: its reconstruction
+#                lines keep rec_info and the bench skips the samples
+#   stale        the block must predict otherwise if the top-right samples
+#                that the picture before left were taken as available
+# A picture's tail holds blocks sent after its last leaf and left out of the
+# model, (block, extras) each, with unspecified samples.
+
+UNSPECIFIED_SAMPLES = 1 << 30
+
+
+def boundary_parts(top, rows, size):
+    parts = []
+    while rows > 0:
+        if size <= rows:
+            parts.append((top, size))
+            top += size
+            rows -= size
+        size //= 2
+    return parts
+
+
+def cut_ctu(rows, plan):
+    entries = []
+    for unit_y in (0, UNIT):
+        for unit_x in (0, UNIT):
+            if unit_y >= rows:
+                continue
+            unit_rows = min(UNIT, rows - unit_y)
+            for comp, scale in ((0, 1), (1, 2)):
+                for top, part_rows in boundary_parts(unit_y // scale, unit_rows // scale, UNIT // scale):
+                    part = (unit_x // scale, top, UNIT // scale, part_rows)
+                    leaves = plan(comp, part)
+                    if parse_tree([leaf[:4] for leaf in leaves], 0, part, {}) != len(leaves):
+                        raise DecodingOrderError("component %d, part %s: the leaves are not those of a coding tree"
+                                                 % (comp, part))
+                    for x, y, width, height, settings, *extras in leaves:
+                        block = Block(comp=comp, x0=x, y0=y, log2w=im.log2(width), log2h=im.log2(height))
+                        settings(block)
+                        extras = extras[0] if extras else {}
+                        entries.append((block, extras))
+                        if comp:
+                            entries.append((dataclasses.replace(block, comp=2), extras))
+    entries[-1][0].ctu_last = True
+    return entries
+
+
+def sent_lines(block, extras):
+    if "sent" not in extras:
+        return formats.command_lines(block)
+    sent = dataclasses.replace(block, **extras["sent"])
+    lines = ["1%032x" % formats.pack_command(sent)]
+    if (sent.log2w, sent.log2h) == (block.log2w, block.log2h):
+        return lines + ["0%032x" % beat for beat in formats.residual_beats(block.residual)]
+    assert not any(value for row in block.residual for value in row), "a changed size needs a zero residual"
+    beats = max(1, (1 << sent.log2w) * (1 << sent.log2h) // 8)
+    return lines + ["0%032x" % 0] * beats
+
+
+def marked_lines(block, samples, extras):
+    lines = formats.reconstruction_lines(block, samples)
+    if extras.get("unspecified"):
+        lines = ["%08x%020x" % (int(line[:8], 16) | UNSPECIFIED_SAMPLES, 0) for line in lines]
+    return lines
+
+
+def stale_prediction(picture, previous, block):
+    x, y = picture.block_origin(block)
+    stale = copy.deepcopy(picture)
+    taken = 0
+    for column in range(x + block.width, x + 2 * block.width):
+        if (previous is not None and not picture.available(block.comp, column, y - 1)
+                and previous.available(block.comp, column, y - 1)):
+            stale.planes[block.comp][y - 1][column] = previous.planes[block.comp][y - 1][column]
+            stale.decoded[block.comp][y - 1][column] = 1
+            taken += 1
+    assert taken == block.width, "the picture before leaves no top-right samples for %s" % describe(block)
+    return stale.predict(block)[0], [previous.planes[block.comp][y - 1][column]
+                                     for column in range(x + block.width, x + 2 * block.width)]
+
+
+def describe(block):
+    return "%s %dx%d at (%d, %d)" % (("Y", "Cb", "Cr")[block.comp], block.width, block.height, block.x0, block.y0)
+
+
+def zero_residual(block, x, y, prediction):
+    return [[0] * block.width for _ in range(block.height)]
+
+
+def sequence_case(name, seed, pictures):
+    rng = random.Random(seed)
+    store = [rng.getrandbits(128) for _ in range(ABOVE_WORDS)]
+    above_init = list(store)
+    command = []
+    reconstruction = []
+    stream = []
+    previous = None
+    modelled = True
+    for rows, plan, tail in pictures:
+        picture = Picture(1, rows)
+        entries = cut_ctu(rows, plan)
+        if tail:
+            entries[-1][0].ctu_last = False
+            tail[-1][0].ctu_last = True
+
+        for block, extras in entries:
+            check_block(block)
+            prediction, report = picture.predict(block)
+            x, y = picture.block_origin(block)
+            if extras.get("stale"):
+                stale, samples = stale_prediction(picture, previous, block)
+                assert stale != prediction, "%s predicts alike from the stale samples" % describe(block)
+                print("%18s%s: top-right samples of the picture before %s; first predicted row %s, %s with them"
+                      % ("", describe(block), samples, prediction[0], stale[0]))
+            rule = extras.get("residual")
+            block.residual = (rule(block, x, y, prediction) if rule
+                              else draw_residual(rng, block.comp, x, y, prediction, DEFAULT_POLICY))
+            samples, _ = picture.commit(block, prediction, block.residual, report)
+            reconstruction += marked_lines(block, samples, extras)
+            command += sent_lines(block, extras)
+            stream.append(block)
+            modelled = modelled and not ("sent" in extras or extras.get("unspecified"))
+
+        for block, extras in tail:
+            block.residual = [[rng.randint(-96, 96) for _ in range(block.width)] for _ in range(block.height)]
+            reconstruction += marked_lines(block, block.residual, {**extras, "unspecified": True})
+            command += sent_lines(block, extras)
+            stream.append(block)
+            modelled = False
+
+        store_record(store, 0, picture.record(0, 0))
+        previous = picture
+
+    folder = prepare_folder(os.path.join("engine", name))
+    formats.write_lines(os.path.join(folder, "params.hex"),
+                        ["%x" % value for value in (1, 1, len(command), len(reconstruction), ABOVE_WORDS)])
+    formats.write_lines(os.path.join(folder, "cmd.hex"), command)
+    formats.write_lines(os.path.join(folder, "rec.hex"), reconstruction)
+    formats.write_lines(os.path.join(folder, "above_init.hex"), hex_words(above_init))
+    formats.write_lines(os.path.join(folder, "above_final.hex"), hex_words(store))
+    if modelled:
+        replay_pictures(folder, reconstruction)
+    summary("engine/" + name, stream, command, reconstruction,
+            ", %d pictures %s lines high" % (len(pictures), ", ".join(str(rows) for rows, _, _ in pictures)))
+    return stream
+
+
+# Each picture of the stream again on a fresh model picture
+def replay_pictures(folder, expected):
+    blocks = formats.read_commands(os.path.join(folder, "cmd.hex"))
+    results = []
+
+    def watch(block, report):
+        results.extend(formats.reconstruction_lines(block, report["reconstruction"]))
+
+    start = 0
+    for index, block in enumerate(blocks):
+        if block.ctu_last:
+            replay_case([blocks[start:index + 1]], None, 1, 1, watch)
+            start = index + 1
+    assert results == expected, "replay of %s differs from the generated stream" % folder
+
+
+def leaves_with(leaves, settings, extras=None):
+    return [leaf + ((settings, extras) if extras else (settings,)) for leaf in leaves]
+
+
+def large_leaves(part):
+    x, y, width, rows = part
+    return tile(x, y, width, rows, min(width // 2, 2 * rows), min(width // 2, rows))
+
+
+# Four pictures: 56 lines, 64 lines, 8 lines, 16 lines. A picture that ends
+# 8 to 56 lines into its CTU leaves the last writers of the neighbor columns
+# at its bottom edge, which is the top of blocks on the same line in the next
+# picture. Where such a block reads top-right samples of a part decoded after
+# it, they are unavailable and substituted. The 64-line picture holds 4x4
+# luma and chroma blocks with mode 66 on the band below line 48 (chroma 24),
+# the 16-line picture 8x8 and 4x4 blocks with mode 66 on its first unit.
+def case_cut():
+    diagonal = setter(mode=66)
+    stale = {"stale": True}
+
+    def random_settings(rng):
+        return (lambda block: luma_mix(rng, block, mrl=False, mip=False),
+                lambda block: chroma_directional(rng, block))
+
+    def any_picture(rng):
+        luma, chroma = random_settings(rng)
+
+        def plan(comp, part):
+            return leaves_with(large_leaves(part), chroma if comp else luma)
+        return plan
+
+    def band_picture(rng):
+        luma, chroma = random_settings(rng)
+
+        def plan(comp, part):
+            x, y, width, rows = part
+            if x != 0:
+                return leaves_with([part], chroma if comp else luma)
+            if comp == 0:
+                leaves = leaves_with([(0, 0, 32, 32), (32, 0, 32, 32)], luma)
+                for left in (0, 32):
+                    leaves += leaves_with([(left, 32, 16, 16), (left + 16, 32, 16, 16)], luma)
+                    for corner in (left, left + 16):
+                        band = tile(corner, 48, 16, 16, 4, 4)
+                        leaves += [leaf + ((diagonal, stale) if leaf[:2] == (60, 56) else (diagonal,))
+                                   for leaf in band]
+                return leaves
+            leaves = leaves_with([(0, 0, 16, 16), (16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 8, 8), (24, 16, 8, 8)],
+                                 chroma)
+            for corner in (16, 24):
+                leaves += [leaf + ((diagonal, stale) if leaf[:2] == (28, 28) else (diagonal,))
+                           for leaf in tile(corner, 24, 8, 8, 4, 4)]
+            return leaves
+        return plan
+
+    def top_picture(rng):
+        luma, chroma = random_settings(rng)
+
+        def plan(comp, part):
+            x, y, width, rows = part
+            if x != 0:
+                return leaves_with(large_leaves(part), chroma if comp else luma)
+            if comp == 0:
+                leaves = []
+                for left in (0, 16, 32):
+                    leaves += leaves_with(tile(left, 0, 16, 16, 8, 8), diagonal)
+                return leaves + [leaf + ((diagonal, stale) if leaf[:2] == (60, 8) else (diagonal,))
+                                 for leaf in tile(48, 0, 16, 16, 4, 4)]
+            leaves = leaves_with([(0, 0, 8, 8), (8, 0, 8, 8), (16, 0, 8, 8)], diagonal)
+            return leaves + [leaf + ((diagonal, stale) if leaf[:2] == (28, 4) else (diagonal,))
+                             for leaf in tile(24, 0, 8, 8, 4, 4)]
+        return plan
+
+    rng = random.Random(1901)
+    return sequence_case("cut", 1902, [(56, any_picture(rng), []), (64, band_picture(rng), []),
+                                       (8, any_picture(rng), []), (16, top_picture(rng), [])])
+
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -1012,6 +1268,7 @@ CASE_LIST = {
     "engine/pdpc4": case_pdpc4,
     "engine/corner": case_corner,
     "engine/ring": case_ring,
+    "engine/cut": case_cut,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,
