@@ -143,6 +143,7 @@ module intra_engine_tb;
       end
       "cclm": begin
         case_name      = "engine/cclm";
+        more_cases     = '{"engine/cclm_order"};
         repeated_cases = '{"engine/repeat"};
       end
       "edge": begin

@@ -1256,6 +1256,73 @@ def case_cut():
 
 
 
+# A 4x4 CCLM block at chroma (8, 8) of the first unit, with both sides
+# available. The residuals of the blocks before it set the samples that its
+# picks read: downsampled luma 600 and 600 above (x 9 and 11), 600 and 100
+# to the left (y 9 and 11), chroma 700 and 710 above, 1000 and 0 to the
+# left, and collocated downsampled luma 431 throughout. With the above picks
+# first, as H.266 orders them, minY 350, minC 350, maxY 600 and maxC 855 give
+# a prediction of 512. The block's own residual is zero. Cb and Cr alike.
+CCLM_ORDER_LUMA = {}
+for _x in range(15, 24):
+    for _y in range(16, 24):
+        CCLM_ORDER_LUMA[(_x, _y)] = 431
+for _x in range(17, 24):
+    for _y in (14, 15):
+        CCLM_ORDER_LUMA[(_x, _y)] = 600
+for _y in (18, 19):
+    CCLM_ORDER_LUMA.update({(13, _y): 657, (14, _y): 656})
+for _y in (22, 23):
+    CCLM_ORDER_LUMA.update({(13, _y): 133, (14, _y): 133, (15, _y): 0, (16, _y): 646})
+CCLM_ORDER_CHROMA = {(9, 7): 700, (11, 7): 710, (7, 9): 1000, (7, 11): 0}
+
+
+def exact_residual(targets):
+    def residual(block, x, y, prediction):
+        return [[targets.get((x + column, y + row), target_sample(block.comp, x + column, y + row))
+                 - prediction[row][column] for column in range(block.width)] for row in range(block.height)]
+    return residual
+
+
+def case_cclm_order():
+    rng = random.Random(2001)
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    chroma = lambda block: chroma_directional(rng, block)
+    luma_exact = {"residual": exact_residual(CCLM_ORDER_LUMA)}
+    chroma_exact = {"residual": exact_residual(CCLM_ORDER_CHROMA)}
+
+    def plan(comp, part):
+        x = part[0]
+        if x != 0:
+            return leaves_with([part], chroma if comp else luma)
+        if comp == 0:
+            leaves = []
+            for corner in ((0, 0), (16, 0), (0, 16), (16, 16)):
+                leaves += leaves_with(tile(*corner, 16, 16, 8, 8), luma, luma_exact)
+            return leaves + leaves_with([(32, 0, 32, 32), (0, 32, 32, 32), (32, 32, 32, 32)], luma)
+        leaves = leaves_with([(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8)], chroma, chroma_exact)
+        leaves += [(8, 8, 4, 4, setter(cclm=1), {"residual": zero_residual})]
+        leaves += leaves_with([(12, 8, 4, 4), (8, 12, 4, 4), (12, 12, 4, 4)], chroma)
+        return leaves + leaves_with([(16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16)], chroma)
+
+    stream = sequence_case("cclm_order", 2002, [(64, plan, [])])
+
+    # The picks as built, whatever order the model takes them in
+    picture = Picture(1, 64)
+    for block in stream:
+        if block.comp != 0 and block.cclm:
+            prediction, report = picture.predict(block)
+            assert report["positions_top"] == [1, 3] and report["positions_left"] == [1, 3]
+            assert [report["downsampled_above"][i] for i in (1, 3)] == [600, 600]
+            assert [report["downsampled_left"][i] for i in (1, 3)] == [600, 100]
+            assert sorted(report["selected_chroma"]) == [0, 700, 710, 1000]
+            assert all(value == 431 for row in report["collocated_luma"] for value in row)
+            print("%18s%s with cclm 1: the model predicts %d (H.266 gives 512)"
+                  % ("", describe(block), prediction[0][0]))
+        picture.reconstruct(block, block.residual)
+    return stream
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -1269,6 +1336,7 @@ CASE_LIST = {
     "engine/corner": case_corner,
     "engine/ring": case_ring,
     "engine/cut": case_cut,
+    "engine/cclm_order": case_cclm_order,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,

@@ -292,6 +292,75 @@ def test_cclm_reproduces_linear_relation():
                 assert abs(prediction[y][x] - expected) <= 1, (cclm, x, y, prediction[y][x], expected)
 
 
+# A 4x4 Cb block at (8, 8) with cclm 1 whose downsampled luma picks tie at
+# 600 across the two sides. H.266 8.4.5.2.14 lists the above picks first
+# (pSelDsY 600, 600, 600, 100 with pSelC 700, 710, 1000, 0), and its min and
+# max groups give minY 350, minC 350, maxY 600 and maxC 855, then a = 8,
+# k = 2 and b = -350, so collocated luma 431 predicts 512. The arithmetic
+# below follows the standard's equations step by step, apart from the model.
+def test_cclm_picks_above_first():
+    picture = Picture(1, 64)
+    luma = {}
+    for x in range(15, 24):
+        for y in range(16, 24):
+            luma[(x, y)] = 431
+    for x in range(17, 24):
+        for y in (14, 15):
+            luma[(x, y)] = 600
+    for y in (18, 19):
+        luma.update({(13, y): 657, (14, y): 656})
+    for y in (22, 23):
+        luma.update({(13, y): 133, (14, y): 133, (15, y): 0, (16, y): 646})
+    for y in range(32):
+        for x in range(32):
+            picture.planes[0][y][x] = luma.get((x, y), 300)
+            picture.decoded[0][y][x] = 1
+    chroma = {(9, 7): 700, (11, 7): 710, (7, 9): 1000, (7, 11): 0}
+    for y in range(16):
+        for x in range(16):
+            if x < 8 or y < 8:
+                picture.planes[1][y][x] = chroma.get((x, y), 400)
+                picture.decoded[1][y][x] = 1
+
+    selected_luma = [600, 600, 600, 100]
+    selected_chroma = [700, 710, 1000, 0]
+    minimum = [0, 2]
+    maximum = [1, 3]
+    if selected_luma[minimum[0]] > selected_luma[minimum[1]]:
+        minimum = [minimum[1], minimum[0]]
+    if selected_luma[maximum[0]] > selected_luma[maximum[1]]:
+        maximum = [maximum[1], maximum[0]]
+    if selected_luma[minimum[0]] > selected_luma[maximum[1]]:
+        minimum, maximum = maximum, minimum
+    if selected_luma[minimum[1]] > selected_luma[maximum[0]]:
+        minimum[1], maximum[0] = maximum[0], minimum[1]
+    max_y = (selected_luma[maximum[0]] + selected_luma[maximum[1]] + 1) >> 1
+    max_c = (selected_chroma[maximum[0]] + selected_chroma[maximum[1]] + 1) >> 1
+    min_y = (selected_luma[minimum[0]] + selected_luma[minimum[1]] + 1) >> 1
+    min_c = (selected_chroma[minimum[0]] + selected_chroma[minimum[1]] + 1) >> 1
+    assert (min_y, min_c, max_y, max_c) == (350, 350, 600, 855)
+
+    diff = max_y - min_y
+    diff_c = max_c - min_c
+    x = diff.bit_length() - 1
+    norm_diff = ((diff << 4) >> x) & 15
+    x += 1 if norm_diff != 0 else 0
+    y = abs(diff_c).bit_length()
+    div_sig_table = [0, 7, 6, 5, 5, 4, 4, 3, 3, 2, 2, 1, 1, 1, 1, 0]
+    a = (diff_c * (div_sig_table[norm_diff] | 8) + (1 << (y - 1))) >> y
+    k = 1 if 3 + x - y < 1 else 3 + x - y
+    b = min_c - ((a * min_y) >> k)
+    assert (a, k, b) == (8, 2, -350)
+    expected = ((431 * a) >> k) + b
+    assert expected == 512
+
+    prediction, report = picture.predict(Block(comp=1, x0=8, y0=8, log2w=2, log2h=2, cclm=1))
+    assert [report["downsampled_above"][i] for i in (1, 3)] == [600, 600]
+    assert [report["downsampled_left"][i] for i in (1, 3)] == [600, 100]
+    assert all(value == 431 for row in report["collocated_luma"] for value in row)
+    assert prediction == [[expected] * 4 for _ in range(4)], prediction[0]
+
+
 def test_cclm_without_neighbors_is_mid_grey():
     picture = Picture(1, 128)
     for y in range(8):
