@@ -128,11 +128,21 @@ module intra_engine_tb;
   bit          check_interval = 0;     // dependent 4x4 blocks must issue at most 8 cycles apart
   int          ring_target = 0;        // residual words the ring must reach
   logic [1:0]  error_allowed = 2'b00;  // stat_error bits that may be set now
+  int          error_beat = -1;        // first command beat of the case with a command error
   bit          busy_seen = 0;
 
   task automatic fail(string reason);
     bench_pkg::fail({test, ": ", reason});
   endtask
+
+  // Command errors of a 4:2:0 stream
+  function automatic bit command_error(logic [127:0] command);
+    int largest = command[1:0] == 2'd0 ? 6 : 5;
+    int log2w = int'(command[18:16]);
+    int log2h = int'(command[21:19]);
+    return command[1:0] == 2'd3 || log2w < 2 || log2h < 2 || log2w > largest || log2h > largest
+        || (command[1:0] != 2'd0 && log2w + log2h < 4);
+  endfunction
 
   task automatic configure();
     void'($value$plusargs("test=%s", test));
@@ -227,6 +237,7 @@ module intra_engine_tb;
     folder = {case_root, "/", case_name, "/"};
     head_beats.delete();
     ctu_count = 0;
+    error_beat = -1;
     params[4] = '1;
     $readmemh({folder, "params.hex"}, params);
     if (params[4] !== 32'h600)
@@ -246,6 +257,8 @@ module intra_engine_tb;
         u_reconstruction.add_command(beat[127:0]);
         if (beat[39])
           ctu_count++;
+        if (error_beat < 0 && command_error(beat[127:0]))
+          error_beat = i;
       end
     end
 
@@ -324,7 +337,7 @@ module intra_engine_tb;
                      reset_edges, cmd_ready, rec_valid, above_req, ctu_done, stat_busy, stat_error));
 
     if (core_rst_n && reset_edges == 0 && cycle > 2) begin
-      if ((stat_error & ~error_allowed) != 0)
+      if ((stat_error & ~error_allowed & ~(error_beat >= 0 && u_command.index > error_beat ? 2'b10 : 2'b00)) != 0)
         fail($sformatf("stat_error %b raised", stat_error));
       if (stat_busy)
         busy_seen = 1'b1;
@@ -522,6 +535,18 @@ module intra_engine_tb;
     fail($sformatf("%s: %0d of %0d beats taken after %0d cycles", what, u_command.index, u_command.count, cycles));
   endtask
 
+  task automatic error_case(string name);
+    int unspecified_before = u_reconstruction.unspecified_beats;
+
+    next_case(name);
+    error_allowed = 2'b00;
+    wait_for_stream();
+    $display("case %s: %0d reconstruction beats checked on rec_info alone, stat_error %b",
+             name, u_reconstruction.unspecified_beats - unspecified_before, stat_error);
+    if (error_beat >= 0 && stat_error != 2'b10)
+      fail($sformatf("%s: stat_error %b after the stream, expected 10", name, stat_error));
+  endtask
+
   // One block command with its residual beats, alone after a reset
   task automatic single_block(logic [127:0] command);
     int beats;
@@ -530,6 +555,7 @@ module intra_engine_tb;
     core_rst_n = 1'b0;
     wait_edges(1);
     u_command.clear();
+    error_beat = -1;
     u_command.append(1'b1, command);
     beats = ((1 << command[18:16]) * (1 << command[21:19]) + 7) / 8;
     for (int i = 0; i < beats; i++)
@@ -628,6 +654,14 @@ module intra_engine_tb;
     wait_for_stream();
     if (u_command.strays_accepted != 3)
       fail($sformatf("%0d of 3 stray residual beats taken", u_command.strays_accepted));
+
+    // Command errors and cclm fields among legal blocks, each command beat
+    // offered as soon as cmd_ready allows. A hang fails within 5,000 cycles.
+    u_command.gap_percent = 0;
+    watchdog_cycles = 5000;
+    error_case("engine/illegal_size");
+    error_case("engine/cclm_field");
+    watchdog_cycles = 40_000;
 
     // Illegal commands, each after its own reset
     u_reconstruction.unchecked = 1'b1;

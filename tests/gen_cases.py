@@ -1323,6 +1323,59 @@ def case_cclm_order():
     return stream
 
 
+# One picture 32 lines high with a 1x8 luma block, sent where the model has
+# a 4x8 one, and a 2x16 chroma pair where it has 4x16. Each has one and four
+# residual beats of zeros, so the size taken (4 wide, as the smallest in the
+# table) predicts the model's samples whatever the ring pads. The blocks to
+# their right predict horizontally from them.
+def case_illegal_size():
+    def plan_for(rng):
+        luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+        chroma = lambda block: chroma_directional(rng, block)
+
+        def plan(comp, part):
+            if part[0] != 0:
+                return leaves_with(large_leaves(part), chroma if comp else luma)
+            if comp == 0:
+                leaves = leaves_with([(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8)], luma)
+                leaves += [(8, 8, 4, 8, setter(mode=1), {"residual": zero_residual, "sent": {"log2w": 0}}),
+                           (12, 8, 4, 8, setter(mode=18))]
+                return leaves + leaves_with([(16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16), (32, 0, 32, 32)],
+                                            luma)
+            leaves = [(0, 0, 4, 16, setter(mode=50), {"residual": zero_residual, "sent": {"log2w": 1}}),
+                      (4, 0, 4, 16, setter(mode=18))]
+            return leaves + leaves_with([(8, 0, 8, 16), (16, 0, 16, 16)], chroma)
+        return plan
+
+    return sequence_case("illegal_size", 2102, [(32, plan_for(random.Random(2101)), [])])
+
+
+# Two pictures. The first, 32 lines high, ends in a 32x32 luma DC block sent
+# with cclm 1, its unit's chroma blocks without CCLM, and a 16x16 block with
+# cclm 2 sent with comp 3, which is taken as luma. The samples of both are not
+# specified, and no later block of the picture reads them. The second, 8
+# lines high, writes the above-line record again: 64x8 luma and 32x4 chroma
+# blocks with mode 50, which read nothing below their bottom edge.
+def case_cclm_field():
+    rng = random.Random(2201)
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    chroma = lambda block: chroma_directional(rng, block)
+
+    def first(comp, part):
+        if comp:
+            return leaves_with(large_leaves(part), chroma)
+        if part[0] == 0:
+            return leaves_with(large_leaves(part), luma)
+        return [(64, 0, 32, 32, luma), (96, 0, 32, 32, setter(mode=1), {"sent": {"cclm": 1}, "unspecified": True})]
+
+    def second(comp, part):
+        return leaves_with([part], setter(mode=50))
+
+    comp3 = Block(comp=0, x0=16, y0=0, log2w=4, log2h=4, cclm=0)
+    tail = [(comp3, {"sent": {"comp": 3, "cclm": 2}})]
+    return sequence_case("cclm_field", 2202, [(32, first, tail), (8, second, [])])
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -1337,6 +1390,8 @@ CASE_LIST = {
     "engine/ring": case_ring,
     "engine/cut": case_cut,
     "engine/cclm_order": case_cclm_order,
+    "engine/illegal_size": case_illegal_size,
+    "engine/cclm_field": case_cclm_field,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,
