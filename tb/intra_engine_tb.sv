@@ -303,6 +303,7 @@ module intra_engine_tb;
   bit     lost_command = 0;              // beats that passed at the first edge of the last reset
   bit     lost_head = 0;
   bit     lost_reconstruction = 0;
+  bit     hold_commands = 0;             // the engine must take no command and send nothing
   logic [29:0] last_info = '0;           // rec_info of the last beat taken
 
   always @(posedge core_clk) begin
@@ -339,6 +340,9 @@ module intra_engine_tb;
     if (core_rst_n && reset_edges == 0 && cycle > 2) begin
       if ((stat_error & ~error_allowed & ~(error_beat >= 0 && u_command.index > error_beat ? 2'b10 : 2'b00)) != 0)
         fail($sformatf("stat_error %b raised", stat_error));
+      if (hold_commands && (cmd_ready || rec_valid))
+        fail($sformatf("cmd_ready %b rec_valid %b with chroma format %0d (%0d command beats taken)",
+                       cmd_ready, rec_valid, cfg_chroma_format, u_command.accepted));
       if (stat_busy)
         busy_seen = 1'b1;
     end
@@ -616,7 +620,10 @@ module intra_engine_tb;
     int count;
     int unsupported_formats[3] = '{2, 0, 3};
 
-    // Unsupported chroma formats: every code but 4:2:0, each after its own reset
+    // Unsupported chroma formats: every code but 4:2:0, each after its own
+    // reset, with the case's stream offered
+    u_command.start();
+    u_reconstruction.start();
     foreach (unsupported_formats[i]) begin
       int format = unsupported_formats[i];
       wait_edges(1);
@@ -626,14 +633,26 @@ module intra_engine_tb;
       cfg_chroma_format = 2'(format);
       wait_edges(4);
       error_allowed = 2'b01;
+      hold_commands = 1'b1;
       core_rst_n = 1'b1;
       expect_error(2'b01, 300, $sformatf("chroma format %0d", format));
-      wait_edges(50);
+      wait_edges(200);
       if (stat_error != 2'b01)
         fail($sformatf("stat_error %b with chroma format %0d held, expected 01", stat_error, format));
       if (stat_busy)
-        fail($sformatf("stat_busy high with chroma format %0d and no command", format));
+        fail($sformatf("stat_busy high with chroma format %0d and no command taken", format));
     end
+
+    // Setting 4:2:0 lets the waiting stream start
+    hold_commands = 1'b0;
+    cfg_chroma_format = 2'(params[1]);
+    for (int i = 0; i < 2000 && u_reconstruction.index < 8; i++)
+      wait_edges(1);
+    if (u_reconstruction.index < 8)
+      fail($sformatf("%0d reconstruction beats 2000 cycles after chroma format 1 was set", u_reconstruction.index));
+    wait_edges(1);
+    core_rst_n = 1'b0;
+    restart_streams();
 
     // Stray residual beats, dropped with the stream kept framed
     wait_edges(1);
