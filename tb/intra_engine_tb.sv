@@ -128,11 +128,21 @@ module intra_engine_tb;
   bit          check_interval = 0;     // dependent 4x4 blocks must issue at most 8 cycles apart
   int          ring_target = 0;        // residual words the ring must reach
   logic [1:0]  error_allowed = 2'b00;  // stat_error bits that may be set now
+  int          error_beat = -1;        // first command beat of the case with a command error
   bit          busy_seen = 0;
 
   task automatic fail(string reason);
     bench_pkg::fail({test, ": ", reason});
   endtask
+
+  // Command errors of a 4:2:0 stream
+  function automatic bit command_error(logic [127:0] command);
+    int largest = command[1:0] == 2'd0 ? 6 : 5;
+    int log2w = int'(command[18:16]);
+    int log2h = int'(command[21:19]);
+    return command[1:0] == 2'd3 || log2w < 2 || log2h < 2 || log2w > largest || log2h > largest
+        || (command[1:0] != 2'd0 && log2w + log2h < 4);
+  endfunction
 
   task automatic configure();
     void'($value$plusargs("test=%s", test));
@@ -143,7 +153,12 @@ module intra_engine_tb;
       end
       "cclm": begin
         case_name      = "engine/cclm";
+        more_cases     = '{"engine/cclm_order"};
         repeated_cases = '{"engine/repeat"};
+      end
+      "edge": begin
+        case_name  = "engine/edge";
+        more_cases = '{"engine/cut"};
       end
       "pdpc":         case_name = "engine/pdpc4";
       "backpressure": case_name = "engine/cclm";
@@ -222,6 +237,7 @@ module intra_engine_tb;
     folder = {case_root, "/", case_name, "/"};
     head_beats.delete();
     ctu_count = 0;
+    error_beat = -1;
     params[4] = '1;
     $readmemh({folder, "params.hex"}, params);
     if (params[4] !== 32'h600)
@@ -241,6 +257,8 @@ module intra_engine_tb;
         u_reconstruction.add_command(beat[127:0]);
         if (beat[39])
           ctu_count++;
+        if (error_beat < 0 && command_error(beat[127:0]))
+          error_beat = i;
       end
     end
 
@@ -285,6 +303,7 @@ module intra_engine_tb;
   bit     lost_command = 0;              // beats that passed at the first edge of the last reset
   bit     lost_head = 0;
   bit     lost_reconstruction = 0;
+  bit     hold_commands = 0;             // the engine must take no command and send nothing
   logic [29:0] last_info = '0;           // rec_info of the last beat taken
 
   always @(posedge core_clk) begin
@@ -319,8 +338,11 @@ module intra_engine_tb;
                      reset_edges, cmd_ready, rec_valid, above_req, ctu_done, stat_busy, stat_error));
 
     if (core_rst_n && reset_edges == 0 && cycle > 2) begin
-      if ((stat_error & ~error_allowed) != 0)
+      if ((stat_error & ~error_allowed & ~(error_beat >= 0 && u_command.index > error_beat ? 2'b10 : 2'b00)) != 0)
         fail($sformatf("stat_error %b raised", stat_error));
+      if (hold_commands && (cmd_ready || rec_valid))
+        fail($sformatf("cmd_ready %b rec_valid %b with chroma format %0d (%0d command beats taken)",
+                       cmd_ready, rec_valid, cfg_chroma_format, u_command.accepted));
       if (stat_busy)
         busy_seen = 1'b1;
     end
@@ -517,6 +539,18 @@ module intra_engine_tb;
     fail($sformatf("%s: %0d of %0d beats taken after %0d cycles", what, u_command.index, u_command.count, cycles));
   endtask
 
+  task automatic error_case(string name);
+    int unspecified_before = u_reconstruction.unspecified_beats;
+
+    next_case(name);
+    error_allowed = 2'b00;
+    wait_for_stream();
+    $display("case %s: %0d reconstruction beats checked on rec_info alone, stat_error %b",
+             name, u_reconstruction.unspecified_beats - unspecified_before, stat_error);
+    if (error_beat >= 0 && stat_error != 2'b10)
+      fail($sformatf("%s: stat_error %b after the stream, expected 10", name, stat_error));
+  endtask
+
   // One block command with its residual beats, alone after a reset
   task automatic single_block(logic [127:0] command);
     int beats;
@@ -525,6 +559,7 @@ module intra_engine_tb;
     core_rst_n = 1'b0;
     wait_edges(1);
     u_command.clear();
+    error_beat = -1;
     u_command.append(1'b1, command);
     beats = ((1 << command[18:16]) * (1 << command[21:19]) + 7) / 8;
     for (int i = 0; i < beats; i++)
@@ -585,7 +620,10 @@ module intra_engine_tb;
     int count;
     int unsupported_formats[3] = '{2, 0, 3};
 
-    // Unsupported chroma formats: every code but 4:2:0, each after its own reset
+    // Unsupported chroma formats: every code but 4:2:0, each after its own
+    // reset, with the case's stream offered
+    u_command.start();
+    u_reconstruction.start();
     foreach (unsupported_formats[i]) begin
       int format = unsupported_formats[i];
       wait_edges(1);
@@ -595,14 +633,26 @@ module intra_engine_tb;
       cfg_chroma_format = 2'(format);
       wait_edges(4);
       error_allowed = 2'b01;
+      hold_commands = 1'b1;
       core_rst_n = 1'b1;
       expect_error(2'b01, 300, $sformatf("chroma format %0d", format));
-      wait_edges(50);
+      wait_edges(200);
       if (stat_error != 2'b01)
         fail($sformatf("stat_error %b with chroma format %0d held, expected 01", stat_error, format));
       if (stat_busy)
-        fail($sformatf("stat_busy high with chroma format %0d and no command", format));
+        fail($sformatf("stat_busy high with chroma format %0d and no command taken", format));
     end
+
+    // Setting 4:2:0 lets the waiting stream start
+    hold_commands = 1'b0;
+    cfg_chroma_format = 2'(params[1]);
+    for (int i = 0; i < 2000 && u_reconstruction.index < 8; i++)
+      wait_edges(1);
+    if (u_reconstruction.index < 8)
+      fail($sformatf("%0d reconstruction beats 2000 cycles after chroma format 1 was set", u_reconstruction.index));
+    wait_edges(1);
+    core_rst_n = 1'b0;
+    restart_streams();
 
     // Stray residual beats, dropped with the stream kept framed
     wait_edges(1);
@@ -623,6 +673,14 @@ module intra_engine_tb;
     wait_for_stream();
     if (u_command.strays_accepted != 3)
       fail($sformatf("%0d of 3 stray residual beats taken", u_command.strays_accepted));
+
+    // Command errors and cclm fields among legal blocks, each command beat
+    // offered as soon as cmd_ready allows. A hang fails within 5,000 cycles.
+    u_command.gap_percent = 0;
+    watchdog_cycles = 5000;
+    error_case("engine/illegal_size");
+    error_case("engine/cclm_field");
+    watchdog_cycles = 40_000;
 
     // Illegal commands, each after its own reset
     u_reconstruction.unchecked = 1'b1;

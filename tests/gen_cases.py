@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import copy
+import dataclasses
 import os
 import random
 import shutil
@@ -11,7 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import intra_model as im
 import formats
 from picture import (Block, Picture, CTU_SIZE, ABOVE_WORDS, store_record, interlock_allows,
-                     nearest_enabled_row, replay_case, check_decoding_order)
+                     nearest_enabled_row, replay_case, check_decoding_order, parse_tree,
+                     DecodingOrderError)
 from tables import MIP_MODES
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -1182,6 +1184,380 @@ def case_top_block_rate():
             assert block.mode in (0, 18, 50) or scale is None or scale < 0
 
 
+# PICTURE SEQUENCES
+# One stream holds several pictures one CTU wide, each in row 0 and each
+# started right after the one before with no reset, as a pending start does.
+# Nothing of one picture is available to the next, so each is decoded on a
+# fresh model picture. A picture may end at any multiple of 8 lines. Each
+# unit across the bottom edge is then split implicitly into halves until the
+# parts lie inside, and plan(comp, part) gives the leaves of each part, with
+# comp 1 for the chroma pair.
+#
+# A leaf may carry a dict of extras:
+#   residual     function (block, x, y, prediction) giving the residual
+#   sent         command fields sent in place of the model's legal ones; a
+#                changed size sends zero residual beats for the size sent
+#   unspecified  the block's samples are not specified: its reconstruction
+#                lines keep rec_info and the bench skips the samples
+#   stale        the block must predict otherwise if the top-right samples
+#                that the picture before left were taken as available
+# A picture's tail holds blocks sent after its last leaf and left out of the
+# model, (block, extras) each, with unspecified samples.
+
+UNSPECIFIED_SAMPLES = 1 << 30
+
+
+def boundary_parts(top, rows, size):
+    parts = []
+    while rows > 0:
+        if size <= rows:
+            parts.append((top, size))
+            top += size
+            rows -= size
+        size //= 2
+    return parts
+
+
+def cut_ctu(rows, plan):
+    entries = []
+    for unit_y in (0, UNIT):
+        for unit_x in (0, UNIT):
+            if unit_y >= rows:
+                continue
+            unit_rows = min(UNIT, rows - unit_y)
+            for comp, scale in ((0, 1), (1, 2)):
+                for top, part_rows in boundary_parts(unit_y // scale, unit_rows // scale, UNIT // scale):
+                    part = (unit_x // scale, top, UNIT // scale, part_rows)
+                    leaves = plan(comp, part)
+                    if parse_tree([leaf[:4] for leaf in leaves], 0, part, {}) != len(leaves):
+                        raise DecodingOrderError("component %d, part %s: the leaves are not those of a coding tree"
+                                                 % (comp, part))
+                    for x, y, width, height, settings, *extras in leaves:
+                        block = Block(comp=comp, x0=x, y0=y, log2w=im.log2(width), log2h=im.log2(height))
+                        settings(block)
+                        extras = extras[0] if extras else {}
+                        entries.append((block, extras))
+                        if comp:
+                            entries.append((dataclasses.replace(block, comp=2), extras))
+    entries[-1][0].ctu_last = True
+    return entries
+
+
+def sent_lines(block, extras):
+    if "sent" not in extras:
+        return formats.command_lines(block)
+    sent = dataclasses.replace(block, **extras["sent"])
+    lines = ["1%032x" % formats.pack_command(sent)]
+    if (sent.log2w, sent.log2h) == (block.log2w, block.log2h):
+        return lines + ["0%032x" % beat for beat in formats.residual_beats(block.residual)]
+    assert not any(value for row in block.residual for value in row), "a changed size needs a zero residual"
+    beats = max(1, (1 << sent.log2w) * (1 << sent.log2h) // 8)
+    return lines + ["0%032x" % 0] * beats
+
+
+def marked_lines(block, samples, extras):
+    lines = formats.reconstruction_lines(block, samples)
+    if extras.get("unspecified"):
+        lines = ["%08x%020x" % (int(line[:8], 16) | UNSPECIFIED_SAMPLES, 0) for line in lines]
+    return lines
+
+
+def stale_prediction(picture, previous, block):
+    x, y = picture.block_origin(block)
+    stale = copy.deepcopy(picture)
+    taken = 0
+    for column in range(x + block.width, x + 2 * block.width):
+        if (previous is not None and not picture.available(block.comp, column, y - 1)
+                and previous.available(block.comp, column, y - 1)):
+            stale.planes[block.comp][y - 1][column] = previous.planes[block.comp][y - 1][column]
+            stale.decoded[block.comp][y - 1][column] = 1
+            taken += 1
+    assert taken == block.width, "the picture before leaves no top-right samples for %s" % describe(block)
+    return stale.predict(block)[0], [previous.planes[block.comp][y - 1][column]
+                                     for column in range(x + block.width, x + 2 * block.width)]
+
+
+def describe(block):
+    return "%s %dx%d at (%d, %d)" % (("Y", "Cb", "Cr")[block.comp], block.width, block.height, block.x0, block.y0)
+
+
+def zero_residual(block, x, y, prediction):
+    return [[0] * block.width for _ in range(block.height)]
+
+
+def sequence_case(name, seed, pictures):
+    rng = random.Random(seed)
+    store = [rng.getrandbits(128) for _ in range(ABOVE_WORDS)]
+    above_init = list(store)
+    command = []
+    reconstruction = []
+    stream = []
+    previous = None
+    modelled = True
+    for rows, plan, tail in pictures:
+        picture = Picture(1, rows)
+        entries = cut_ctu(rows, plan)
+        if tail:
+            entries[-1][0].ctu_last = False
+            tail[-1][0].ctu_last = True
+
+        for block, extras in entries:
+            check_block(block)
+            prediction, report = picture.predict(block)
+            x, y = picture.block_origin(block)
+            if extras.get("stale"):
+                stale, samples = stale_prediction(picture, previous, block)
+                assert stale != prediction, "%s predicts alike from the stale samples" % describe(block)
+                print("%18s%s: top-right samples of the picture before %s; first predicted row %s, %s with them"
+                      % ("", describe(block), samples, prediction[0], stale[0]))
+            rule = extras.get("residual")
+            block.residual = (rule(block, x, y, prediction) if rule
+                              else draw_residual(rng, block.comp, x, y, prediction, DEFAULT_POLICY))
+            samples, _ = picture.commit(block, prediction, block.residual, report)
+            reconstruction += marked_lines(block, samples, extras)
+            command += sent_lines(block, extras)
+            stream.append(block)
+            modelled = modelled and not ("sent" in extras or extras.get("unspecified"))
+
+        for block, extras in tail:
+            block.residual = [[rng.randint(-96, 96) for _ in range(block.width)] for _ in range(block.height)]
+            reconstruction += marked_lines(block, block.residual, {**extras, "unspecified": True})
+            command += sent_lines(block, extras)
+            stream.append(block)
+            modelled = False
+
+        store_record(store, 0, picture.record(0, 0))
+        previous = picture
+
+    folder = prepare_folder(os.path.join("engine", name))
+    formats.write_lines(os.path.join(folder, "params.hex"),
+                        ["%x" % value for value in (1, 1, len(command), len(reconstruction), ABOVE_WORDS)])
+    formats.write_lines(os.path.join(folder, "cmd.hex"), command)
+    formats.write_lines(os.path.join(folder, "rec.hex"), reconstruction)
+    formats.write_lines(os.path.join(folder, "above_init.hex"), hex_words(above_init))
+    formats.write_lines(os.path.join(folder, "above_final.hex"), hex_words(store))
+    if modelled:
+        replay_pictures(folder, reconstruction)
+    summary("engine/" + name, stream, command, reconstruction,
+            ", %d pictures %s lines high" % (len(pictures), ", ".join(str(rows) for rows, _, _ in pictures)))
+    return stream
+
+
+# Each picture of the stream again on a fresh model picture
+def replay_pictures(folder, expected):
+    blocks = formats.read_commands(os.path.join(folder, "cmd.hex"))
+    results = []
+
+    def watch(block, report):
+        results.extend(formats.reconstruction_lines(block, report["reconstruction"]))
+
+    start = 0
+    for index, block in enumerate(blocks):
+        if block.ctu_last:
+            replay_case([blocks[start:index + 1]], None, 1, 1, watch)
+            start = index + 1
+    assert results == expected, "replay of %s differs from the generated stream" % folder
+
+
+def leaves_with(leaves, settings, extras=None):
+    return [leaf + ((settings, extras) if extras else (settings,)) for leaf in leaves]
+
+
+def large_leaves(part):
+    x, y, width, rows = part
+    return tile(x, y, width, rows, min(width // 2, 2 * rows), min(width // 2, rows))
+
+
+# Four pictures: 56 lines, 64 lines, 8 lines, 16 lines. A picture that ends
+# 8 to 56 lines into its CTU leaves the last writers of the neighbor columns
+# at its bottom edge, which is the top of blocks on the same line in the next
+# picture. Where such a block reads top-right samples of a part decoded after
+# it, they are unavailable and substituted. The 64-line picture holds 4x4
+# luma and chroma blocks with mode 66 on the band below line 48 (chroma 24),
+# the 16-line picture 8x8 and 4x4 blocks with mode 66 on its first unit.
+def case_cut():
+    diagonal = setter(mode=66)
+    stale = {"stale": True}
+
+    def random_settings(rng):
+        return (lambda block: luma_mix(rng, block, mrl=False, mip=False),
+                lambda block: chroma_directional(rng, block))
+
+    def any_picture(rng):
+        luma, chroma = random_settings(rng)
+
+        def plan(comp, part):
+            return leaves_with(large_leaves(part), chroma if comp else luma)
+        return plan
+
+    def band_picture(rng):
+        luma, chroma = random_settings(rng)
+
+        def plan(comp, part):
+            x, y, width, rows = part
+            if x != 0:
+                return leaves_with([part], chroma if comp else luma)
+            if comp == 0:
+                leaves = leaves_with([(0, 0, 32, 32), (32, 0, 32, 32)], luma)
+                for left in (0, 32):
+                    leaves += leaves_with([(left, 32, 16, 16), (left + 16, 32, 16, 16)], luma)
+                    for corner in (left, left + 16):
+                        band = tile(corner, 48, 16, 16, 4, 4)
+                        leaves += [leaf + ((diagonal, stale) if leaf[:2] == (60, 56) else (diagonal,))
+                                   for leaf in band]
+                return leaves
+            leaves = leaves_with([(0, 0, 16, 16), (16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 8, 8), (24, 16, 8, 8)],
+                                 chroma)
+            for corner in (16, 24):
+                leaves += [leaf + ((diagonal, stale) if leaf[:2] == (28, 28) else (diagonal,))
+                           for leaf in tile(corner, 24, 8, 8, 4, 4)]
+            return leaves
+        return plan
+
+    def top_picture(rng):
+        luma, chroma = random_settings(rng)
+
+        def plan(comp, part):
+            x, y, width, rows = part
+            if x != 0:
+                return leaves_with(large_leaves(part), chroma if comp else luma)
+            if comp == 0:
+                leaves = []
+                for left in (0, 16, 32):
+                    leaves += leaves_with(tile(left, 0, 16, 16, 8, 8), diagonal)
+                return leaves + [leaf + ((diagonal, stale) if leaf[:2] == (60, 8) else (diagonal,))
+                                 for leaf in tile(48, 0, 16, 16, 4, 4)]
+            leaves = leaves_with([(0, 0, 8, 8), (8, 0, 8, 8), (16, 0, 8, 8)], diagonal)
+            return leaves + [leaf + ((diagonal, stale) if leaf[:2] == (28, 4) else (diagonal,))
+                             for leaf in tile(24, 0, 8, 8, 4, 4)]
+        return plan
+
+    rng = random.Random(1901)
+    return sequence_case("cut", 1902, [(56, any_picture(rng), []), (64, band_picture(rng), []),
+                                       (8, any_picture(rng), []), (16, top_picture(rng), [])])
+
+
+
+# A 4x4 CCLM block at chroma (8, 8) of the first unit, with both sides
+# available. The residuals of the blocks before it set the samples that its
+# picks read: downsampled luma 600 and 600 above (x 9 and 11), 600 and 100
+# to the left (y 9 and 11), chroma 700 and 710 above, 1000 and 0 to the
+# left, and collocated downsampled luma 431 throughout. With the above picks
+# first, as H.266 orders them, minY 350, minC 350, maxY 600 and maxC 855 give
+# a prediction of 512. The block's own residual is zero. Cb and Cr alike.
+CCLM_ORDER_LUMA = {}
+for _x in range(15, 24):
+    for _y in range(16, 24):
+        CCLM_ORDER_LUMA[(_x, _y)] = 431
+for _x in range(17, 24):
+    for _y in (14, 15):
+        CCLM_ORDER_LUMA[(_x, _y)] = 600
+for _y in (18, 19):
+    CCLM_ORDER_LUMA.update({(13, _y): 657, (14, _y): 656})
+for _y in (22, 23):
+    CCLM_ORDER_LUMA.update({(13, _y): 133, (14, _y): 133, (15, _y): 0, (16, _y): 646})
+CCLM_ORDER_CHROMA = {(9, 7): 700, (11, 7): 710, (7, 9): 1000, (7, 11): 0}
+
+
+def exact_residual(targets):
+    def residual(block, x, y, prediction):
+        return [[targets.get((x + column, y + row), target_sample(block.comp, x + column, y + row))
+                 - prediction[row][column] for column in range(block.width)] for row in range(block.height)]
+    return residual
+
+
+def case_cclm_order():
+    rng = random.Random(2001)
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    chroma = lambda block: chroma_directional(rng, block)
+    luma_exact = {"residual": exact_residual(CCLM_ORDER_LUMA)}
+    chroma_exact = {"residual": exact_residual(CCLM_ORDER_CHROMA)}
+
+    def plan(comp, part):
+        x = part[0]
+        if x != 0:
+            return leaves_with([part], chroma if comp else luma)
+        if comp == 0:
+            leaves = []
+            for corner in ((0, 0), (16, 0), (0, 16), (16, 16)):
+                leaves += leaves_with(tile(*corner, 16, 16, 8, 8), luma, luma_exact)
+            return leaves + leaves_with([(32, 0, 32, 32), (0, 32, 32, 32), (32, 32, 32, 32)], luma)
+        leaves = leaves_with([(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8)], chroma, chroma_exact)
+        leaves += [(8, 8, 4, 4, setter(cclm=1), {"residual": zero_residual})]
+        leaves += leaves_with([(12, 8, 4, 4), (8, 12, 4, 4), (12, 12, 4, 4)], chroma)
+        return leaves + leaves_with([(16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16)], chroma)
+
+    stream = sequence_case("cclm_order", 2002, [(64, plan, [])])
+
+    # The picks as built, whatever order the model takes them in
+    picture = Picture(1, 64)
+    for block in stream:
+        if block.comp != 0 and block.cclm:
+            prediction, report = picture.predict(block)
+            assert report["positions_top"] == [1, 3] and report["positions_left"] == [1, 3]
+            assert [report["downsampled_above"][i] for i in (1, 3)] == [600, 600]
+            assert [report["downsampled_left"][i] for i in (1, 3)] == [600, 100]
+            assert sorted(report["selected_chroma"]) == [0, 700, 710, 1000]
+            assert all(value == 431 for row in report["collocated_luma"] for value in row)
+            print("%18s%s with cclm 1: the model predicts %d (H.266 gives 512)"
+                  % ("", describe(block), prediction[0][0]))
+        picture.reconstruct(block, block.residual)
+    return stream
+
+
+# One picture 32 lines high with a 1x8 luma block, sent where the model has
+# a 4x8 one, and a 2x16 chroma pair where it has 4x16. Each has one and four
+# residual beats of zeros, so the size taken (4 wide, as the smallest in the
+# table) predicts the model's samples whatever the ring pads. The blocks to
+# their right predict horizontally from them.
+def case_illegal_size():
+    def plan_for(rng):
+        luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+        chroma = lambda block: chroma_directional(rng, block)
+
+        def plan(comp, part):
+            if part[0] != 0:
+                return leaves_with(large_leaves(part), chroma if comp else luma)
+            if comp == 0:
+                leaves = leaves_with([(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8)], luma)
+                leaves += [(8, 8, 4, 8, setter(mode=1), {"residual": zero_residual, "sent": {"log2w": 0}}),
+                           (12, 8, 4, 8, setter(mode=18))]
+                return leaves + leaves_with([(16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16), (32, 0, 32, 32)],
+                                            luma)
+            leaves = [(0, 0, 4, 16, setter(mode=50), {"residual": zero_residual, "sent": {"log2w": 1}}),
+                      (4, 0, 4, 16, setter(mode=18))]
+            return leaves + leaves_with([(8, 0, 8, 16), (16, 0, 16, 16)], chroma)
+        return plan
+
+    return sequence_case("illegal_size", 2102, [(32, plan_for(random.Random(2101)), [])])
+
+
+# Two pictures. The first, 32 lines high, ends in a 32x32 luma DC block sent
+# with cclm 1, its unit's chroma blocks without CCLM, and a 16x16 block with
+# cclm 2 sent with comp 3, which is taken as luma. The samples of both are not
+# specified, and no later block of the picture reads them. The second, 8
+# lines high, writes the above-line record again: 64x8 luma and 32x4 chroma
+# blocks with mode 50, which read nothing below their bottom edge.
+def case_cclm_field():
+    rng = random.Random(2201)
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    chroma = lambda block: chroma_directional(rng, block)
+
+    def first(comp, part):
+        if comp:
+            return leaves_with(large_leaves(part), chroma)
+        if part[0] == 0:
+            return leaves_with(large_leaves(part), luma)
+        return [(64, 0, 32, 32, luma), (96, 0, 32, 32, setter(mode=1), {"sent": {"cclm": 1}, "unspecified": True})]
+
+    def second(comp, part):
+        return leaves_with([part], setter(mode=50))
+
+    comp3 = Block(comp=0, x0=16, y0=0, log2w=4, log2h=4, cclm=0)
+    tail = [(comp3, {"sent": {"comp": 3, "cclm": 2}})]
+    return sequence_case("cclm_field", 2202, [(32, first, tail), (8, second, [])])
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -1194,6 +1570,10 @@ CASE_LIST = {
     "engine/pdpc4": case_pdpc4,
     "engine/corner": case_corner,
     "engine/ring": case_ring,
+    "engine/cut": case_cut,
+    "engine/cclm_order": case_cclm_order,
+    "engine/illegal_size": case_illegal_size,
+    "engine/cclm_field": case_cclm_field,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,
