@@ -260,7 +260,11 @@ CTU with separate luma and chroma trees (the syntax structures
   split horizontally or vertically into two halves, or into a quarter, a
   half and a quarter, and its parts follow top to bottom or left to right. A
   quad split gives the order of a horizontal split followed by vertical
-  splits of both halves.
+  splits of both halves. A unit that ends at the picture's bottom edge is
+  first split as H.266 splits it implicitly, into halves or quarters as the
+  sequence's split limits allow, until every part lies inside the picture,
+  and each part inside is the root of a tree (with halves, a unit 56 lines
+  high gives parts of 32, 16 and 8 lines).
 
 An engine's CTUs follow left to right along each of its rows, and its rows
 in increasing order.

@@ -1275,13 +1275,13 @@ store at the end, against the model. The top's bench runs all four engines.
      - MIP of every size, back to back
    * - engine
      - ``cclm``
-     - the three CCLM modes after the region's luma, then a picture of one CTU played twice with no reset between, so that the second starts at the coordinates of the first one's CTU
+     - the three CCLM modes after the region's luma, then a picture of one CTU played twice with no reset between, so that the second starts at the coordinates of the first one's CTU, then a Cb block whose four picks tie in luma, so that the pick order of H.266 decides the chroma averages
    * - engine
      - ``corner``
      - diagonal modes on the first block of every CTU in rows after the first
    * - engine
      - ``edge``
-     - row 0 of a picture two CTUs wide, with CCLM chroma blocks on the picture's top edge, and strips 64 samples long on reference lines 1 and 2 with the widest angles
+     - row 0 of a picture two CTUs wide, with CCLM chroma blocks on the picture's top edge, and strips 64 samples long on reference lines 1 and 2 with the widest angles, then pictures one CTU wide and 56, 64, 8 and 16 lines high with no reset between, whose first blocks must not take the picture before as available
    * - engine
      - ``ring``
      - residual ring near full with sustained reconstruction backpressure
@@ -1293,13 +1293,19 @@ store at the end, against the model. The top's bench runs all four engines.
      - two resets of ``core_rst_n`` in mid-traffic, with a beat offered in the first cycle after each release
    * - engine
      - ``errors``
-     - command errors, MIP modes above their size class's range (no error, framing only), and an unsupported chroma format
+     - command errors, MIP modes above their size class's range (no error, framing only), illegal sizes that need padding words (1x8 luma, 2x16 chroma), ``cclm`` on a luma block and on a block sent with ``comp`` 3 (framing only), and an unsupported chroma format with the stream offered, which must take no command until the format is 4:2:0
    * - top
      - ``workload``
      - four engines on CTUs of 4x4 blocks, printing ``FIGURE ctu_cycles``, with every dependent 4x4 pair of every engine checked against 8 cycles
    * - top
      - ``interlock``
-     - a picture of at least nine rows with engines stalled by different amounts
+     - a picture of at least nine rows with engines stalled by different amounts, then a picture with engine 2 disabled and ``rec3_ready`` low a third of the time, whose rows 1 and 3 must read the records as row 0 and row 1 left them
+   * - top
+     - ``backpressure``
+     - random gaps, holds and stalls on every engine's streams
+   * - top
+     - ``block_rate``
+     - one row of luma blocks of 8x8 to 64x64 (planar and angles without extra passes) with every output ready, printing ``FIGURE luma_block_excess``, the most cycles over N/LANES that any of them takes
    * - top
      - ``registers``
      - every register, AHB access at full rate, a start during a running picture
@@ -1309,9 +1315,13 @@ store at the end, against the model. The top's bench runs all four engines.
    * - top
      - ``fabric_reset``
      - ``fabric_rst_n`` alone during a picture, with a NONSEQ in the first cycle after release
+   * - top
+     - ``wide``
+     - a picture 39 CTUs wide, so that the last record lies partly in above-line bank 3, with every sample of every record reaching an output (an extra bench run)
 
 The workload's figures are held to the locked goals (``ctu_cycles`` at most
 13,888, ``issue_interval`` at most 8) and to the frame-time bound of 13,837.
+``luma_block_excess`` is held to 0.
 
 Sign-off is the installed ``signoff`` command, with one configuration per level
 and one for revision B. It runs the benches on the RTL and on the netlists,
