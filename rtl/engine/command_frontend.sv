@@ -110,6 +110,15 @@ module command_frontend (
       clean_fields[30:29] = 2'd0;
     end
 
+    // A chroma block has its mip and ref_idx fields cleared. Reference fetch
+    // streams downsampled luma for every chroma CCLM block and reads line 0
+    // for chroma, so a chroma block that the array took as MIP would leave
+    // stale luma beats for the next CCLM block.
+    if (field_comp != 2'd0) begin
+      clean_fields[31] = 1'b0;
+      clean_fields[38:37] = 2'd0;
+    end
+
     block_words = 10'd1 << ({1'b0, field_log2w} + {1'b0, field_log2h} - 4'd3);
     if ({1'b0, pin_data[18:16]} + {1'b0, pin_data[21:19]} >= 4'd3) begin
       source_words = 12'd1 << ({1'b0, pin_data[18:16]} + {1'b0, pin_data[21:19]} - 4'd3);
