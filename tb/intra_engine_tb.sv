@@ -674,12 +674,14 @@ module intra_engine_tb;
     if (u_command.strays_accepted != 3)
       fail($sformatf("%0d of 3 stray residual beats taken", u_command.strays_accepted));
 
-    // Command errors and cclm fields among legal blocks, each command beat
-    // offered as soon as cmd_ready allows. A hang fails within 5,000 cycles.
+    // Command errors, cclm fields and luma fields on chroma among legal
+    // blocks, each command beat offered as soon as cmd_ready allows. A hang
+    // fails within 5,000 cycles.
     u_command.gap_percent = 0;
     watchdog_cycles = 5000;
     error_case("engine/illegal_size");
     error_case("engine/cclm_field");
+    error_case("engine/luma_fields");
     watchdog_cycles = 40_000;
 
     // Illegal commands, each after its own reset

@@ -1558,6 +1558,34 @@ def case_cclm_field():
     return sequence_case("cclm_field", 2202, [(32, first, tail), (8, second, [])])
 
 
+# Two pictures 16 lines high. The first unit's chroma of the first picture
+# ends in a 16x4 pair with cclm 2 sent with mip 1, mip_mode 7 and transposed,
+# then a 16x4 pair with mode 18 sent with ref_idx 1. The samples of both are
+# not specified and no later block reads them. Every chroma block of the
+# second picture uses CCLM, so each takes its own downsampled luma only if
+# the first pair left none behind.
+def case_luma_fields():
+    rng = random.Random(2301)
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    cclm = lambda block: setattr(block, "cclm", rng.choice((1, 2, 3)))
+    unspecified_mip = {"sent": {"mip": True, "mip_mode": 7, "mip_transpose": True}, "unspecified": True}
+    unspecified_line = {"sent": {"ref_idx": 1}, "unspecified": True}
+
+    def first(comp, part):
+        if comp == 0:
+            return leaves_with(large_leaves(part), luma)
+        if part[0] == 0:
+            return leaves_with(large_leaves(part), cclm)
+        return [(32, 0, 16, 8, cclm),
+                (48, 0, 16, 4, setter(cclm=2), unspecified_mip),
+                (48, 4, 16, 4, setter(mode=18), unspecified_line)]
+
+    def second(comp, part):
+        return leaves_with(large_leaves(part), cclm if comp else luma)
+
+    return sequence_case("luma_fields", 2302, [(16, first, []), (16, second, [])])
+
+
 CASE_LIST = {
     "engine/workload": case_workload,
     "engine/modes": case_modes,
@@ -1574,6 +1602,7 @@ CASE_LIST = {
     "engine/cclm_order": case_cclm_order,
     "engine/illegal_size": case_illegal_size,
     "engine/cclm_field": case_cclm_field,
+    "engine/luma_fields": case_luma_fields,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,
