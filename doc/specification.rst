@@ -1293,7 +1293,7 @@ store at the end, against the model. The top's bench runs all four engines.
      - two resets of ``core_rst_n`` in mid-traffic, with a beat offered in the first cycle after each release
    * - engine
      - ``errors``
-     - command errors, MIP modes above their size class's range (no error, framing only), illegal sizes that need padding words (1x8 luma, 2x16 chroma), ``cclm`` on a luma block and on a block sent with ``comp`` 3 (framing only), and an unsupported chroma format with the stream offered, which must take no command until the format is 4:2:0
+     - command errors, MIP modes above their size class's range (no error, framing only), illegal sizes that need padding words (1x8 luma, 2x16 chroma), ``cclm`` on a luma block and on a block sent with ``comp`` 3 (framing only), ``mip`` and ``ref_idx`` on chroma blocks (framing only, with the CCLM blocks after them checked), and an unsupported chroma format with the stream offered, which must take no command until the format is 4:2:0
    * - top
      - ``workload``
      - four engines on CTUs of 4x4 blocks, printing ``FIGURE ctu_cycles``, with every dependent 4x4 pair of every engine checked against 8 cycles
