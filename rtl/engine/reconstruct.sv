@@ -1822,10 +1822,23 @@ module reconstruct #(
   assign save_allowed = previous_four_luma || ((depth_pending == 2'b00) && !row_pending);
 
   // STORE OPERATIONS
-  // One operation per cycle, in this order: the unit copy, the tiles or the
-  // left patch read, the save reads, the depth words of the column line,
-  // those of the row line, the entries.
+  // One operation per cycle, in this order but for the two swaps below: the
+  // unit copy, the tiles or the left patch read, the save reads, the depth
+  // words of the column line, those of the row line, the entries.
   logic       saving;
+  logic       larger_beats;
+  logic       depth_ahead;
+  logic       row_ahead;
+
+  // A beat of a larger block that carries depth words needs the place
+  // behind the depth slots empty, so while such a beat waits at the head the
+  // depth words go ahead of a tile set that has not started its read.
+  // Between such beats the row line's words go ahead of the depth words, so
+  // that the row slot is empty again when the next row edge comes. 4x4
+  // blocks keep the plain order.
+  assign larger_beats = (state == BEATS) && !info_empty && luma && !four_by_four;
+  assign depth_ahead = larger_beats && beat_flags.depth && (depth_pending == 2'b11) && (tile_phase == 2'd0);
+  assign row_ahead = larger_beats && !beat_flags.depth && row_pending && (depth_tail_valid == 2'b00);
 
   // save reads start in the cycle the block is ready, without a unit copy
   assign saving = !info_empty && luma && save_allowed
@@ -1864,7 +1877,7 @@ module reconstruct #(
       store_op[138 +: 8] = store_op[64 +: 8];
       store_op[63:0] = {24'd0, copy_values[39:0]};
       store_op[74 +: 64] = {24'd0, copy_values[79:40]};
-    end else if ((!tile_empty && (tile_phase != 2'd1)) || (patch_due && patch_needed)) begin
+    end else if ((!tile_empty && (tile_phase != 2'd1) && !depth_ahead) || (patch_due && patch_needed)) begin
       // the left patch read takes the tile queue's turn while the queue is empty
       store_op_valid = 1'b1;
       tile_op = !tile_empty;
@@ -1890,7 +1903,7 @@ module reconstruct #(
                                                         slot_tag[half][0]);
         end
       end
-    end else if (depth_pending == 2'b11) begin
+    end else if ((depth_pending == 2'b11) && !row_ahead) begin
       // Words A and B of a group, or the words of two neighboring groups,
       // always pair up in the two halves, so they wait for each other.
       store_op_valid = 1'b1;
