@@ -885,6 +885,15 @@ dependent 4x4 pairs issues 8 cycles apart and a CTU takes 13,288 cycles.
 The banks see far less. Per slot a bank takes at most one read of the block's
 main step and one line 0 write of the block before.
 
+A luma block larger than 4x4 writes a tile set of downsampled luma for each
+beat and column-line and row-line depth words on its last rows, up to one
+access of the pair per beat. Reconstruction queues three tile sets, and keeps
+one more place behind each column-line and depth slot for such blocks (4x4
+blocks still need the slot empty). While such a block is at the head, its
+depth words go ahead of a tile set that has not started its read, and its
+row-line words go ahead of depth words when no depth word waits behind a
+slot. Its beats then leave one per cycle.
+
 At 4:2:2 the downsampled luma takes 352 patches, which leaves 160 words for
 the context above, whose map takes 320. Revision B must therefore shrink the
 corner entries or move the depth words before its map fits.
@@ -1109,6 +1118,10 @@ spare (see Neighbor loop).
 - With four engines requesting, the other three can be granted ahead of any
   read, which costs it 3 cycles more. The reads then hold a CTU back by at
   most 286 + 31 x 3 = 379 cycles.
+- A block larger than 4x4 leaves the lanes one beat per cycle, N/LANES
+  cycles for N samples, apart from the cases of Neighbor loop timing by
+  mode. At 8 lanes luma blocks of 8x8, 16x16, 32x32 and 64x64 take 8, 32,
+  128 and 512 cycles in the top bench's ``block_rate`` run.
 
 An 8K picture (7,680 x 4,320) is 60 CTUs wide and 34 rows high. At 120 frames
 per second and 900 MHz a picture has 7,500,000 cycles. Rows are dealt in turn,
