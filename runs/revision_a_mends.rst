@@ -1,0 +1,177 @@
+Revision A mends
+================
+
+Revision A at ``4b1d576`` was run against the interface specification,
+H.266 and the requirements with short probes outside the benches. Seven
+RTL faults were found, and probing the same cause as one of them found an
+eighth. Each is mended at its cause, and each has a test in the project's
+own benches that fails on the RTL of ``4b1d576`` and passes on the mended
+RTL. The engine's hand-off SDC was also not the one that sign-off reads.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - fault
+     - mend
+     - test
+   * - After a picture whose last CTU row is 8 to 56 lines high, the next row-0 CTU on that engine took the column line's leftover markers as its own, so groups of the unit to its right counted as available (wrong samples in luma and chroma, CCLM included)
+     - reference fetch keeps a flag per column-line word, set when the running CTU writes the word and cleared at every CTU end; an unflagged word is loaded with the no-match marker (``7012f84``)
+     - engine run ``edge`` plays ``engine/cut``: pictures one CTU wide, 56, 64, 8 and 16 lines high, with no reset between
+   * - CCLM put its left picks ahead of its above picks, where H.266 (pSelDsY, pSelC) puts the above picks first; with tied luma picks the order picks the chroma values that are averaged
+     - model and prediction array list the above picks first, on both the small-block and the per-cycle path (``c428785``)
+     - engine run ``cclm`` plays ``engine/cclm_order`` (H.266 gives 512 for its Cb block; a hand derivation in ``tests/test_model.py`` holds the model to it); the new order also changes one block of ``engine/mip`` and one of ``top/workload``
+   * - An illegal size whose clamped block needs two or more padding words (1x8, 2x8, 1x16, 2x16 and up, luma and chroma) let the next command beat in during the padding, and the engine hung; the padding could also overrun a nearly full ring
+     - ``cmd_ready`` stays low while a padding word can still be due when a beat would land, and padding waits for ring room (``4f5fc1b``)
+     - engine run ``errors`` plays ``engine/illegal_size`` (a 1x8 luma block and a 2x16 chroma pair)
+   * - ``cclm`` on a luma block, or on a block sent with ``comp`` 3, made the array wait for downsampled luma that fetch never gathers (hang)
+     - the front end clears ``cclm`` on every block taken as luma (``4c46ff6``)
+     - run ``errors`` plays ``engine/cclm_field``
+   * - ``mip`` on a chroma CCLM block left two downsampled-luma beats in fetch's buffer, so every later CCLM block took its luma two beats late until reset
+     - the front end clears ``mip`` and ``ref_idx`` on every block taken as chroma (``f689623``)
+     - run ``errors`` plays ``engine/luma_fields``
+   * - With an unsupported chroma format and ``cfg_enable`` high the engine raised ``stat_error[0]`` but took and reconstructed the stream
+     - the front end's enable is ``cfg_enable`` and format 4:2:0 (``7d18724``)
+     - run ``errors`` offers a stream at formats 2, 0 and 3, then 1
+   * - With an engine disabled, the rows below it started every column at once and overwrote above-line records that earlier rows had still to read
+     - a row waits for the nearest enabled row above it, and counts as complete where there is none (``9ad70cb``); the model's interlock holds the same rule (``ddc27ca``)
+     - top run ``interlock`` plays ``top/no_engine2`` (``ENGINE_EN`` 0xB, ``rec3_ready`` low a third of the time)
+   * - Luma blocks of 8x8 and larger did not leave one sample per lane per cycle: reconstruction's tile slot held one tile set, the read of column x0 - 1 started late, the slots had no place behind them, and the luma-store pair served tile sets ahead of depth words
+     - three queued tile sets, the left word read ahead, a place behind each depth and column-line slot for larger blocks, the left patch read ahead, and depth words ahead of unstarted tile sets for larger blocks (``1f86a4c`` to ``c7aa5d3``, ``98410d9``)
+     - top run ``block_rate`` prints ``FIGURE luma_block_excess``, which a goal holds to 0
+   * - ``make views`` handed off the final stage's SDC, which the flow writes with ``scan_en`` and ``test_mode`` free and at a 0 ps budget, and no shift-mode SDC
+     - ``flow/scripts/handoff_sdc.tcl`` writes the SDC of each mode as sign-off reads it (``ddc386b``)
+     - run on the placed engine of ``ddc386b`` (``VIEW_STAGE=7_placed``): the func SDC holds ``set_case_analysis 0`` on both controls with 600 ps budgets, the shift SDC ``set_case_analysis 1``
+
+Before and after
+----------------
+
+The benches and cases of the mended head were run on the RTL of
+``4b1d576`` (``rtl/`` checked out from it, everything else from the head
+of the tests; ``signoff run --only bench``, runs ``mends_before_engine``
+and ``mends_before_top``). A run stops at its first failure, so each run
+shows one fault:
+
+::
+
+    fail run/test=cclm: BENCH FAIL reconstruction stream: beat 560 of block 25 (comp 1, 4x4 at 8,8, mode 0, cclm 1, ...) mismatches in samples 0 1 2 3 4 5 6 7, after: case engine/cclm_order
+    fail run/test=mip: BENCH FAIL reconstruction stream: beat 6688 of block 245 (comp 1, 8x8 at 0,8, mode 0, cclm 1, ...) mismatches in samples 0 1 2 3 5 6 7
+    fail run/test=edge: BENCH FAIL reconstruction stream: beat 1850 of block 115 (comp 0, 4x4 at 60,56, mode 66, ...) mismatches in samples 3 6 7, after: case engine/cut
+    fail run/test=errors: BENCH FAIL errors: cmd_ready 1 rec_valid 0 with chroma format 2 (0 command beats taken)
+    fail run/test=workload: BENCH FAIL engine 0 reconstruction stream: beat 8218 of block 4109 (comp 2, 4x4 at 0,56, mode 0, cclm 1, ...) mismatches in samples 0 1 2 3 4 5 6 7
+    fail run/test=interlock: BENCH FAIL engine 3 reconstruction stream: beat 0 of block 0 (comp 0, 64x64 at 0,0, mode 66, ...) mismatches in samples 0 1 2 3 4 5 6 7, after: case top/no_engine2
+    fail bench_luma_block_excess: 268 (at most 0)
+
+The other checks of run ``errors`` were each seen to fail with the ones
+before them switched off in a scratch copy of the bench: the 1x8 luma block
+(``beat 27 of block 3 (comp 0, 1x8 at 8,8 ...) mismatches``), the 2x16
+chroma pair and both ``cclm`` fields (watchdog, no transfer for 5,000
+cycles), and ``engine/luma_fields`` with only the ``mip`` mend taken back
+(``beat 544 of block 18 (comp 1, 16x8 at 16,0, mode 0, cclm 2 ...)
+mismatches``). In ``top/no_engine2`` with engine 3's stream unchecked, the
+first block of CTU (1, 0) mismatches as well, which is the fault as found.
+
+The numbers given for the CCLM tie when the fault was found (350 against
+512) do not fit one collocated luma value. With the collocated luma of
+431 in the case, H.266 predicts 512 and the old order 561; the picks'
+extremes (minY 350, minC 350 against 500, maxY 600, maxC 855 against 705)
+are as found.
+
+Cycles over which a luma block's beats leave at 8 lanes, every output
+ready (top run ``block_rate``, planar and modes 17, 18, 50 and 51):
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - N/8
+     - ``4b1d576``
+     - mended head
+   * - 8x8
+     - 8
+     - 10 to 11
+     - 8
+   * - 16x16
+     - 32
+     - 48 to 56
+     - 32
+   * - 32x32
+     - 128
+     - 196 to 212
+     - 128
+   * - 64x64
+     - 512
+     - 780
+     - 512
+
+At 4 lanes the mended engine gives exactly N/4 at every size (a scratch
+build of the engine bench with ``LANES`` 4, not a signed-off
+configuration). The CTU of 4x4 blocks is unchanged: ``ctu_cycles`` 13,288
+at the engine and 13,190 at the top, ``issue_interval`` 8 at both.
+
+Function checks of the mended RTL
+---------------------------------
+
+``signoff run --only lock,design,bench,goals,coverage,mutants`` at
+``44a6042`` (runs ``mends_function_engine`` and ``mends_function_top``),
+beside the engine's layout build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - engine
+     - top
+   * - bench
+     - 12 runs pass
+     - 7 runs and the extra run ``wide`` pass
+   * - goals
+     - ``ctu_cycles`` 13,288, ``issue_interval`` 8, frame 7,202,096 cycles
+     - ``ctu_cycles`` 13,190, ``issue_interval`` 8, ``luma_block_excess`` 0
+   * - coverage, lines and branches
+     - 99.57% and 99.48%
+     - 99.44% and 99.18% (99.4% and 99.2% by the top's own bench alone)
+   * - mutants, all and control
+     - 29 of 30 and 19 of 20 (survivors 23 and 106, as before)
+     - 27 of 30 (26 by the top's own bench alone) and 19 of 20, the survivors of the run record of the top's mutants
+
+The runs' simulation time (signoff's ``rtl_simulation_s``) read 16.5 s at
+the engine and 29.3 s at the top in these runs, 45.8 s together, at a load
+of about 18 processes on 15 cores. An earlier run of the same top bench on
+a lighter load read 20.6 s. The bench time was not measured again on a
+quiet machine.
+
+Synthesis of the mended RTL: the engine 167,833 cells (signoff's size
+check counts 164,890, buffers and ties aside, against at most 36,000, at
+``0fa8832``), the top 17,790 cells (at ``0fa8832``; its Liberty-based count
+needs the engine's timing views, which this RTL does not have yet).
+
+Weaknesses found and left
+-------------------------
+
+- The place behind each column-line slot in reconstruction is never used.
+  Coverage of every run of both benches leaves its lines unreached, and a
+  scratch assertion on every engine run (at 8 and 4 lanes) confirmed that
+  no column-line write of a larger block is ever refused: reference fetch
+  reads the neighbor banks for the next block only after a larger block
+  has retired, and the transfer states run before and after a CTU's
+  blocks. It is about 100 flops and two clock gates. It was kept, since
+  removing it would put the bank's grant into ``pred_ready``'s path.
+- No bench run makes a column-line write wait for its bank, 4x4 blocks
+  included, so that priority path is untested.
+- Luma modes 55, 56, 58 to 62, 64 and 65 at 16x16 take about 30 cycles more
+  than N/8 at 8 lanes (mode 58 at 32x32 about 188). The beats are not
+  offered by the prediction array (``pred_valid`` low). These are the modes
+  whose PDPC projects onto the left side (``pdpc_scale`` 0 or more), whose
+  lanes need further passes, one of the cases of the specification's
+  Neighbor loop timing by mode; the ``block_rate`` run leaves them out and
+  the pass count per block was not checked against that section.
+- A block whose size clamp changes its shape (a luma 8x8 sent as 2x16, for
+  example) breaks the decoding order and trips the assertion on unread left
+  groups in reference fetch. The tests keep to clamps that keep the shape.
+- At 4 lanes, runs ``refline`` and ``pdpc`` see dependent 4x4 blocks 10
+  cycles apart, before and after the mends; 4 lanes is not the built
+  configuration.
