@@ -1018,82 +1018,11 @@ def case_top_no_engine0():
 
 
 
-# DISABLED ROWS
-# A disabled row has finished what the nearest enabled row above it has
-# finished, and is complete when no enabled row is above it. Rows below a
-# disabled row therefore predict from the records of that enabled row.
-
-def enabled_row_above(row, engines):
-    above = row - 1
-    while above >= 0 and not (engines >> (above % 4)) & 1:
-        above -= 1
-    return above
-
-
-def disabled_rows_allow(row, column, progress, width_ctus, engines):
-    above = enabled_row_above(row, engines)
-    return above < 0 or interlock_allows(above + 1, column, progress, width_ctus)
-
-
-# As check_interlock, with the rows of disabled engines left out. A read
-# checks that the record holds the nearest enabled row above.
-def check_interlock_disabled(width_ctus, height_ctus, engines, rng, schedules=200):
-    enabled = [engine for engine in range(4) if (engines >> engine) & 1]
-    for _ in range(schedules):
-        record_row = [-1] * width_ctus
-        progress = [(engine, 0) for engine in range(4)]
-        inside = [False] * 4
-        corner_row = [None] * 4
-        weights = [rng.uniform(0.2, 1.0) for _ in range(4)]
-        while True:
-            ready = []
-            for engine in enabled:
-                row, finished = progress[engine]
-                if row >= height_ctus or finished == width_ctus:
-                    continue
-                if inside[engine] or disabled_rows_allow(row, finished, progress, width_ctus, engines):
-                    ready.append(engine)
-            if not ready:
-                break
-            engine = rng.choices(ready, weights=[weights[e] for e in ready])[0]
-            row, column = progress[engine]
-            above = enabled_row_above(row, engines)
-            if not inside[engine]:
-                if above >= 0:
-                    assert record_row[column] == above, "record read before the enabled row above wrote it"
-                    if column + 1 < width_ctus:
-                        assert record_row[column + 1] == above, "record read too early"
-                    if column > 0:
-                        assert corner_row[engine] == above, "corner from the wrong row"
-                    corner_row[engine] = record_row[column]
-                inside[engine] = True
-            else:
-                record_row[column] = row
-                inside[engine] = False
-                column += 1
-                if column == width_ctus and row + 4 < height_ctus:
-                    progress[engine] = (row + 4, 0)
-                else:
-                    progress[engine] = (row, column)
-        last = enabled_row_above(height_ctus, engines)
-        assert all(value == last for value in record_row), "interlock deadlock"
-        for engine in enabled:
-            row, finished = progress[engine]
-            assert row >= height_ctus or finished == width_ctus, "a row did not finish"
-    return schedules
-
-
 # Engine 2 disabled in a picture two CTUs wide and four rows high, with
 # 64x64 luma and 32x32 chroma blocks. Row 3 predicts from the records of
 # row 1. The blocks along each CTU's top edge read the above line, and with
 # mode 66 the next column's record too.
 def case_top_no_engine2():
-    rng = random.Random(1801)
-    width_ctus = 2
-    height_ctus = 4
-    engines = 0xB
-    rows = [row for row in range(height_ctus) if (engines >> (row % 4)) & 1]
-
     def plan_for(rng, column, row):
         def luma(block):
             if block.y0 == 0:
@@ -1109,47 +1038,7 @@ def case_top_no_engine2():
         return lambda unit_x, unit_y: ([(unit_x, unit_y, UNIT, UNIT, luma)],
                                        [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, chroma)])
 
-    picture = Picture(width_ctus, height_ctus * CTU_SIZE)
-    command = [[] for _ in range(4)]
-    reconstruction = [[] for _ in range(4)]
-    stream = []
-    for row in rows:
-        above = enabled_row_above(row, engines)
-        if above >= 0 and above != row - 1:
-            picture.seed_above(row, [picture.record(column, above) for column in range(width_ctus)])
-        for column in range(width_ctus):
-            blocks = build_ctu(column, row, plan_for(rng, column, row), picture.height)
-            reconstruction[row % 4] += decode_ctu(picture, blocks, rng, DEFAULT_POLICY)
-            for block in blocks:
-                command[row % 4] += formats.command_lines(block)
-            stream += blocks
-
-    folder = prepare_folder(os.path.join("top", "no_engine2"))
-    params = [width_ctus, height_ctus, 1, engines]
-    for engine in range(4):
-        params += [len(command[engine]), len(reconstruction[engine])]
-        formats.write_lines(os.path.join(folder, "cmd%d.hex" % engine), command[engine])
-        formats.write_lines(os.path.join(folder, "rec%d.hex" % engine), reconstruction[engine])
-    formats.write_lines(os.path.join(folder, "params.hex"), ["%x" % value for value in params])
-
-    # Replay rows 0 and 1, then row 3 from a store that holds row 1's records.
-    streams, _, _, _ = formats.read_case(folder)
-    results = [[] for _ in range(4)]
-
-    def watch(block, report):
-        results[block.ctu_row % 4].extend(formats.reconstruction_lines(block, report["reconstruction"]))
-
-    upper = replay_case([streams[0], streams[1], [], []], None, width_ctus, height_ctus, watch)
-    store = [0] * ABOVE_WORDS
-    for column in range(width_ctus):
-        store_record(store, column, upper.record(column, 1))
-    replay_case([[], [], [], streams[3]], store, width_ctus, height_ctus, watch)
-    assert results == reconstruction, "replay of %s differs from the generated streams" % folder
-
-    schedules = check_interlock_disabled(width_ctus, height_ctus, engines, random.Random(1802))
-    summary("top/no_engine2", stream, sum(command, []), sum(reconstruction, []),
-            ", %dx%d CTUs, engines %x, interlock legal in %d random schedules"
-            % (width_ctus, height_ctus, engines, schedules))
+    top_case("no_engine2", 1801, 2, 4 * CTU_SIZE, plan_for, engines=0xB)
 
 
 # BLOCK RATE
