@@ -175,3 +175,43 @@ Weaknesses found and left
 - At 4 lanes, runs ``refline`` and ``pdpc`` see dependent 4x4 blocks 10
   cycles apart, before and after the mends; 4 lanes is not the built
   configuration.
+
+Layout of the mended engine
+---------------------------
+
+``make THREADS=12 build/intra_engine/final.gds`` from an empty folder at
+``44a6042`` (run ``engine_mends_build``), beside CI and the function
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mended RTL (``44a6042``)
+     - RTL before the mends (``7c8f7e1``, ``engine_eco_build``)
+   * - synthesis, cells
+     - 167,978
+     - 166,460 (release)
+   * - placed setup at SS
+     - -923.4 ps (TNS -5,028 ns)
+     - -1,148.37 ps
+   * - tree, setup at SS; hold at SS and FF
+     - -1,116.9 ps; +11.2 and +9.8 ps (11,268 hold buffers)
+     - -1,205.8 ps; +13.6 and +0.2 ps
+   * - global route
+     - no overflow (12 min 26 s); 7,495 + 108 hold buffers; -1,558.5 ps (TNS -7,114.9 ns), hold +13.4 and +9.0 ps
+     - no overflow; 6,591 + 65 hold buffers; -1,588.3 ps, hold +19.1 and +5.2 ps
+   * - route stage, one round
+     - 114,140 markers, 31 min 55 s, peak 47.7 GB
+     - 110,770 markers, 19 min 38 s
+
+The markers of the route stage's round gather where those of the earlier
+builds did, over the upper bus band west of the first luma store and in
+the lower band at the west edge:
+
+.. image:: engine_mends_route.png
+   :alt: the mended engine after the route stage's round, 54,142 marker boxes of the report in red
+
+The picture (``scripts/layout_picture.py --markers`` on ``10_route.def`` and
+``10_route_drc.rpt``) draws the 54,142 marker boxes of the report, each as a
+1 um square.

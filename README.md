@@ -12,98 +12,33 @@ its own clock, and the port register slices. This is revision A. Revision B
 
 ![The top of the release pass after routing, with its four engines and six SRAMs](runs/top_release_routed.png)
 
-The design is not signed off. Both levels were built by make from an empty
-folder on the committed scripts (run record of the release pass): the
-engine at its outline of 297.0 x 174.7 um (50.28% utilization placed) with
-one round of detailed routing, an ECO that repairs slew, capacitance and
-hold on the extracted route and routes the engine again with one round,
-and the top with its ports buffered, one round of routing and an ECO with
-two. Both have a GDS; neither is clean. Whole `signoff run`s of both levels
-on these layouts are recorded (run record of the release sign-off runs):
-the engine's ended SIGNOFF OPEN with 19 checks passed and every miss listed
-in signoff/pending. The top's has not ended in two whole runs and two runs of
-LVS alone: its LVS traces the four engines' layouts in full and outgrows the
-machine's memory (47 GB with 83 GB of swap); the checks before it passed 20
-times in the second run, with electrical, slack, clocks, routing and DRC
-open on their rows and ir failing where signoff's solver draws each
-engine's current at one node (now a 'tool:' row, with a project check
-standing in). The function of both levels is closed against the model and
-the throughput goals are met. The engine misses setup by about 1.0 ns at
-placement and 1.39 ns routed, is about seven times its planned size, and
-keeps 126,619 router markers. The top misses setup by 559 ps routed, on the
-crossings over an engine, and keeps 6,974 markers. The RTL is frozen (see
-below). Fixes found by reading those runs are in the flow and not yet in a
-layout: the engine's rtl check (a folded reset register and recoded state
-machines), the top's worst slew (one tie cell for the whole die), the top's
-crossings after the ECO (a repair without a parasitic estimate) and the
-engine's unbuffered ports. (The engine's 0.504 um M5 straps, found since
-in a layout, did not lower its drop; see below.)
+The design is not signed off. Revision A's RTL now holds the mends of
+eight faults found against the interface specification, H.266 and the
+requirements, and the engine's hand-off SDC is written for both modes as
+sign-off reads them (run record of the revision A mends). Each mend has a
+test in the benches that fails on the RTL before it. Both benches pass,
+coverage and mutants meet their bars, and the throughput goals are met:
+a CTU of 4x4 blocks takes 13,288 cycles at the engine and 13,190 at the
+top, and luma blocks of 8x8 to 64x64 leave in N/LANES cycles.
 
-Since the release pass the engine's global route holds back half of M2 and
-a quarter of M3, where the release route had crowded its markers (run
-record of the engine's routing layers). The engine built by make from
-synthesis with every fix above (`head_engine`, `1f15536`) leaves 72,574
-markers after one round of detailed routing (127,505 at the release) and
-21,341 after two, at the cost of detours: -1,492.2 ps at SS after global
-route and -1,685.1 ps extracted after the final stage without an ECO (run
-`head_final_probe`). Rebuilt by make from an empty folder with one round (`head_rebuild`), it
-streams to GDS with 2,972 LVS shorts (5,599 at the release) and no missing
-shape, but its grid reads 2.22% static drop in signoff's ir, worse than the
-release grid's 1.13% (runs `head_rebuild_lvs`, `head_rebuild_ir`). The ECO stage now
-writes its database before extraction, which was found to drop the
-router's patches from the release layouts.
+No layout of the mended RTL has been finished yet. The engine's newest
+layout is of the RTL before the mends, built by make from an empty folder
+at `7c8f7e1` through the ECO, final stage and GDS (run record of the
+engine's ECO by a new route): setup -1,952.8 ps and hold -34.1 ps at SS
+and -63.1 ps at FF extracted, and 1,722 router markers, nearly all at one
+spot west of the first luma store's top edge. signoff's checks on it
+(`--only`, SIGNOFF PARTIAL) pass ir at 0.35% on VDD and 0.41% on VSS,
+grid and placement, and find 86 LVS shorts and 105 DRC violations at that
+spot. The top was last built in the release pass (`8446b22`), and its
+LVS does not fit the machine's memory. No whole `signoff run` of either
+level has been made on the mended RTL. The engine's layout of the mended
+RTL was started by make at `44a6042` (run `engine_mends_build`): placed
+at -923.4 ps, global route without overflow at -1,558.5 ps, and 114,140
+router markers after the route stage's one round; its ECO had not ended
+at this landing.
 
-The engine's drop was then traced to the rails between the stacks to M5,
-not the straps (run record of the engine grid's rails). A grid with a
-stack every 1.8 um reads 0.2594% on VDD and 0.2593% on VSS (1.82 mV, at
-the neighbor banks), within the 0.5% share in signoff's ir on a routed
-layout, but takes so much of M5 over the SRAM columns that global route
-keeps 170 edges over. Thinned over the SRAM columns it routes globally,
-but its stacks leave 157,613 router markers after one round. The flow now
-keeps the 1.8 um pitch only in the bus bands, the residual channels and
-around the neighbor banks, with every third strap pair elsewhere and
-two-cut stacks (run record of the thinned engine grid, `fd57940`). On a
-routed probe of that grid signoff's ir reads **0.3369% on VDD and 0.3683%
-on VSS (2.58 mV)**, within the 0.5% share (run `vd_ir`; make's tree
-database with the grid drawn again and one round of detailed routing, not
-a layout by make), and the pending row for the engine's drop is gone.
-Global route ends without overflow in 14 rounds; one round of detailed
-routing leaves 98,648 markers, against 72,405 with the 0.504 um grid.
-The ECO stage can keep the wires of the nets it does not touch (the
-engine's setting); on a routed probe its incremental global route had not
-ended after 22 minutes (run `vc_eco`), nor after 80 (run `vc_eco2`).
-
-The engine was then built by make with that grid (run record of the
-engine built by make with the thinned grid, `8e334cc`). Hold fell by up
-to 90 ps between the tree and global route, since the routed clock nets
-carry 1.21 times their estimated wire at the median and up to 2.8 times,
-so the global-route stage now repairs hold again on a SPEF of the global
-route (6,085 buffers; hold +22.2 ps at SS and +3.4 ps at FF there). The
-route stage's six rounds of detailed routing left 4,474 markers, from
-108,571 after the first: the engine's route now converges. On that route
-stage's layout, with make's final stage and GDS but no ECO, signoff's ir
-passes at 0.37% on VSS and 0.34% on VDD, its lvs traces 145 shorts
-(5,599 on the release layout), and hold is within 15.2 ps at every
-corner. The ECO stage, with 3,067 cells to place, ended its incremental
-global route in about 43 minutes, but its detailed route into the kept
-wires had 2,588,729 violations at 60% of its first round when that
-machine was shut down.
-
-The engine's ECO now routes every wire again from a new global route,
-as the top's does, and the route stage runs one round, whose wires the
-repair is timed on (run record of the engine's ECO by a new route,
-`7c8f7e1`). Built by make from an empty folder, the engine now has a
-layout through the ECO, final stage and GDS: no overflow in the ECO's
-global route, 1,722 router markers after twelve rounds (1,621 of them in
-the spot west of the first luma store's top edge), setup -1,952.8 ps and
-hold -34.1 / -63.1 ps at SS / FF on the extracted layout. signoff's layout
-and timing checks on it (run `engine_eco_signoff`, `--only`, so SIGNOFF
-PARTIAL): ir passes at 0.35% on VDD and 0.41% on VSS, grid and
-placement pass; lvs traces 86 shorts (145 on the route
-stage's layout), drc 105 violations in the 108 windows drawn, all at that
-spot; electrical 2,049 slew misses at SS and slack the figures above.
-Its routing and clocks checks had not ended at this landing and were
-stopped, and no whole sign-off run of this layout has been made.
+How the flow reached its present form (grid, routing layers, ECO) is told
+in the run records under runs/, listed in runs/README.rst.
 
 ## Targets and results
 
@@ -114,49 +49,50 @@ or on the engine's views are estimates. The runs are recorded under runs/,
 where each name below has its row. Unless a row names a later run, the layout figures come from the release
 pass (`release_engine` from `ddbdb86`, `release_top` from `8446b22`), built
 by make from an empty folder with the committed scripts (run record of the
-release pass).
+release pass). Every layout figure is of the RTL before the mends. The
+function figures, from `ctu_cycles` to the bench time, are of the mended
+RTL at `44a6042` (run record of the revision A mends), where runs named
+`mends_*` are recorded.
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout** | `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1` |
-| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on | `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL (`44a6042`): -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route** | `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
+| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route | `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
 | top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns) | `release_top`, `top_eco_trial` | `8446b22`, `d41fb3a` |
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
-| global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1` |
-| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one) | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22` |
+| global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); the mended RTL: 114,140 after the route stage's one round | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
 | GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
-| engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes) | `release_engine`, `ci_40f0c7b` | `ddbdb86`, `40f0c7b` |
-| top cells | about 14,000 (size check 21,000) | 17,278 after synthesis | `release_top` | `8446b22` |
+| engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes); the mended RTL 167,833 after synthesis, 164,890 by signoff's count | `release_engine`, `ci_40f0c7b`, `mends_size` | `ddbdb86`, `40f0c7b`, `0fa8832` |
+| top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790 (signoff's count not read: it needs the mended engine's views) | `release_top`, `mends_size` | `8446b22`, `0fa8832` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
-| engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers) | `release_engine` | `ddbdb86` |
+| engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers); the mended RTL 50.99% placed | `release_engine`, `ci_f58930e` | `ddbdb86`, `f58930e` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
 | static drop, engine | at most 0.5% of 0.7 V | **0.34% on VDD (2.39 mV) and 0.37% on VSS (2.62 mV) on the route stage's layout built by make with the flow's grid** (make's final stage and GDS on the route stage's database, no ECO; signoff's ir PASS). **Built by make through the ECO: 0.35% on VDD (2.44 mV) and 0.41% on VSS (2.88 mV), ir PASS** (`engine_eco_signoff`, `7c8f7e1`). On a routed probe of the same grid before: 0.3369% and 0.3683%. Earlier: 1.1337% with the release grid; 1.4406% / 2.2247% with 0.504 um straps; 0.2594% with 1.8 um straps everywhere (overflows global route); 0.5494% / 0.5310% with the flow's grid less its part at the neighbor banks | `engine_flowgrid_rs_signoff`, `vd_ir`, `release_engine_signoff`, `head_rebuild_ir`, `rails_ir`, `vc_ir` | `8e334cc`, `fd57940`, `4e5ee0e` configuration, `1f15536`, `b1875ff`, `14cd1ad` |
 | static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2`, `intra_top_ir3` | `10354c8` configuration, `8446b22` layout |
 | channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
-| `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `ci_247d609` | `247d609` |
+| `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `mends_function_engine`, `mends_function_top` | `44a6042` |
 | `issue_interval` | at most 8 | 8 | as above | |
 | frame time (542 CTU times) | at most 7,500,000 cycles | 7.20 and 7.15 million | as above | |
-| coverage, lines and branches | at least 90% each | engine 99.75% and 99.64%, top 99.59% and 99.38% | as above | |
+| luma blocks of 8x8 and larger, beyond N/LANES cycles | 0 (one sample per lane per cycle) | 0 at 8 lanes (8x8 to 64x64, planar and angles without further passes); 268 before the mends | `mends_function_top`, `mends_before_top` | `44a6042`, `4b1d576` RTL |
+| coverage, lines and branches | at least 90% each | engine 99.57% and 99.48%, top 99.44% and 99.18% (99.4% and 99.2% by its own bench alone) | as above | |
 | mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 106 change no functional output, run record of the engine's mutants) | as above | |
-| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 19 of 20 | as above | |
-| bench time, both levels | under 40 s | 37.8 s on a quiet machine, 44 to 49 s under load | `bench_time` | `a639bda` |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 19 of 20, with the same survivors as in the run record of the top's mutants | as above | |
+| bench time, both levels | under 40 s | 45.8 s (engine 16.5 s, top 29.3 s) at a load of about 18 processes on 15 cores, beside the engine's layout build; 37.8 s on a quiet machine before the mends | `mends_function_engine`, `mends_function_top`, `bench_time` | `44a6042`, `a639bda` |
 | whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `release_engine_signoff` | `4e5ee0e` configuration, `ddbdb86` layout |
 | whole `signoff run`, top | SIGNOFF PASS | not ended in two whole runs. Second run (`-j 8`, `--record`): 20 passed (lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, rtl, macros, coverage, bench, gatesim, exceptions, constrained, power, sdc, mutants); electrical, slack, clocks, routing and drc open with their rows; ir failed (6.92%, now a 'tool:' row); LVS began at 2 h 17 min with 44 GB in signoff's process, grew by about 3 GB a minute to 46 GB resident and 70 GB in swap, and was stopped before memory ran out; levels, goals and record did not run. The first run (21 passed, ir among them while the engines counted with Liberty's power alone) was stopped by the kernel as LVS began. LVS alone on an idle machine (`release_top_lvs2`, 4 threads): 2 h 24 min, up to 48.8 GB resident and 46 GB in swap and still growing, stopped at this landing. | `release_top_signoff2`, `release_top_signoff`, `release_top_lvs`, `release_top_lvs2` | `10354c8` and `4e5ee0e` configurations, `8446b22` layout |
 | project checks | pass | on the release layouts (`make own-checks` targets one by one): SLVT, floorplan (engine 54.05%, channels 9.72 um), reset X, the clock checks of both levels at SS, TT and FF, and the scan shift of both (8 engine chains, 16,196 flops; 36 chains at the top, 68,722 flops) pass. Flat timing: crossing setup -152.8 ps at SS (out of engine 2 into `u_rec_slice_2.out_valid`) and hold 27.2 ps at FF against 30 ps, both listed; hold 64.5 ps at SS and setup +352.7 ps at FF pass. The top's static drop stand-in (`check-ir-intra_top`, added since) passes at 1.966% on the voltage files of `release_top_signoff2` | `release_checks`, `release_top_signoff2` | `4e5ee0e`, `0ca30df` |
 
 ## RTL freeze
 
-The RTL of revision A is frozen at `8dade7a`. The engine's RTL has not
-changed since `0b75977`; the top's last change added the command spine
-slices and the `scan_out` gating (R18). At the freeze the engine is
-297.000 x 174.690 um with 50.28% utilization placed (53.57% routed), and
-the top is 686.124 x 368.550 um. From here on an RTL change needs a reason
-from a report, a review or a failing test, recorded in runs/. One change
-since: the engine's assertions wait for the reset to be seen (`0a53227`,
-`ddbdb86`), for the top's gate-level runs from random starts that stopped
-at the first edge in `top_signoff_outline`; it touches simulation-only code
-and leaves the netlists unchanged (run record of the engine assertion
-guard).
+The RTL of revision A was frozen at `8dade7a`. Since then it has changed
+for failing tests only: the engine's assertions wait for the reset to be
+seen (`0a53227`, `ddbdb86`, run record of the engine assertion guard), and
+the mends of revision A (`7012f84`, `c428785`, `4f5fc1b`, `4c46ff6`,
+`7d18724`, `f689623`, `9ad70cb`, `1f86a4c` to `c7aa5d3` and `98410d9`;
+run record of the revision A mends). At the freeze the engine was
+297.000 x 174.690 um with 50.28% utilization placed, and the top
+686.124 x 368.550 um.
 
 ## What is closed and what is open
 
@@ -165,9 +101,10 @@ Closed:
 - The specification, the interface specification and the review table
   (R1 to R18) in doc/, with the project's own checks in doc/checks.rst.
 - The Python model in model/ writes the bench cases in tests/cases/.
-- The whole RTL of both levels. Every run of both benches passes, the
-  throughput goals are met, coverage and mutants meet their bars at both
-  levels, and all of it runs in CI.
+- The whole RTL of both levels, with the mends of revision A. Every run of
+  both benches passes, the throughput goals are met (the CTU of 4x4 blocks
+  and the rate of larger luma blocks), coverage and mutants meet their bars
+  at both levels, and all of it runs in CI.
 - The flow at both levels from synthesis to GDS and the engine's views, one
   Tcl script a stage driven by make: scan swap and stitch (chains end on pin
   registers at the engine), floorplan and grid, port buffers at the top,
@@ -190,6 +127,16 @@ Closed:
   included (run record of the release sign-off runs).
 
 Open (each stands in signoff/pending with its figure, or below):
+
+- The layout of the mended RTL at both levels, and the whole `signoff run`
+  of both on it. Every layout figure here is of the RTL before the mends.
+- The top's hand-off views: `make top` streams its GDS, but no make target
+  writes its LEF, Liberty, netlist, SPEF or SDC yet.
+- Weaknesses found with the mends (run record of the revision A mends):
+  the place behind each column-line slot in reconstruction is never used
+  by any legal stream, and no bench run makes a column-line write wait for
+  its bank; the luma modes whose PDPC projects onto the left side run with
+  further passes that were not counted against the specification.
 
 - Engine timing: -1,039.9 ps placed and -1,387.4 ps routed. The worst
   paths are the fetch's assembly stage, the array's first loop stage of 30
@@ -339,8 +286,10 @@ Open (each stands in signoff/pending with its figure, or below):
   buffers every port that meets more than its one register (23 ports,
   placed timing unchanged, run `engine_place_port_buffers`); routed in
   `head_engine`, not yet read by signoff.
-- Bench time: both benches take 37.8 s on a quiet machine and 44 to 49 s
-  under load, against 40 s (run record of the bench time).
+- Bench time: both benches took 37.8 s on a quiet machine before the
+  mends and 45.8 s at a load of about 18 processes on 15 cores with them (runs `mends_function_engine`
+  and `mends_function_top`), against 40 s; not measured again on a quiet
+  machine.
 - Mutant survivors without a better test: at the engine, 23 and 106 of the
   current draw change no functional output (one by a SAT proof of its
   gates, one by argument); at the top, survivors in the engine logic as in
@@ -366,8 +315,9 @@ to placement in `build/ci`; `signoff run --early` on both levels; the
 floorplan check (`scripts/check_floorplan.tcl`) and the SLVT check on the
 placed engine; and the reset check of both levels' control outputs. It takes
 about 35 to 40 minutes on 8 threads (run `ci_a0d1dcc`, CI PASS in 2,305 s),
-and 48 minutes on 3 threads beside the engine's build at 12 (run
-`ci_7c8f7e1`, CI PASS in 2,884 s in a clean checkout of `7c8f7e1`). Later
+and 71 minutes on 3 threads beside the engine's layout build at 12 threads
+(run `ci_f58930e`, CI PASS in 4,241 s in a
+clean checkout of `f58930e`, the mended RTL, placed at -923.40 ps). Later
 commits change records, pending rows and this README, which CI does not
 run. A step
 that fails fails the run, except misses listed in signoff/pending, which
