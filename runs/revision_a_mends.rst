@@ -215,3 +215,12 @@ the lower band at the west edge:
 The picture (``scripts/layout_picture.py --markers`` on ``10_route.def`` and
 ``10_route_drc.rpt``) draws the 54,142 marker boxes of the report, each as a
 1 um square.
+
+The top was synthesized and placed on the mended RTL against timing views
+of the mended engine written from its global route
+(``make VIEW_STAGE=9_global_route THREADS=3 build/intra_top/7_placed.odb``,
+run ``top_mends_place``): 17,790 cells after synthesis, placed at -28.5 ps
+(TNS -48.6 ps) at SS against -56 ps, the worst path from
+``u_rec_slice_2.in_ready`` into engine 2. The release top placed at +6.7 ps
+against the release engine's views. The top's tree, route and sign-off
+were not run on it.

@@ -58,7 +58,7 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 |---|---|---|---|---|
 | engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL (`44a6042`): -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route** | `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
 | engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route | `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns) | `release_top`, `top_eco_trial` | `8446b22`, `d41fb3a` |
+| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2 | `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
 | global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
 | detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); the mended RTL: 114,140 after the route stage's one round | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
