@@ -146,8 +146,9 @@ quiet machine.
 
 Synthesis of the mended RTL: the engine 167,833 cells (signoff's size
 check counts 164,890, buffers and ties aside, against at most 36,000, at
-``0fa8832``), the top 17,790 cells (at ``0fa8832``; its Liberty-based count
-needs the engine's timing views, which this RTL does not have yet).
+``0fa8832``), the top 17,790 cells, which signoff's size check passes at
+17,780 against 21,000 (run ``mends_size``, at ``44a6042`` with the mended
+engine's views from its global route).
 
 Weaknesses found and left
 -------------------------

@@ -64,7 +64,7 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); the mended RTL: 114,140 after the route stage's one round | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
 | GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes); the mended RTL 167,833 after synthesis, 164,890 by signoff's count | `release_engine`, `ci_40f0c7b`, `mends_size` | `ddbdb86`, `40f0c7b`, `0fa8832` |
-| top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790 (signoff's count not read: it needs the mended engine's views) | `release_top`, `mends_size` | `8446b22`, `0fa8832` |
+| top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790, which signoff's size check passes at 17,780 against 21,000 (the engine's cells not counted) | `release_top`, `mends_size` | `8446b22`, `44a6042` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers); the mended RTL 50.99% placed | `release_engine`, `ci_f58930e` | `ddbdb86`, `f58930e` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
