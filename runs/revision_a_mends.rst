@@ -181,8 +181,10 @@ Layout of the mended engine
 ---------------------------
 
 ``make THREADS=12 build/intra_engine/final.gds`` from an empty folder at
-``44a6042`` (run ``engine_mends_build``), beside CI and the function
-checks:
+``44a6042`` (runs ``engine_mends_build`` and ``engine_mends_eco``), beside
+CI, the function checks and the top's placement. The build was stopped in
+the ECO's detailed route for the landing, so this layout has no final
+stage, GDS or sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +207,15 @@ checks:
    * - route stage, one round
      - 114,140 markers, 31 min 55 s, peak 47.7 GB
      - 110,770 markers, 19 min 38 s
+   * - ECO repair (before it: SS -1,761.7 ps, hold -6.1 ps SS, -29.8 ps FF, extracted one round)
+     - 1,418 slew and 31 capacitance misses: 1,464 buffers, 433 resized; 1,409 hold endpoints: 1,051 + 39 hold buffers
+     - 1,485 slew buffers, 498 resized; 1,531 + 125 hold buffers
+   * - ECO global route, every signal wire removed
+     - 197,377 nets; no overflow after 23 rounds (25 min 15 s)
+     - 192,573 nets; no overflow after 19 rounds (13 min 11 s)
+   * - ECO detailed route, markers after iterations 0, 1, 2
+     - 111,810; 46,393; 41,541 (iteration 3 running when the build was stopped for the landing at about 1 h 50 min of detailed routing)
+     - 108,515; 45,443; 41,717 (1,722 after iteration 12)
 
 The markers of the route stage's round gather where those of the earlier
 builds did, over the upper bus band west of the first luma store and in

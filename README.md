@@ -34,8 +34,11 @@ LVS does not fit the machine's memory. No whole `signoff run` of either
 level has been made on the mended RTL. The engine's layout of the mended
 RTL was started by make at `44a6042` (run `engine_mends_build`): placed
 at -923.4 ps, global route without overflow at -1,558.5 ps, and 114,140
-router markers after the route stage's one round; its ECO had not ended
-at this landing.
+router markers after the route stage's one round. Its ECO repaired slew
+and hold, routed globally again without overflow, and left 111,810,
+46,393 and 41,541 markers after detailed-route iterations 0 to 2, close to
+the earlier build's figures, when it was stopped for this landing (run
+`engine_mends_eco`). It has no final stage, GDS or sign-off run yet.
 
 How the flow reached its present form (grid, routing layers, ECO) is told
 in the run records under runs/, listed in runs/README.rst.
@@ -61,7 +64,7 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2 | `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
 | global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); the mended RTL: 114,140 after the route stage's one round | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); the mended RTL: 114,140 after the route stage's one round and 41,541 after the ECO's iteration 2 (stopped there) | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
 | GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes); the mended RTL 167,833 after synthesis, 164,890 by signoff's count | `release_engine`, `ci_40f0c7b`, `mends_size` | `ddbdb86`, `40f0c7b`, `0fa8832` |
 | top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790, which signoff's size check passes at 17,780 against 21,000 (the engine's cells not counted) | `release_top`, `mends_size` | `8446b22`, `44a6042` |
