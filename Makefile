@@ -108,7 +108,14 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(call stamp,scripts/stream_gds.py)
 # gives first-pass views from the placed database instead, with ideal
 # clocks, and VIEW_STAGE=9_global_route views with the engine's tree.
 VIEW_STAGE ?= final
-$(ENGINE_VIEWS) &: $(ENGINE)/$(VIEW_STAGE).odb $(call stamp,flow/scripts/abstract.tcl)
+# The views do not say which stage they were written from. With .SECONDARY
+# and final.odb not yet built, make took views written from the global
+# route as up to date for VIEW_STAGE=final, since they were newer than the
+# route stage. A stamp that is rewritten whenever VIEW_STAGE changes
+# redoes the views and the hand-off SDCs.
+VIEW_STAGE_STAMP := $(STAMPS)/view_stage
+$(shell [ "$$(cat $(VIEW_STAGE_STAMP) 2>/dev/null)" = "$(VIEW_STAGE)" ] || echo $(VIEW_STAGE) > $(VIEW_STAGE_STAMP))
+$(ENGINE_VIEWS) &: $(ENGINE)/$(VIEW_STAGE).odb $(VIEW_STAGE_STAMP) $(call stamp,flow/scripts/abstract.tcl)
 	for corner in SS TT FF; do \
 	  CORNER=$$corner STAGE=$(VIEW_STAGE) DESIGN=intra_engine OUT_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/abstract.tcl > $(ENGINE)/abstract_$$corner.log 2>&1 || { tail -20 $(ENGINE)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -119,7 +126,7 @@ $(ENGINE)/final.v $(ENGINE)/final.spef: $(ENGINE)/final.odb
 # The constraints of each mode as sign-off reads them, with the port
 # budgets resolved on the layout. The final stage's final.sdc leaves the
 # test controls free for the flow's hold repair and is not handed off.
-$(ENGINE)/intra_engine_%.sdc: $(ENGINE)/$(VIEW_STAGE).odb $(call stamp,flow/scripts/handoff_sdc.tcl constraints/intra_engine_%.sdc)
+$(ENGINE)/intra_engine_%.sdc: $(ENGINE)/$(VIEW_STAGE).odb $(VIEW_STAGE_STAMP) $(call stamp,flow/scripts/handoff_sdc.tcl constraints/intra_engine_%.sdc)
 	MODE=$* STAGE=$(VIEW_STAGE) DESIGN=intra_engine OUT_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/handoff_sdc.tcl > $(ENGINE)/handoff_sdc_$*.log 2>&1 || { tail -20 $(ENGINE)/handoff_sdc_$*.log; exit 1; }
 
 # LAYOUT PICTURES AND CONGESTION
