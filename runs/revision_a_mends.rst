@@ -180,11 +180,16 @@ Weaknesses found and left
 Layout of the mended engine
 ---------------------------
 
-``make THREADS=12 build/intra_engine/final.gds`` from an empty folder at
-``44a6042`` (runs ``engine_mends_build`` and ``engine_mends_eco``), beside
-CI, the function checks and the top's placement. The build was stopped in
-the ECO's detailed route for the landing, so this layout has no final
-stage, GDS or sign-off run:
+The engine was built by make from an empty folder: ``make THREADS=12
+build/intra_engine/final.gds`` at ``44a6042`` up to the route stage (run
+``engine_mends_build``), beside CI, the function checks and the top's
+placement. The first ECO run on it was stopped in its detailed route for a
+landing (run ``engine_mends_eco``). ``make engine THREADS=12`` then redid
+the ECO stage from the route stage's saved database and went on through
+the final stage, GDS and views (run ``engine_mends_final``, at
+``6cc01ad``, whose flow scripts, settings and constraints equal
+``44a6042``'s). The ECO repeated the first run's figures exactly up to its
+iteration 2:
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +221,15 @@ stage, GDS or sign-off run:
    * - ECO detailed route, markers after iterations 0, 1, 2
      - 111,810; 46,393; 41,541 (iteration 3 running when the build was stopped for the landing at about 1 h 50 min of detailed routing)
      - 108,515; 45,443; 41,717 (1,722 after iteration 12)
+   * - ECO detailed route, iterations 3 to 12
+     - 9,470; 4,835; 3,162; 2,359; 1,928; 1,787; 1,578; 1,160; 966; **899** (3 h 10 min for iterations 0 to 12 at 12 threads, peak 47.7 GB)
+     - 1,722 after iteration 12 (2 h 31 min at 14 threads)
+   * - final stage, functional, extracted: setup at SS, TT, FF; hold at SS, TT, FF
+     - -1,844.3, -1,131.9, -736.4 ps (TNS -7,604.8 ns at SS); hold -248.9, -272.6, -289.9 ps
+     - -1,952.8, -1,082.0, -620.8 ps; hold -34.1, -50.5, -63.1 ps
+   * - GDS
+     - 208 cells, 0 errors
+     - 207 cells, 0 errors
 
 The markers of the route stage's round gather where those of the earlier
 builds did, over the upper bus band west of the first luma store and in
@@ -228,11 +242,97 @@ The picture (``scripts/layout_picture.py --markers`` on ``10_route.def`` and
 ``10_route_drc.rpt``) draws the 54,142 marker boxes of the report, each as a
 1 um square.
 
-The top was synthesized and placed on the mended RTL against timing views
-of the mended engine written from its global route
-(``make VIEW_STAGE=9_global_route THREADS=3 build/intra_top/7_placed.odb``,
-run ``top_mends_place``): 17,790 cells after synthesis, placed at -28.5 ps
-(TNS -48.6 ps) at SS against -56 ps, the worst path from
-``u_rec_slice_2.in_ready`` into engine 2. The release top placed at +6.7 ps
-against the release engine's views. The top's tree, route and sign-off
-were not run on it.
+The routed engine with its 899 markers in red (``scripts/layout_picture.py
+--markers`` on ``final.def`` and the ECO's ``11_eco_drc.rpt``); they stand
+west of the first luma store's top edge, where the earlier builds kept
+theirs:
+
+.. image:: engine_mends_final.png
+   :alt: the mended engine after the ECO's iteration 12, 899 marker boxes in red
+
+Sign-off of the mended engine
+-----------------------------
+
+A whole ``signoff run -j 12 signoff/intra_engine.toml --record`` on that
+layout (run ``engine_mends_signoff``, 1 h 30 min, started as soon as the
+GDS was written, beside the views): **SIGNOFF FAIL**, 18 passed (lock,
+design, bench, coverage, mutants, gatesim, goals, crossings, grid,
+parasitics, corners, placement, exceptions, constrained, sdc, power, ir,
+macros); equiv and structure failed; size, rtl, routing, drc, lvs, slack,
+clocks and electrical open with their rows; frozen, antenna, rebuilt,
+levels and faults not applicable; record wrote ``runs/signoff.csv``
+(15 figures). Excerpts::
+
+    FAIL  structure    3 of 6 items passed
+      loop: 4 combinational loops not listed under [[allow]] what = "loop"
+      undriven: 7 undriven nets and pins ... hold8166.A, hold8906.A, hold8912.A, hold9346.A, port_buffer_rec_ready.A and 2 more
+      drivers: 11 nets with drivers that can fight ... above_grant, above_rvalid, above_write, cmd_ready, core_rst_n and 6 more
+    FAIL  equiv        4 of 7 items passed
+      outputs: 4 of 257 outputs differ from the synthesised netlist: above_write, cmd_ready, ctu_done, rec_valid
+      registers: 45 of 16766 registers' next states differ from the synthesised netlist
+    PASS  ir  drop/VDD 0.33429 % (at most 0.5); drop/VSS 0.40257 % (at most 0.5)
+    OPEN  slack  setup/func/SS -1.8443 ns (13137 of 34514 endpoints); hold/func/FF -0.28989 ns, u_frontend.pin_data[46] to u_frontend.command[46]
+    OPEN  drc  M4.S.2 27, M5.S.2 6, M4.AUX.3 4, V4.S.1-2-3 4, M4.S.1 2, all at x 188 to 196 um, y 97 to 107 um
+    OPEN  lvs  56 shorts, VDD to VSS among them
+    OPEN  routing  3 of 28 items passed, 268 shorts
+    OPEN  electrical  slew 1,973 pins over at SS; capacitance 9 pins over
+    OPEN  clocks  port_skew 91.8 ps at SS, 101 of 533 port registers over; clock slew 538 ps at TT
+
+**A fault of the flow that this run shows.** The placement stage's port
+buffers (``port_buffers logic``, since ``d78bf2e``) move each buffered
+port to a new net ``port_net_NAME`` and leave the port's old net, which
+bears the port's own name, on the buffer's other side. A netlist written
+from the database then names that old net as the port, so the port has two
+drivers and the new net none: ``final.v`` holds ``port_buffer_rec_ready
+(.A(port_net_rec_ready), .Y(rec_ready))``, and ``port_buffer_rec_valid
+(.A(rec_valid), .Y(port_net_rec_valid))`` makes a loop through
+``rec_valid``. That fits every item of equiv and structure above, the
+4 outputs and the loops of rtl, and its 15,254 differing registers, since
+``core_rst_n`` is among the nets with two drivers. No earlier whole run
+read a layout with these buffers (the release layouts predate them; the
+partial run ``engine_eco_signoff`` left equiv and structure out). The mend
+is to rename the old net before the port takes a net of its own; it is not
+made, since it changes the layout from placement on. The engine's hold
+(-249 ps at SS on ``u_frontend.pin_data`` into ``u_frontend.command``, with
+538 ps of clock slew at those registers) is read by the flow's own timer
+on the database as well, so it is not only the written netlist; its cause
+was not read.
+
+Top against the mended engine
+-----------------------------
+
+The top was built by make against the mended engine's views written from
+its route stage (``make VIEW_STAGE=10_route THREADS=3
+build/intra_top/final.odb``, run ``top_mends_build``), as the release top
+was, beside the engine's ECO; the top's ECO and final stage ran while the
+engine's ECO was still routing, so they read the route stage's views too.
+Its GDS was not streamed and no sign-off run of it was made in this
+session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mended RTL (``top_mends_build``)
+     - release (``release_top``, ``8446b22``)
+   * - synthesis
+     - 17,790 cells
+     - 17,278 cells
+   * - tree, setup at SS; hold at SS and FF
+     - -153.8 ps; +30.2 and +28.8 ps
+     - -152.8 ps; +34.8 and +29.6 ps
+   * - global route
+     - -485.8 ps (TNS -197.0 ns), hold +38.6 and +29.0 ps; worst from ``u_cmd_spine_slice_1.in_ready`` into ``u_cmd_slice_1.out_data`` across engine 1 (622 ps in one wire buffer over the engine)
+     - -178.6 ps, hold +33.6 and +29.8 ps
+   * - route stage, one round
+     - 23,285 markers
+     - 19,358 markers
+   * - ECO (before it -620.2 ps at SS, hold +30.4 SS, -1.5 FF)
+     - 731 slew buffers, 51 resized; setup passes 317 resized; 3 hold buffers; new route, 27,893 and 15,932 markers after its two rounds
+     - 553 slew buffers; 261 resized; 62 hold cells; 20,874 and 6,974 markers
+   * - final, functional: setup at SS, TT, FF; hold at SS, TT, FF
+     - -507.1, -280.6, -125.3 ps (TNS -176.8 ns at SS); +54.0, +35.1, +11.6 ps
+     - -559.0, -177.5, +16.3 ps; +57.4, +39.6, +16.2 ps
+
+The top's setup miss stays on the crossings between a spine slice and its
+strip slice over an engine, now on the command side's ready.

@@ -21,24 +21,28 @@ coverage and mutants meet their bars, and the throughput goals are met:
 a CTU of 4x4 blocks takes 13,288 cycles at the engine and 13,190 at the
 top, and luma blocks of 8x8 to 64x64 leave in N/LANES cycles.
 
-No layout of the mended RTL has been finished yet. The engine's newest
-layout is of the RTL before the mends, built by make from an empty folder
-at `7c8f7e1` through the ECO, final stage and GDS (run record of the
-engine's ECO by a new route): setup -1,952.8 ps and hold -34.1 ps at SS
-and -63.1 ps at FF extracted, and 1,722 router markers, nearly all at one
-spot west of the first luma store's top edge. signoff's checks on it
-(`--only`, SIGNOFF PARTIAL) pass ir at 0.35% on VDD and 0.41% on VSS,
-grid and placement, and find 86 LVS shorts and 105 DRC violations at that
-spot. The top was last built in the release pass (`8446b22`), and its
-LVS does not fit the machine's memory. No whole `signoff run` of either
-level has been made on the mended RTL. The engine's layout of the mended
-RTL was started by make at `44a6042` (run `engine_mends_build`): placed
-at -923.4 ps, global route without overflow at -1,558.5 ps, and 114,140
-router markers after the route stage's one round. Its ECO repaired slew
-and hold, routed globally again without overflow, and left 111,810,
-46,393 and 41,541 markers after detailed-route iterations 0 to 2, close to
-the earlier build's figures, when it was stopped for this landing (run
-`engine_mends_eco`). It has no final stage, GDS or sign-off run yet.
+The mended engine is laid out by make from an empty folder (runs
+`engine_mends_build` at `44a6042` to the route stage, then
+`engine_mends_final` at `6cc01ad` from the route stage's saved database,
+with the same flow scripts): placed at -923.4 ps, global route without
+overflow, 899 router markers after the ECO's iteration 12, GDS with 0
+errors. Extracted and functional, setup is -1,844.3 ps at SS and hold
+-248.9 ps at SS and -289.9 ps at FF. A whole `signoff run` of it
+(`engine_mends_signoff`, `--record`) ends in **SIGNOFF FAIL**: 18 checks
+pass, ir among them (0.33% on VDD, 0.40% on VSS); equiv and structure
+fail; size, rtl, routing, drc (43 violations), lvs (56 shorts), slack,
+clocks and electrical are open on their rows. The equiv and structure
+failures come from a fault of the flow found by that run: the placement
+stage's port buffers leave each port's old net under the port's own name,
+so a netlist written from the database gives the port two drivers (run
+record of the revision A mends, "Sign-off of the mended engine"). It is
+not mended yet.
+
+The top was built by make against the mended engine's route-stage views
+(`top_mends_build`, at `6cc01ad`) to its final stage: -507.1 ps at SS and
+hold +54.0 ps at SS and +11.6 ps at FF, 15,932 router markers. Its GDS and
+a sign-off run of it were not made. No whole `signoff run` of the top has
+ended on any layout; its LVS outgrows the machine's memory.
 
 How the flow reached its present form (grid, routing layers, ECO) is told
 in the run records under runs/, listed in runs/README.rst.
@@ -52,26 +56,28 @@ or on the engine's views are estimates. The runs are recorded under runs/,
 where each name below has its row. Unless a row names a later run, the layout figures come from the release
 pass (`release_engine` from `ddbdb86`, `release_top` from `8446b22`), built
 by make from an empty folder with the committed scripts (run record of the
-release pass). Every layout figure is of the RTL before the mends. The
+release pass). Bold figures are of the mended layouts (`engine_mends_final`,
+`engine_mends_signoff`, `top_mends_build`); the others are of the RTL
+before the mends. The
 function figures, from `ctu_cycles` to the bench time, are of the mended
 RTL at `44a6042` (run record of the revision A mends), where runs named
 `mends_*` are recorded.
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL (`44a6042`): -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route** | `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route | `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2 | `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
-| top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin) | `release_top` | `8446b22` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL: -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route, -1,844.3 ps (TNS -7,604.8 ns) on the final layout, which signoff reads as -1.844 ns** | `engine_mends_final`, `engine_mends_signoff`, `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
+| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. **The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route, -248.9 ps at SS and -289.9 ps at FF on the final layout** (worst into `u_frontend.command`, whose clock pins see 538 ps of slew; cause not read) | `engine_mends_final`, `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
+| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2. **Built against the route-stage views: -485.8 ps after global route, -507.1 ps (TNS -176.8 ns) on the final layout**, across engine 1 from `u_cmd_spine_slice_1.in_ready` | `top_mends_build`, `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
+| top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin); **the mended RTL: +54.0 and +11.6 ps on the final layout** | `release_top`, `top_mends_build` | `8446b22`, `6cc01ad` |
 | global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); the mended RTL: 114,140 after the route stage's one round and 41,541 after the ECO's iteration 2 (stopped there) | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
-| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); **the mended RTL: 114,140 after the route stage's one round, 111,810 after the ECO's iteration 0 and 899 after its iteration 12 (3 h 10 min at 12 threads); signoff's lvs traces 56 shorts and its drc finds 43 violations, all west of the first luma store; the mended top 15,932 after the ECO's two rounds** | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
+| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each; **the mended engine 208 cells, 0 errors** (the mended top's GDS not streamed) | `release_engine`, `release_top`, `engine_mends_final` | `ddbdb86`, `8446b22`, `6cc01ad` |
 | engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes); the mended RTL 167,833 after synthesis, 164,890 by signoff's count | `release_engine`, `ci_40f0c7b`, `mends_size` | `ddbdb86`, `40f0c7b`, `0fa8832` |
 | top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790, which signoff's size check passes at 17,780 against 21,000 (the engine's cells not counted) | `release_top`, `mends_size` | `8446b22`, `44a6042` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers); the mended RTL 50.99% placed | `release_engine`, `ci_f58930e` | `ddbdb86`, `f58930e` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
-| static drop, engine | at most 0.5% of 0.7 V | **0.34% on VDD (2.39 mV) and 0.37% on VSS (2.62 mV) on the route stage's layout built by make with the flow's grid** (make's final stage and GDS on the route stage's database, no ECO; signoff's ir PASS). **Built by make through the ECO: 0.35% on VDD (2.44 mV) and 0.41% on VSS (2.88 mV), ir PASS** (`engine_eco_signoff`, `7c8f7e1`). On a routed probe of the same grid before: 0.3369% and 0.3683%. Earlier: 1.1337% with the release grid; 1.4406% / 2.2247% with 0.504 um straps; 0.2594% with 1.8 um straps everywhere (overflows global route); 0.5494% / 0.5310% with the flow's grid less its part at the neighbor banks | `engine_flowgrid_rs_signoff`, `vd_ir`, `release_engine_signoff`, `head_rebuild_ir`, `rails_ir`, `vc_ir` | `8e334cc`, `fd57940`, `4e5ee0e` configuration, `1f15536`, `b1875ff`, `14cd1ad` |
+| static drop, engine | at most 0.5% of 0.7 V | **0.34% on VDD (2.39 mV) and 0.37% on VSS (2.62 mV) on the route stage's layout built by make with the flow's grid** (make's final stage and GDS on the route stage's database, no ECO; signoff's ir PASS). Built by make through the ECO: 0.35% on VDD (2.44 mV) and 0.41% on VSS (2.88 mV), ir PASS (`engine_eco_signoff`, `7c8f7e1`). **The mended engine: 0.334% on VDD (2.34 mV) and 0.403% on VSS (2.82 mV), ir PASS in its whole run** (`engine_mends_signoff`, `6cc01ad`). On a routed probe of the same grid before: 0.3369% and 0.3683%. Earlier: 1.1337% with the release grid; 1.4406% / 2.2247% with 0.504 um straps; 0.2594% with 1.8 um straps everywhere (overflows global route); 0.5494% / 0.5310% with the flow's grid less its part at the neighbor banks | `engine_flowgrid_rs_signoff`, `vd_ir`, `release_engine_signoff`, `head_rebuild_ir`, `rails_ir`, `vc_ir` | `8e334cc`, `fd57940`, `4e5ee0e` configuration, `1f15536`, `b1875ff`, `14cd1ad` |
 | static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2`, `intra_top_ir3` | `10354c8` configuration, `8446b22` layout |
 | channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `mends_function_engine`, `mends_function_top` | `44a6042` |
@@ -82,8 +88,8 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 106 change no functional output, run record of the engine's mutants) | as above | |
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 19 of 20, with the same survivors as in the run record of the top's mutants | as above | |
 | bench time, both levels | under 40 s | 45.8 s (engine 16.5 s, top 29.3 s) at a load of about 18 processes on 15 cores, beside the engine's layout build; 37.8 s on a quiet machine before the mends | `mends_function_engine`, `mends_function_top`, `bench_time` | `44a6042`, `a639bda` |
-| whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `release_engine_signoff` | `4e5ee0e` configuration, `ddbdb86` layout |
-| whole `signoff run`, top | SIGNOFF PASS | not ended in two whole runs. Second run (`-j 8`, `--record`): 20 passed (lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, rtl, macros, coverage, bench, gatesim, exceptions, constrained, power, sdc, mutants); electrical, slack, clocks, routing and drc open with their rows; ir failed (6.92%, now a 'tool:' row); LVS began at 2 h 17 min with 44 GB in signoff's process, grew by about 3 GB a minute to 46 GB resident and 70 GB in swap, and was stopped before memory ran out; levels, goals and record did not run. The first run (21 passed, ir among them while the engines counted with Liberty's power alone) was stopped by the kernel as LVS began. LVS alone on an idle machine (`release_top_lvs2`, 4 threads): 2 h 24 min, up to 48.8 GB resident and 46 GB in swap and still growing, stopped at this landing. | `release_top_signoff2`, `release_top_signoff`, `release_top_lvs`, `release_top_lvs2` | `10354c8` and `4e5ee0e` configurations, `8446b22` layout |
+| whole `signoff run`, engine | SIGNOFF PASS | **The mended engine: SIGNOFF FAIL in 1 h 31 min (`-j 12`, `--record`): 18 passed; equiv and structure failed (port buffers' old nets under the ports' names); size, rtl, routing, drc, lvs, slack, clocks and electrical open with their rows; record wrote `runs/signoff.csv`** (`engine_mends_signoff`, `6cc01ad`). The release layout: SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `release_engine_signoff` | `4e5ee0e` configuration, `ddbdb86` layout |
+| whole `signoff run`, top | SIGNOFF PASS | not ended in two whole runs; none made on the mended top. Second run (`-j 8`, `--record`): 20 passed (lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, rtl, macros, coverage, bench, gatesim, exceptions, constrained, power, sdc, mutants); electrical, slack, clocks, routing and drc open with their rows; ir failed (6.92%, now a 'tool:' row); LVS began at 2 h 17 min with 44 GB in signoff's process, grew by about 3 GB a minute to 46 GB resident and 70 GB in swap, and was stopped before memory ran out; levels, goals and record did not run. The first run (21 passed, ir among them while the engines counted with Liberty's power alone) was stopped by the kernel as LVS began. LVS alone on an idle machine (`release_top_lvs2`, 4 threads): 2 h 24 min, up to 48.8 GB resident and 46 GB in swap and still growing, stopped at this landing. | `release_top_signoff2`, `release_top_signoff`, `release_top_lvs`, `release_top_lvs2` | `10354c8` and `4e5ee0e` configurations, `8446b22` layout |
 | project checks | pass | on the release layouts (`make own-checks` targets one by one): SLVT, floorplan (engine 54.05%, channels 9.72 um), reset X, the clock checks of both levels at SS, TT and FF, and the scan shift of both (8 engine chains, 16,196 flops; 36 chains at the top, 68,722 flops) pass. Flat timing: crossing setup -152.8 ps at SS (out of engine 2 into `u_rec_slice_2.out_valid`) and hold 27.2 ps at FF against 30 ps, both listed; hold 64.5 ps at SS and setup +352.7 ps at FF pass. The top's static drop stand-in (`check-ir-intra_top`, added since) passes at 1.966% on the voltage files of `release_top_signoff2` | `release_checks`, `release_top_signoff2` | `4e5ee0e`, `0ca30df` |
 
 ## RTL freeze
@@ -131,8 +137,19 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- The layout of the mended RTL at both levels, and the whole `signoff run`
-  of both on it. Every layout figure here is of the RTL before the mends.
+- The port buffers' net names: the placement stage moves each buffered
+  port to a new net and leaves the old net under the port's name, so the
+  netlist written from the database gives 11 ports two drivers and makes
+  signoff's equiv and structure fail on the mended engine (and its rtl check
+  count 15,254 differing registers). The mend, renaming the old net, is not
+  made: it changes the layout from placement on (run record of the revision
+  A mends).
+- The mended engine's hold: -248.9 ps at SS and -289.9 ps at FF on the
+  final layout, into `u_frontend.command` with 538 ps of clock slew at
+  those registers; cause not read.
+- The mended top: built to its final stage against the engine's
+  route-stage views, but no GDS and no sign-off run; no whole `signoff
+  run` of the top has ended on any layout.
 - The top's hand-off views: `make top` streams its GDS, but no make target
   writes its LEF, Liberty, netlist, SPEF or SDC yet.
 - Weaknesses found with the mends (run record of the revision A mends):
@@ -141,7 +158,9 @@ Open (each stands in signoff/pending with its figure, or below):
   its bank; the luma modes whose PDPC projects onto the left side run with
   further passes that were not counted against the specification.
 
-- Engine timing: -1,039.9 ps placed and -1,387.4 ps routed. The worst
+- Engine timing: the mended engine places at -923.4 ps and reads
+  -1,844.3 ps on its final layout (-1,039.9 ps placed and -1,387.4 ps
+  routed at the release). The worst
   paths are the fetch's assembly stage, the array's first loop stage of 30
   to 40 cells, the CCLM weighting and reconstruction's depth slots, and the
   8-cycle loop leaves no stage to add. Three attempts are recorded (run
@@ -322,7 +341,9 @@ and 71 minutes on 3 threads beside the engine's layout build at 12 threads
 (run `ci_f58930e`, CI PASS in 4,241 s in a
 clean checkout of `f58930e`, the mended RTL, placed at -923.40 ps). Later
 commits change records, pending rows and this README, which CI does not
-run. A step
+run, and make the engine's views follow `VIEW_STAGE` by a stamp
+(`6b13759`), which CI's steps do not use; `make -n ci` parses in a clean
+checkout of the head, and no whole CI run was made of it. A step
 that fails fails the run, except misses listed in signoff/pending, which
 signoff and the project checks report as open.
 
