@@ -31,6 +31,11 @@ foreach region [$block getRegions] {
 if {$port_buffers eq "logic"} {
   # The pin moves to a net of its own, driven by the buffer at an output and
   # driving it at an input, so that nothing else shares the port's net.
+  # The written netlist joins a port to the net of the port's name, so the
+  # port's new net takes that name and the net the logic keeps is renamed
+  # first. Left with the port's name, the logic's net was written as the
+  # port itself: each buffered port then had two drivers or none, and the
+  # buffer hung between the port and a dangling wire.
   set port_buffer_cell [[ord::get_db] findMaster $port_buffer_master]
   set clock_ports [lmap source [concat {*}[lmap clock [all_clocks] {get_property $clock sources}]] {get_full_name $source}]
   set buffered 0
@@ -45,7 +50,8 @@ if {$port_buffers eq "logic"} {
     set box [[lindex [$port getBPins] 0] getBBox]
     set name [string map {[ _ ] _} [$port getName]]
     set buffer [odb::dbInst_create $block $port_buffer_cell port_buffer_$name]
-    set own [odb::dbNet_create $block port_net_$name]
+    $net rename port_net_$name
+    set own [odb::dbNet_create $block [$port getName]]
     $port connect $own
     if {[$port getIoType] eq "OUTPUT"} {
       [$buffer findITerm A] connect $net
@@ -61,6 +67,14 @@ if {$port_buffers eq "logic"} {
   }
   global_connect
   puts "Port buffers: $buffered"
+  # No net but the port's own may carry a port's name, or the netlist
+  # written from the database joins that net to the port.
+  foreach port [$block getBTerms] {
+    set named [$block findNet [$port getName]]
+    if {$named ne "NULL" && $named ne [$port getNet]} {
+      utl::error FLW 58 "net [$named getName] carries the name of port [$port getName] but is not on it"
+    }
+  }
 } elseif {$port_buffers} {
   buffer_ports -inputs -outputs
 }
