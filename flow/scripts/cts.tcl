@@ -189,10 +189,31 @@ set port_flops [port_registers]
 # release engine had 43.8 ps after the block's mean at SS, so that
 # cmd_ready's register ended 61.2 ps after it (run release_engine_signoff).
 # A port register more than 25 ps from the mean at the slow corner therefore
-# moves to the clock net of the nearest port register within 10 ps of it,
-# if that register lies within 30 um. A longer stub adds its own delay:
-# one pin register moved 91 um ended 68.6 ps from the mean after routing,
-# past the bar (run engine_signoff_outline).
+# moves to the clock net of the nearest port register within 10 ps of it
+# that is clocked through the same clock gate (or straight from the same
+# port), if that register lies within 30 um. A longer stub adds its own
+# delay: one pin register moved 91 um ended 68.6 ps from the mean after
+# routing, past the bar (run engine_signoff_outline). Without the gate
+# rule the above line's read registers left their gate for the engine's
+# common clock, and a reset copy on the free-running clock went under the
+# engine's gate: signoff's equiv found 42 registers whose next state
+# differs from the synthesised netlist (run engine_pbfix_probe).
+proc clock_gate_of {inst} {
+  # The first cell above the register's clock pin that is not a buffer or
+  # an inverter (the gate), or the clock port when there is none.
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "port [$net getName]"
+    }
+    set source [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+      return "cell [$source getName]"
+    }
+    set net [[$source findITerm A] getNet]
+  }
+}
 set balance_reach 30
 set slow [lindex $corners 0]
 set arrival [dict create]
@@ -209,10 +230,12 @@ if {[dict size $arrival]} {
   dict for {flop time} $arrival {
     if {abs($time - $mean) <= 25} continue
     set inst [sta::sta_to_db_inst $flop]
+    set gate [clock_gate_of $inst]
     lassign [centre_of $inst] x y
     set best ""
     set best_distance Inf
     foreach other $centred {
+      if {[clock_gate_of [sta::sta_to_db_inst $other]] ne $gate} continue
       lassign [centre_of [sta::sta_to_db_inst $other]] other_x other_y
       set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
       if {$distance < $best_distance} {
@@ -221,13 +244,16 @@ if {[dict size $arrival]} {
       }
     }
     if {$best eq "" || $best_distance > $balance_reach * $units} {
-      puts [format "Port register %s at %.1f ps left in place: no centred register within %d um" [$inst getName] $time $balance_reach]
+      puts [format "Port register %s at %.1f ps left in place: no centred register under its gate within %d um" [$inst getName] $time $balance_reach]
       continue
     }
     set pin [$inst findITerm CLK]
     set net [[[sta::sta_to_db_inst $best] findITerm CLK] getNet]
     $pin disconnect
     $pin connect $net
+    if {[clock_gate_of $inst] ne $gate} {
+      utl::error FLW 59 "port register [$inst getName] moved from under $gate to under [clock_gate_of $inst]"
+    }
     puts [format "Port register %s moved from %.1f ps to the clock net %s, %.1f um away" [$inst getName] $time [$net getName] [expr {$best_distance / $units}]]
   }
   estimate_parasitics -placement
