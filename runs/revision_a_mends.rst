@@ -336,3 +336,83 @@ session.
 
 The top's setup miss stays on the crossings between a spine slice and its
 strip slice over an engine, now on the command side's ready.
+
+Port nets and port-register gates
+---------------------------------
+
+Two faults of the flow stood behind the whole run's equiv and structure
+failures. Both are mended, and the engine is being laid out again.
+
+**Port buffers' net names** (placement stage, ``a36d203``). Each buffered
+port now moves to a net that bears the port's name, and the net that the
+logic keeps is renamed ``port_net_NAME`` first. The stage stops (FLW-58)
+if any other net carries a port's name. On the engine's scan-stitched
+database the check fails on the old code (``net above_grant carries the
+name of port above_grant but is not on it``) and passes on the new, with
+131 port buffers either way; the netlist written after the new code holds
+``port_buffer_rec_ready (.A(rec_ready), .Y(port_net_rec_ready))``. The
+placed engine is unchanged by the mend: -923.40 ps, TNS -5,028 ns, as
+before.
+
+**Port-register balance across clock gates** (clock-tree stage,
+``e1c00ec``). A ``signoff run --only equiv,structure`` on the global-route
+database of ``a36d203`` (run ``engine_pbfix_probe``, ``-D build=`` a
+scratch folder whose ``final.odb`` is that database) passed structure
+(6 of 6; 3 of 6 in the whole run) and still failed equiv::
+
+    FAIL  equiv        5 of 6 items passed, 160 s
+            fail registers: 42 of 16766 registers' next states differ from the synthesised netlist: g_port_copy[0].reset_copy, u_above.rdata_q[100], u_above.rdata_q[101], u_above.rdata_q[102], u_above.rdata_q[103] and 37 more
+
+The balance after the tree moved a port register more than 25 ps from
+the port registers' mean to the clock net of the nearest centred port
+register, whatever gate that register was under. 41 of the above line's
+read registers, clocked through their own gate
+(``u_above.u_rdata_gate``), were moved to leaves of the engine's common
+clock, so they load on every cycle; the reset copy of engine 0's port,
+on the free-running clock, went under the engine's gate. The balance now
+moves a register only to a register under the same gate (or straight from
+the same clock port), and the stage stops (FLW-59) if a moved register's
+gate changed. On the old clock-tree database the guard fires for
+``u_above.rdata_q[100]`` (moved from under ``u_above.u_rdata_gate.u_icg``
+to under ``u_engine_gate.u_icg``). The new tree moves 2 port registers
+(``u_frontend.pin_data[26]`` and ``[28]``, within the engine's gate) and
+leaves 136 in place; the old one moved 44 and left 94. The tree's timing
+is unchanged: -1,116.9 ps at SS, hold +11.2 and +9.8 ps. The same
+``--only equiv,structure`` on the new tree's database (run
+``engine_pbfix_probe2``)::
+
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  equiv        6 of 6 items passed, 84 s
+            note: compared only with scan_en = 0
+
+The top places its port buffers with the tool's own command and moved no
+port register in its tree, so neither fault is in the top's layout.
+
+The engine's hold after the ECO
+-------------------------------
+
+The engine's hold miss after the ECO (-289.9 ps at FF, into
+``u_frontend.command``) is on the capture clock: the leaf net
+``clknet_2_0_0_u_frontend.command_clk`` drives 14 registers about 45 um
+from its buffer and delivers 543 ps of slew and 181 ps of wire delay to
+``u_frontend.command[46]``. The ECO removes every signal wire, the clock's
+too, and routes the block again; this net was 73.4 um after the route
+stage (M2 7.5, M3 15.7 um) and 280.9 um after the ECO (M2 58.4, M3
+89.2 um), outside its M4 to M6 layers, near the crowded spot west of the
+first luma store (``report_wire_length`` on both databases of
+``engine_mends_final``). The repair is timed on the route stage's wires:
+hold was -6.1 ps at SS and -29.8 ps at FF there, after extraction. Of the
+1,000 clock nets compared, 509 kept their length within 0.5 um and a
+few grew by tens of microns (``clknet_1_1_0_engine_clk_regs`` 39.9 to
+128.8 um).
+
+**Attempt: keep the clock nets' wires through the ECO's new route.** On
+the top's route-stage database (run ``top_keepclk_probe``, 3 threads, not
+landed): the ECO with the wires of the 382 unchanged clock nets kept and
+every other signal wire removed ran its global route without trouble, but
+its first detailed-route round read 64,193 violations at 90% of the
+round against 24,464 at 90% with every wire removed (27,893 at the
+round's end, ``top_mends_build``), and was stopped. The kept wires have no router patches after the ECO's extraction
+and the global route guides those nets again, so the router fights its
+own old wires. The change was not committed. A repair after the ECO's
+route, timed on its extraction, is the next step.

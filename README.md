@@ -21,7 +21,7 @@ coverage and mutants meet their bars, and the throughput goals are met:
 a CTU of 4x4 blocks takes 13,288 cycles at the engine and 13,190 at the
 top, and luma blocks of 8x8 to 64x64 leave in N/LANES cycles.
 
-The mended engine is laid out by make from an empty folder (runs
+The mended engine was laid out by make from an empty folder (runs
 `engine_mends_build` at `44a6042` to the route stage, then
 `engine_mends_final` at `6cc01ad` from the route stage's saved database,
 with the same flow scripts): placed at -923.4 ps, global route without
@@ -31,18 +31,28 @@ errors. Extracted and functional, setup is -1,844.3 ps at SS and hold
 (`engine_mends_signoff`, `--record`) ends in **SIGNOFF FAIL**: 18 checks
 pass, ir among them (0.33% on VDD, 0.40% on VSS); equiv and structure
 fail; size, rtl, routing, drc (43 violations), lvs (56 shorts), slack,
-clocks and electrical are open on their rows. The equiv and structure
-failures come from a fault of the flow found by that run: the placement
-stage's port buffers leave each port's old net under the port's own name,
-so a netlist written from the database gives the port two drivers (run
-record of the revision A mends, "Sign-off of the mended engine"). It is
-not mended yet.
+clocks and electrical are open on their rows.
+
+Two faults of the flow caused the equiv and structure failures, and both
+are now mended (run record of the revision A mends, "Port nets and
+port-register gates"): the placement stage's port buffers left each
+port's old net under the port's name (`a36d203`), and the clock-tree
+stage's port-register balance moved 42 registers across clock gates
+(`e1c00ec`). With both mends, `signoff run --only equiv,structure` passes
+on the engine's clock-tree database (run `engine_pbfix_probe2`). The
+engine is being laid out again from placement with them (run
+`engine_pbfix_build`); that layout has not reached its ECO, so the
+figures above are still of the layout before these mends, and no whole
+sign-off run has been made of a layout with them. The engine's hold miss
+after the ECO comes from the ECO's new route of the clock nets (run
+record, "The engine's hold after the ECO"); it is not mended.
 
 The top was built by make against the mended engine's route-stage views
 (`top_mends_build`, at `6cc01ad`) to its final stage: -507.1 ps at SS and
-hold +54.0 ps at SS and +11.6 ps at FF, 15,932 router markers. Its GDS and
-a sign-off run of it were not made. No whole `signoff run` of the top has
-ended on any layout; its LVS outgrows the machine's memory.
+hold +54.0 ps at SS and +11.6 ps at FF, 15,932 router markers. Its GDS
+was streamed with the Makefile's command (235 cells, 0 errors). No whole
+`signoff run` of the top has ended on any layout; its LVS outgrows the
+machine's memory.
 
 How the flow reached its present form (grid, routing layers, ECO) is told
 in the run records under runs/, listed in runs/README.rst.
@@ -137,16 +147,19 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- The port buffers' net names: the placement stage moves each buffered
-  port to a new net and leaves the old net under the port's name, so the
-  netlist written from the database gives 11 ports two drivers and makes
-  signoff's equiv and structure fail on the mended engine (and its rtl check
-  count 15,254 differing registers). The mend, renaming the old net, is not
-  made: it changes the layout from placement on (run record of the revision
-  A mends).
+- The engine's layout with the flow's port-net and port-register-gate
+  mends (`a36d203`, `e1c00ec`): the build from placement (run
+  `engine_pbfix_build`) has not reached its ECO, and no whole sign-off run
+  of it has been made. equiv and structure pass on its clock-tree
+  database (run `engine_pbfix_probe2`); the whole run on the layout before
+  the mends failed them.
 - The mended engine's hold: -248.9 ps at SS and -289.9 ps at FF on the
-  final layout, into `u_frontend.command` with 538 ps of clock slew at
-  those registers; cause not read.
+  final layout, into `u_frontend.command`. The ECO routes the clock nets
+  again, and that leaf net grew from 73 to 281 um through the crowded
+  spot west of the first luma store, while the ECO's hold repair was timed
+  on the route stage's wires. Keeping the clock wires through the ECO's
+  new route was tried at the top and tripled the router's violations
+  (run `top_keepclk_probe`); a repair after the ECO's route is next.
 - The mended top: built to its final stage against the engine's
   route-stage views, but no GDS and no sign-off run; no whole `signoff
   run` of the top has ended on any layout.
