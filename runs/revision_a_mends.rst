@@ -388,6 +388,39 @@ is unchanged: -1,116.9 ps at SS, hold +11.2 and +9.8 ps. The same
 The top places its port buffers with the tool's own command and moved no
 port register in its tree, so neither fault is in the top's layout.
 
+**Layout with both mends** (run ``engine_pbfix_build``: ``make
+THREADS=12 build/intra_engine/10_route.odb``, placement at ``a36d203``,
+the tree and what follows at ``e1c00ec``, from the saved scan-stitched
+database of ``engine_mends_build``, whose earlier stages the mends do not
+touch). It was taken to the route stage only; its ECO (about 3 h 50 min
+with the detailed route) did not fit in the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - with the mends (``engine_pbfix_build``)
+     - before them (``engine_mends_build``)
+   * - placed setup at SS
+     - -923.40 ps (TNS -5,028 ns)
+     - -923.4 ps (TNS -5,028 ns)
+   * - tree, setup at SS; hold at SS and FF
+     - -1,116.9 ps; +11.2 and +9.8 ps (11,166 hold buffers)
+     - -1,116.9 ps; +11.2 and +9.8 ps (11,268 hold buffers)
+   * - global route
+     - no overflow (8 min 24 s); 5,476 + 68 hold buffers; -1,349.0 ps (TNS -6,916.8 ns), hold +16.0 and +9.6 ps
+     - no overflow (12 min 26 s); 7,495 + 108 hold buffers; -1,558.5 ps (TNS -7,114.9 ns), hold +13.4 and +9.0 ps
+   * - route stage, one round
+     - 107,354 markers, 27 min 45 s, peak 47.7 GB
+     - 114,140 markers, 31 min 55 s, peak 47.7 GB
+
+The markers of the route stage's round (53,085 boxes of the report, each
+drawn as a 1 um square by ``scripts/layout_picture.py --markers``) lie
+where the earlier builds had theirs:
+
+.. image:: engine_pbfix_route.png
+   :alt: the engine with both mends after the route stage's round, 53,085 marker boxes in red
+
 The engine's hold after the ECO
 -------------------------------
 
@@ -414,5 +447,18 @@ its first detailed-route round read 64,193 violations at 90% of the
 round against 24,464 at 90% with every wire removed (27,893 at the
 round's end, ``top_mends_build``), and was stopped. The kept wires have no router patches after the ECO's extraction
 and the global route guides those nets again, so the router fights its
-own old wires. The change was not committed. A repair after the ECO's
-route, timed on its extraction, is the next step.
+own old wires. The change was not committed.
+
+**Attempt: repair hold after the ECO's route.** On ``engine_mends_final``'s
+ECO database before fillers (``11_eco_routed.odb``, with the router's
+patches), timed on the ECO's own SPEF at SS and FF with no new extraction
+(run ``engine_hold_after_eco_probe``, 4 threads, an uncommitted script):
+hold -289.88 ps on 2,524 endpoints (TNS -304.0 ns). ``repair_timing
+-hold`` added about 7,870 cells (206,376 to 214,244, area +3.4%) and
+stopped at -253.5 ps (TNS -112.0 ns, worst
+``u_reconstruct.u_downsample.left_samples_q[26]``) with RSZ-0066, unable to
+repair all within the setup it may take. It was stopped before its
+incremental route. A repair after the route does not reach 0 with clock
+leaves that late, so the clock nets' route itself has to hold: the crowded
+spot west of the first luma store, which the clock nets cross, is the
+cause to remove.

@@ -159,7 +159,10 @@ Open (each stands in signoff/pending with its figure, or below):
   spot west of the first luma store, while the ECO's hold repair was timed
   on the route stage's wires. Keeping the clock wires through the ECO's
   new route was tried at the top and tripled the router's violations
-  (run `top_keepclk_probe`); a repair after the ECO's route is next.
+  (run `top_keepclk_probe`); a hold repair after the ECO's route stopped
+  at -253.5 ps with about 7,870 cells added (run
+  `engine_hold_after_eco_probe`). The crowded spot that the clock nets
+  cross is the cause left to remove.
 - The mended top: built to its final stage against the engine's
   route-stage views, but no GDS and no sign-off run; no whole `signoff
   run` of the top has ended on any layout.
