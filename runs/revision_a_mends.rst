@@ -462,3 +462,39 @@ incremental route. A repair after the route does not reach 0 with clock
 leaves that late, so the clock nets' route itself has to hold: the crowded
 spot west of the first luma store, which the clock nets cross, is the
 cause to remove.
+
+Sign-off of the mended top
+--------------------------
+
+The mended top's GDS was streamed with the Makefile's command
+(``scripts/stream_gds.py`` on ``top_mends_build``'s final DEF, with the
+mended engine's GDS of ``engine_mends_final``): 235 cells, 0 errors. A
+``signoff run -j 8 --only`` every check but lvs and ir on it (run
+``top_mends_signoff``, 1 h 33 min, against the engine's final views of
+``engine_mends_final``) ends in **SIGNOFF FAIL**: 21 passed (lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, power, corners, parasitics, sdc,
+constrained, exceptions, goals); levels failed, since the engine's own
+report says FAIL; routing, drc, slack, clocks and electrical open on
+their rows; lvs was left out (it outgrows the machine's memory at the top)
+and ir ran alone (run ``top_ir_mends``). Excerpts::
+
+    OPEN  slack        38 of 42 items passed, 205 s
+            fail setup/func/SS: -0.50708 ns (at least 0), u_rec_spine_slice_0.out_data[43]$_DFFE_PP_/QN to u_rec_slice_0.out_data[43]$_DFFE_PP_/D; 1281 of 9810 endpoints miss, by 178.5 ns in all
+            fail output_setup/func/SS: -0.000951 ns (at least 0), u_rec_slice_1.out_data[94]$_DFFE_PP_/QN to scan_out[34]; 1 of 470 endpoints miss
+    OPEN  electrical   7 of 13 items passed, 205 s
+            fail slew/func/SS: 597 pins over; worst wire3222/A 1.656 ns (at most 0.32), wire2655/A 1.578 ns (at most 0.32)
+    OPEN  clocks       14 of 16 items passed, 1205 s
+            fail slew/func/TT: 101.78 ps (at most 60), u_config_crossing.command_error[2]$_SDFF_PN0_/CLK; 11 of 3956 pins over
+    OPEN  routing      4 of 39 items passed, 1558 s   (15,833 violations, 4,467 shorts)
+    OPEN  drc          3 of 21 items passed, 5539 s   (121,135 judged: M5.AUX.3 86,366, M5.W.3 24,052, M5.S.1 5,320, M4.W.3 3,713 and more)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail intra_engine: build/signoff/intra_engine/report.json says FAIL
+    SIGNOFF FAIL intra_top (not signed off): 21 passed; failed: levels; open: routing, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults; not run: ir, lvs, record
+
+Hold is met at every corner (+54.0 ps SS, +35.1 ps TT, +11.6 ps FF). The
+drc figure is three times the release top's in judged violations and of
+another kind: two M5 rules (bends and widths) make up 110,418, spread over
+the die with the most east of x 280 um and about a seventh at the west
+edge beside the command ports. Their cause was not read.
+

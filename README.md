@@ -50,9 +50,14 @@ record, "The engine's hold after the ECO"); it is not mended.
 The top was built by make against the mended engine's route-stage views
 (`top_mends_build`, at `6cc01ad`) to its final stage: -507.1 ps at SS and
 hold +54.0 ps at SS and +11.6 ps at FF, 15,932 router markers. Its GDS
-was streamed with the Makefile's command (235 cells, 0 errors). No whole
-`signoff run` of the top has ended on any layout; its LVS outgrows the
-machine's memory.
+was streamed with the Makefile's command (235 cells, 0 errors). A
+`signoff run` of every check but lvs and ir on it (`top_mends_signoff`)
+ends in **SIGNOFF FAIL**: 21 checks pass; levels fails, since the
+engine's report is FAIL; routing, drc (121,135 judged violations, most of
+two M5 rules), slack (-507.1 ps), clocks and electrical are open on their
+rows. ir, run alone, stays on its 'tool:' row (`top_ir_mends`), with the
+project's stand-in passing at 1.77%. No whole `signoff run` of the top
+has ended on any layout; its LVS outgrows the machine's memory.
 
 How the flow reached its present form (grid, routing layers, ECO) is told
 in the run records under runs/, listed in runs/README.rst.
@@ -81,7 +86,7 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin); **the mended RTL: +54.0 and +11.6 ps on the final layout** | `release_top`, `top_mends_build` | `8446b22`, `6cc01ad` |
 | global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
 | detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); **the mended RTL: 114,140 after the route stage's one round, 111,810 after the ECO's iteration 0 and 899 after its iteration 12 (3 h 10 min at 12 threads); signoff's lvs traces 56 shorts and its drc finds 43 violations, all west of the first luma store; the mended top 15,932 after the ECO's two rounds** | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
-| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each; **the mended engine 208 cells, 0 errors** (the mended top's GDS not streamed) | `release_engine`, `release_top`, `engine_mends_final` | `ddbdb86`, `8446b22`, `6cc01ad` |
+| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each; **the mended engine 208 cells, 0 errors** (the mended top 235 cells, 0 errors, run `top_mends_signoff`) | `release_engine`, `release_top`, `engine_mends_final` | `ddbdb86`, `8446b22`, `6cc01ad` |
 | engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes); the mended RTL 167,833 after synthesis, 164,890 by signoff's count | `release_engine`, `ci_40f0c7b`, `mends_size` | `ddbdb86`, `40f0c7b`, `0fa8832` |
 | top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790, which signoff's size check passes at 17,780 against 21,000 (the engine's cells not counted) | `release_top`, `mends_size` | `8446b22`, `44a6042` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
@@ -164,8 +169,11 @@ Open (each stands in signoff/pending with its figure, or below):
   `engine_hold_after_eco_probe`). The crowded spot that the clock nets
   cross is the cause left to remove.
 - The mended top: built to its final stage against the engine's
-  route-stage views, but no GDS and no sign-off run; no whole `signoff
-  run` of the top has ended on any layout.
+  route-stage views, GDS streamed, and signed off in part
+  (`top_mends_signoff`, every check but lvs and ir): drc reads 121,135
+  judged violations, most of two M5 rules, whose cause was not read. It
+  has to be built again against the engine with the flow's mends. No
+  whole `signoff run` of the top has ended on any layout.
 - The top's hand-off views: `make top` streams its GDS, but no make target
   writes its LEF, Liberty, netlist, SPEF or SDC yet.
 - Weaknesses found with the mends (run record of the revision A mends):
