@@ -370,10 +370,10 @@ Top ports
 
 Engine e (0 to 3) processes CTU rows e, e + 4, e + 8 and so on. Each command and
 reconstruction interface of the top is the engine's interface with the suffix
-{e}, through two-entry register slices (one on each command stream and on
-the reconstruction streams of engines 2 and 3, two in series on those of
-engines 0 and 1), so the engine's streams reach the top's ports with added
-latency and unchanged order and content.
+{e}, through two-entry register slices (two in series on each command
+stream and on the reconstruction streams of engines 0 and 1, one on those
+of engines 2 and 3), so the engine's streams reach the top's ports with
+added latency and unchanged order and content.
 
 .. list-table::
    :header-rows: 1
