@@ -494,7 +494,8 @@ and ir ran alone (run ``top_ir_mends``). Excerpts::
 
 Hold is met at every corner (+54.0 ps SS, +35.1 ps TT, +11.6 ps FF). The
 drc figure is three times the release top's in judged violations and of
-another kind: two M5 rules (bends and widths) make up 110,418, spread over
-the die with the most east of x 280 um and about a seventh at the west
-edge beside the command ports. Their cause was not read.
+another kind: two M5 rules (bends and widths) make up 110,418, lie mostly in
+the spine between the two engine columns (x 300 to 400 um, 64,640 of
+110,418) and along the die's west and east edges, outside the engines.
+Their cause was not read.
 
