@@ -6,6 +6,11 @@ import sys
 import klayout.db as db
 
 
+def shape_count(layout, cell):
+    """Shapes of the cell itself, on every layer, and its instances."""
+    return (sum(cell.shapes(layer).size() for layer in layout.layer_indexes()), cell.child_instances())
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF out to GDS with the cells' own layouts.")
     parser.add_argument("def_file")
@@ -35,19 +40,39 @@ def main():
 
     # CELL LAYOUTS
     # The cells that the DEF reader made from the LEFs are emptied and
-    # filled again from the layouts, keeping the vias it made.
-    for cell in layout.each_cell():
-        if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    # filled again from the layouts, keeping the vias it made. Those vias
+    # take the design's name first: the reader names a via cell after the
+    # DEF's via (VIA_VIA45_1_2_58_58), a hardened block's GDS carries vias
+    # of the same names drawn for its own grid, and reading that GDS adds
+    # its shapes to the cell of the same name. At the top every M4 to M5
+    # via of its 0.12 um straps so took the engine's 0.312 um M5 plate,
+    # which the deck reads as M5 bends, even-multiple widths and spacing
+    # misses along the top's own straps (M5.AUX.3, M5.W.3, M5.S.1).
+    # The design's cell and its vias must come out of each read unchanged.
+    drawn = {args.top: None}
+    for cell in list(layout.each_cell()):
+        if cell.cell_index() == top_index:
+            continue
+        if cell.name.startswith("VIA_"):
+            name = f"{args.top}_{cell.name}"
+            layout.rename_cell(cell.cell_index(), name)
+            drawn[name] = None
+        else:
             cell.clear()
+    drawn = {name: shape_count(layout, layout.cell(name)) for name in drawn}
+    errors = 0
     for gds in args.gds:
         layout.read(gds)
+        for name, count in drawn.items():
+            if shape_count(layout, layout.cell(name)) != count:
+                print(f"cell {name} took shapes from {gds}, which has a cell of the same name")
+                errors += 1
 
     result = db.Layout()
     result.dbu = layout.dbu
     top = result.create_cell(args.top)
     top.copy_tree(layout.cell(args.top))
 
-    errors = 0
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
     for cell in result.each_cell():
         if cell.is_empty() and not (allowed and allowed.fullmatch(cell.name)):
