@@ -499,3 +499,201 @@ the spine between the two engine columns (x 300 to 400 um, 64,640 of
 110,418) and along the die's west and east edges, outside the engines.
 Their cause was not read.
 
+
+Layout with both flow mends
+---------------------------
+
+The engine of ``engine_pbfix_build`` was carried from its saved route-stage
+database to its views by ``make engine THREADS=12`` at ``57188d8`` (run
+``engine_pbfix_final``; the GDS stream ran with the script of ``89a2c5d``,
+committed while the ECO ran). The top was built beside it by make in a
+folder of its own, against views written from that route-stage database
+(``make BUILD=... VIEW_STAGE=10_route THREADS=3``, run ``top_pbfix_build``,
+the top's synthesis netlist of ``top_mends_build`` taken over, since no RTL
+or synthesis setting has changed since). Its GDS was streamed with the
+mended script and the engine's final GDS: 243 cells, 0 errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - engine, both mends (``engine_pbfix_final``)
+     - engine before them (``engine_mends_final``)
+   * - ECO repair
+     - 1,354 slew buffers in 1,217 nets, 356 resized, 744 + 86 hold buffers
+     - 1,464 slew buffers, 433 resized, 1,051 + 39 hold buffers
+   * - ECO global route
+     - every signal wire removed (195,216 nets), no overflow after 19 rounds
+     - 197,377 nets, no overflow after 23 rounds
+   * - ECO detailed route
+     - 106,478; 40,451; 37,004; 5,655; 2,322; 1,447 after iterations 0 to 5, **315 after iteration 12** (3 h 04 min at 12 threads, peak 46.3 GB)
+     - 111,810; 46,393; 41,541 after iterations 0 to 2, 899 after iteration 12
+   * - final, functional, extracted: setup at SS, TT, FF
+     - **-1,622.2 ps** (TNS -7,396.8 ns), -914.5 ps, -538.1 ps
+     - -1,844.3 ps at SS
+   * - final: hold at SS, TT, FF
+     - -312.0, -299.9, -289.0 ps
+     - -248.9 ps at SS, -289.9 ps at FF
+   * - GDS
+     - 209 cells, 0 errors
+     - 208 cells, 0 errors
+
+The 315 markers left sit where the earlier builds had theirs, west of the
+first luma store's top edge and in the lower band at the west edge:
+
+.. image:: engine_pbfix_final.png
+   :alt: the engine with both flow mends after the ECO's iteration 12, 315 marker boxes in red
+
+The hold miss after the ECO stands as before (section "The engine's hold
+after the ECO"): the ECO's repair is timed on the route stage's wires and
+its new route moves the clock nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top against the engine with both mends (``top_pbfix_build``)
+     - top before (``top_mends_build``)
+   * - tree, setup and hold at SS; hold at FF
+     - -93.3 ps, +30.6 ps; +28.8 ps
+     - -153.8 ps
+   * - global route
+     - -491.1 ps, hold +32.3 SS, +30.2 FF
+     - -485.8 ps
+   * - route stage, one round
+     - 22,724 markers
+     - 23,285 markers
+   * - ECO
+     - 759 slew buffers, 57 resized, 28 hold buffers; 28,446 and 16,162 markers after its two rounds
+     - 731 slew buffers, 317 resized, 3 hold buffers; 27,893 and 15,932
+   * - final, functional: setup at SS, TT, FF; hold at SS, FF
+     - -457.1 ps (TNS -160.6 ns), -218.3 ps, -78.4 ps; +51.9 ps, +14.5 ps
+     - -507.1 ps, -280.6 ps, -125.3 ps; +54.0 ps, +11.6 ps
+
+The top's M5 violations: merged via cells
+-----------------------------------------
+
+The cause of the two M5 rules is the GDS stream, not the layout. The DEF
+reader makes a via cell for each via of the DEF and names it after the via
+(``VIA_VIA45_1_2_58_58``). The engine's GDS carries via cells of the same
+names, drawn for the engine's own grid, and ``scripts/stream_gds.py`` read
+it into the same layout, where a cell of an existing name takes the new
+cell's shapes too. In the top's GDS of ``top_mends_signoff`` every M4 to
+M5 via on the top's 0.12 um M5 straps so carried the engine's 0.312 um M5
+plate: at x 6.08 to 6.40 um, y 107.44 um, the strap is 6.18 to 6.30 um and
+the via's M5 shape 6.084 to 6.396 um, which the deck reads as M5 bends
+(M5.AUX.3), a 96 nm width (M5.W.3) and spacing misses to the next wires
+(M5.S.1) along each of the top's own straps. Seven via cells were merged
+(VIA12 to VIA56 and the two generated grid vias).
+
+Since ``89a2c5d`` the stream renames the DEF's via cells after the design
+(``intra_top_VIA_VIA45_1_2_58_58``) before it reads any cell layout, and
+stops with an error if a read adds shapes to the design's cell or to one
+of its vias. A scratch copy of the script without the renaming, on the
+same final DEF, reports the seven merged via cells and fails; the script
+streams the same DEF with 242 cells and 0 errors, and the via's M5 shape
+is then 6.18 to 6.30 um, the strap's width.
+
+``signoff run --only drc`` on that GDS, with the layout and the engine
+views of ``top_mends_signoff`` otherwise unchanged (run ``top_stream_drc``,
+4 threads at low priority beside the layout builds), was stopped after 86
+of its 511 windows, since it would not end within the session. signoff's
+own reports of those 86 windows, against the same windows of
+``top_mends_signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - ``top_mends_signoff``
+     - ``top_stream_drc``
+   * - M5.AUX.3 (M5 bends)
+     - 40,290
+     - 0
+   * - M5.W.3 (M5 width an even multiple)
+     - 9,555
+     - 0
+   * - M5.S.1 (M5 spacing)
+     - 3,370
+     - 38
+   * - V5.M6.AUX.2
+     - 15,788
+     - 8,670
+   * - every marker of the windows, judged or not
+     - 123,929
+     - 63,438
+
+The other via rules (V2.M3.AUX.2, V4.M5.AUX.2, V7.M8.AUX.2) are unchanged
+in those windows. A whole drc of the top with the mended stream has not
+ended.
+
+Also seen while reading the stream: the engine's GDS carries the kit's
+standard cells, which the stream has already read from the kit's GDS, so
+those cells take the same shapes twice. The shapes coincide, and this was
+left as it is.
+
+The top's worst crossing
+------------------------
+
+The top's setup miss at its global route (-491.1 ps at SS in the build
+against the engine with the flow's mends, ``top_pbfix_build``) is the
+command ready of engine 1's stream, from ``u_cmd_spine_slice_1.in_ready``
+in the spine to ``u_cmd_slice_1`` in the west strip. Its repair buffers sit
+where cells can stand: ``wire5545`` in the spine (309.0, 97.7 um),
+``wire5544`` and ``wire12353`` in the channel between the engine rows
+(207.8 and 190.3 um, y 182 um), ``wire5543`` in the south strip (157.4,
+3.5 um), ``wire5542`` (106.8, 3.0 um) and ``wire5541`` in the west strip
+(5.3, 87.2 um). The repair placed them on placement estimates, which run
+straight over engine 0. The global route of the net from ``wire12353`` to
+``wire5543`` goes round the engine instead: east along the channel on M2
+to the spine's edge at x 307 um, down that edge on M3 and M5 to the south
+strip, and west along it on M2, about 440 um for an estimate of about
+180 um, most of it on M2. That one wire costs 675 ps at SS. The flow has no
+mend for it yet: the buffering of nets that an engine column separates
+has to follow the routes that the engine leaves open (M6 in its bus bands
+and M7).
+
+Sign-off with both flow mends
+-----------------------------
+
+**Top** (run ``top_pbfix_signoff``): ``signoff run -j 5 --only`` every
+check but lock, design, bench, coverage, mutants, rtl, goals, drc, lvs and
+levels, on ``top_pbfix_build``'s layout and GDS with the engine's final
+views of ``engine_pbfix_final``, 14 min, beside the engine's whole run.
+The function checks were left out since the top's RTL and netlist are
+those of ``top_mends_signoff``, where they passed; drc was left out since
+it took 92 min at 8 threads there and would not end within the session;
+lvs outgrows the machine's memory at the top. Result: SIGNOFF FAIL, 14
+passed (placement, size, structure, grid, equiv, crossings, parasitics,
+corners, power, exceptions, constrained, sdc, gatesim, ir); macros failed;
+routing, slack, clocks and electrical open on their rows. Excerpts::
+
+    OPEN  slack        36 of 42 items passed, 229 s
+            fail setup/func/SS: -0.45715 ns (at least 0), u_cmd_spine_slice_1.in_ready$_SDFF_PN1_/QN to u_cmd_slice_1.out_data[23]$_DFFE_PP_/D; 1458 of 9810 endpoints miss, by 206.6 ns in all
+            fail output_setup/func/SS: -0.022604 ns (at least 0), u_rec_slice_1.out_data[94]$_DFFE_PP_/QN to scan_out[34]; 1 of 470 endpoints miss
+            fail hold/func/FF: -0.01069 ns (at least 0), u_above_line_store.above_rdata[73]$_DFFE_PP_/QN to u_engine_0/above_rdata[73]; 12 of 9790 endpoints miss, by 0.05551 ns in all
+    FAIL  macros       10 of 11 items passed, 309 s
+            fail lef/intra_engine: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 6 more
+    OPEN  electrical   7 of 13 items passed, 227 s
+            fail slew/func/SS: 926 pins over; worst wire3207/A 1.614 ns (at most 0.32), wire2958/A 1.33 ns (at most 0.32)
+    OPEN  clocks       14 of 16 items passed, 521 s
+            fail slew/func/TT: 101.75 ps (at most 60), u_config_crossing.command_error[2]$_SDFF_PN0_/CLK; 7 of 3956 pins over
+    OPEN  routing      4 of 39 items passed, 845 s   (Cut_Short on V2 110, V3 25, V4 18 and more)
+    PASS  ir           2 of 2 items passed, 716 s
+    SIGNOFF FAIL intra_top (not signed off): 14 passed; failed: macros; open: routing, slack, clocks, electrical
+
+Two of these come from building the top against the engine's route-stage
+views and signing it off against its final ones. macros: the final
+abstract's implant-layer obstructions (LVTN to SLVTP) reach 0.006 um
+further towards the outline's top and bottom edges (0.037 to 174.659 um,
+against 0.043 to 174.653 um); pins and metal obstructions are the same.
+Hold at FF: 12 endpoints into engine 0's above-line read data miss by up to
+10.7 ps; the top's tree and hold repair were balanced against the
+route-stage model. A top built by make against the final views
+(``VIEW_STAGE=final``, the Makefile's default) removes both causes; it was
+not built in this session.
+
+ir passed, but not as a test of its 'tool:' row: the engine's own run had
+emptied its report folder as it began, so the top's power check counted
+each engine with its Liberty power alone (total 56.48 mW, the top's cells
+only), as the release top's first run did. The row stays.

@@ -21,43 +21,37 @@ coverage and mutants meet their bars, and the throughput goals are met:
 a CTU of 4x4 blocks takes 13,288 cycles at the engine and 13,190 at the
 top, and luma blocks of 8x8 to 64x64 leave in N/LANES cycles.
 
-The mended engine was laid out by make from an empty folder (runs
-`engine_mends_build` at `44a6042` to the route stage, then
-`engine_mends_final` at `6cc01ad` from the route stage's saved database,
-with the same flow scripts): placed at -923.4 ps, global route without
-overflow, 899 router markers after the ECO's iteration 12, GDS with 0
-errors. Extracted and functional, setup is -1,844.3 ps at SS and hold
--248.9 ps at SS and -289.9 ps at FF. A whole `signoff run` of it
-(`engine_mends_signoff`, `--record`) ends in **SIGNOFF FAIL**: 18 checks
-pass, ir among them (0.33% on VDD, 0.40% on VSS); equiv and structure
-fail; size, rtl, routing, drc (43 violations), lvs (56 shorts), slack,
-clocks and electrical are open on their rows.
+The engine was laid out by make with every RTL mend and both mends of
+the flow found by the whole sign-off run (the placement stage's port-net
+names, `a36d203`; the clock-tree stage's port-register gates, `e1c00ec`):
+runs `engine_pbfix_build` (placement to the route stage at `e1c00ec`) and
+`engine_pbfix_final` (ECO, final stage, GDS and views by `make engine` at
+`57188d8`, with the GDS stream of `89a2c5d`). Placed at -923.4 ps, global
+route without overflow, 315 router markers after the ECO's iteration 12,
+GDS with 209 cells and 0 errors. Extracted and functional, setup is
+-1,622.2 ps at SS and hold -312.0 ps at SS and -289.0 ps at FF. A whole
+`signoff run` of it (`engine_pbfix_signoff`, `--record`): see the targets
+table below; equiv and structure now pass on the layout. The hold miss
+after the ECO comes from the ECO's new route of the clock nets (run record
+of the revision A mends, "The engine's hold after the ECO"); it is not
+mended.
 
-Two faults of the flow caused the equiv and structure failures, and both
-are now mended (run record of the revision A mends, "Port nets and
-port-register gates"): the placement stage's port buffers left each
-port's old net under the port's name (`a36d203`), and the clock-tree
-stage's port-register balance moved 42 registers across clock gates
-(`e1c00ec`). With both mends, `signoff run --only equiv,structure` passes
-on the engine's clock-tree database (run `engine_pbfix_probe2`). The
-engine is being laid out again from placement with them (run
-`engine_pbfix_build`); that layout has not reached its ECO, so the
-figures above are still of the layout before these mends, and no whole
-sign-off run has been made of a layout with them. The engine's hold miss
-after the ECO comes from the ECO's new route of the clock nets (run
-record, "The engine's hold after the ECO"); it is not mended.
-
-The top was built by make against the mended engine's route-stage views
-(`top_mends_build`, at `6cc01ad`) to its final stage: -507.1 ps at SS and
-hold +54.0 ps at SS and +11.6 ps at FF, 15,932 router markers. Its GDS
-was streamed with the Makefile's command (235 cells, 0 errors). A
-`signoff run` of every check but lvs and ir on it (`top_mends_signoff`)
-ends in **SIGNOFF FAIL**: 21 checks pass; levels fails, since the
-engine's report is FAIL; routing, drc (121,135 judged violations, most of
-two M5 rules), slack (-507.1 ps), clocks and electrical are open on their
-rows. ir, run alone, stays on its 'tool:' row (`top_ir_mends`), with the
-project's stand-in passing at 1.77%. No whole `signoff run` of the top
-has ended on any layout; its LVS outgrows the machine's memory.
+The top was built by make against that engine's route-stage views
+(`top_pbfix_build`, at `57188d8`): -457.1 ps at SS and hold +51.9 ps at SS
+and +14.5 ps at FF, 16,162 router markers. Its GDS, streamed with the
+mended script against the engine's final GDS, has 243 cells and 0 errors.
+A `signoff run --only` of every layout check but drc and lvs on it, with
+the engine's final views (`top_pbfix_signoff`), ends in **SIGNOFF FAIL**:
+14 checks pass; macros fails, since the top was made with the route-stage
+LEF, whose implant obstructions differ from the final LEF's by 6 nm at the
+outline's edges; routing, slack (-457.1 ps, and hold -10.7 ps at FF into
+engine 0 for the same reason as macros), clocks and electrical are open on
+their rows. A top built by make against the final views (the Makefile's
+default) has not been made. The top's drc count of the last run
+(121,135) came mostly from the GDS stream, which merged the engine's via
+cells into the top's (mended in `89a2c5d`; run record, "The top's M5
+violations"). No whole `signoff run` of the top has ended on any layout;
+its LVS outgrows the machine's memory.
 
 How the flow reached its present form (grid, routing layers, ECO) is told
 in the run records under runs/, listed in runs/README.rst.
@@ -72,21 +66,23 @@ where each name below has its row. Unless a row names a later run, the layout fi
 pass (`release_engine` from `ddbdb86`, `release_top` from `8446b22`), built
 by make from an empty folder with the committed scripts (run record of the
 release pass). Bold figures are of the mended layouts (`engine_mends_final`,
-`engine_mends_signoff`, `top_mends_build`); the others are of the RTL
-before the mends. The
+`engine_mends_signoff`, `top_mends_build`, and with the flow's two mends
+`engine_pbfix_final` and `engine_pbfix_signoff` from `57188d8` with the
+stream of `89a2c5d`, `top_pbfix_build` and `top_pbfix_signoff` from
+`57188d8`); the others are of the RTL before the mends. The
 function figures, from `ctu_cycles` to the bench time, are of the mended
 RTL at `44a6042` (run record of the revision A mends), where runs named
 `mends_*` are recorded.
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL: -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route, -1,844.3 ps (TNS -7,604.8 ns) on the final layout, which signoff reads as -1.844 ns** | `engine_mends_final`, `engine_mends_signoff`, `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. **The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route, -248.9 ps at SS and -289.9 ps at FF on the final layout** (worst into `u_frontend.command`, whose clock pins see 538 ps of slew; cause not read) | `engine_mends_final`, `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2. **Built against the route-stage views: -485.8 ps after global route, -507.1 ps (TNS -176.8 ns) on the final layout**, across engine 1 from `u_cmd_spine_slice_1.in_ready` | `top_mends_build`, `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
-| top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin); **the mended RTL: +54.0 and +11.6 ps on the final layout** | `release_top`, `top_mends_build` | `8446b22`, `6cc01ad` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL: -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route, -1,844.3 ps (TNS -7,604.8 ns) on the final layout, which signoff reads as -1.844 ns**. **With the flow's two mends: -1,349.0 ps after global route, -1,622.2 ps (TNS -7,396.8 ns) on the final layout** | `engine_pbfix_build`, `engine_pbfix_final`,  `engine_mends_final`, `engine_mends_signoff`, `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
+| engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. **The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route, -248.9 ps at SS and -289.9 ps at FF on the final layout** (worst into `u_frontend.command`, whose clock pins see 538 ps of slew: the ECO's new route of the clock nets, run record of the revision A mends). **With the flow's two mends: +16.0 and +9.6 ps after global route, -312.0 ps at SS and -289.0 ps at FF on the final layout**, for the same cause, not mended | `engine_mends_final`, `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
+| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2. **Built against the route-stage views: -485.8 ps after global route, -507.1 ps (TNS -176.8 ns) on the final layout**, across engine 1 from `u_cmd_spine_slice_1.in_ready`. **Against the engine with the flow's mends: -491.1 ps after global route, -457.1 ps (TNS -160.6 ns) on the final layout, which signoff reads as -0.457 ns; the same command ready, whose wire goes round engine 0 on M2** | `top_pbfix_build`, `top_pbfix_signoff`,  `top_mends_build`, `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
+| top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin); **the mended RTL: +54.0 and +11.6 ps on the final layout; against the engine with the flow's mends: +51.9 and +14.5 ps on the final layout, and -10.7 ps at FF in signoff on 12 endpoints into engine 0, whose final views the top was not balanced against** | `top_pbfix_build`, `top_pbfix_signoff`,  `release_top`, `top_mends_build` | `8446b22`, `6cc01ad` |
 | global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); **the mended RTL: 114,140 after the route stage's one round, 111,810 after the ECO's iteration 0 and 899 after its iteration 12 (3 h 10 min at 12 threads); signoff's lvs traces 56 shorts and its drc finds 43 violations, all west of the first luma store; the mended top 15,932 after the ECO's two rounds** | `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
-| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each; **the mended engine 208 cells, 0 errors** (the mended top 235 cells, 0 errors, run `top_mends_signoff`) | `release_engine`, `release_top`, `engine_mends_final` | `ddbdb86`, `8446b22`, `6cc01ad` |
+| detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); **the mended RTL: 114,140 after the route stage's one round, 111,810 after the ECO's iteration 0 and 899 after its iteration 12 (3 h 10 min at 12 threads); signoff's lvs traces 56 shorts and its drc finds 43 violations, all west of the first luma store; the mended top 15,932 after the ECO's two rounds**; **with the flow's two mends: engine 106,478 after the ECO's iteration 0 and 315 after its iteration 12 (3 h 04 min at 12 threads); top 16,162 after the ECO's two rounds** | `engine_pbfix_final`, `top_pbfix_build`,  `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
+| GDS | streams, with the engine merged into the top | engine 207 cells, top 233 cells, 0 errors each; **the mended engine 208 cells, 0 errors** (the mended top 235 cells, 0 errors, run `top_mends_signoff`); **with the flow's mends and the stream's via names (`89a2c5d`): engine 209 cells, top 243 cells, 0 errors each** | `engine_pbfix_final`, `top_pbfix_build`,  `release_engine`, `release_top`, `engine_mends_final` | `ddbdb86`, `8446b22`, `6cc01ad` |
 | engine cells | about 24,000 (size check 36,000) | 166,460 after synthesis, 173,615 placed (165,408 and 172,495 with the synthesis fixes); the mended RTL 167,833 after synthesis, 164,890 by signoff's count | `release_engine`, `ci_40f0c7b`, `mends_size` | `ddbdb86`, `40f0c7b`, `0fa8832` |
 | top cells | about 14,000 (size check 21,000) | 17,278 after synthesis; the mended RTL 17,790, which signoff's size check passes at 17,780 against 21,000 (the engine's cells not counted) | `release_top`, `mends_size` | `8446b22`, `44a6042` |
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
@@ -145,6 +141,10 @@ Closed:
   engine's LEF) and gatesim (the engine assertions now wait for the reset,
   run record of the engine assertion guard) pass, and every port has its
   buffer (run `release_top_signoff`).
+- The GDS stream names the design's own via cells after the design, so
+  that a block's GDS no longer adds its vias' shapes to the top's, and
+  stops if any read changes the design's cell or its vias (`89a2c5d`; run
+  record of the revision A mends, "The top's M5 violations").
 - A whole `signoff run` of the engine on its release layout, ended and
   recorded (SIGNOFF OPEN, every miss under its row, `runs/signoff.csv`
   written), and every project check on both release layouts, flat timing
@@ -153,27 +153,29 @@ Closed:
 Open (each stands in signoff/pending with its figure, or below):
 
 - The engine's layout with the flow's port-net and port-register-gate
-  mends (`a36d203`, `e1c00ec`): the build from placement (run
-  `engine_pbfix_build`) has not reached its ECO, and no whole sign-off run
-  of it has been made. equiv and structure pass on its clock-tree
-  database (run `engine_pbfix_probe2`); the whole run on the layout before
-  the mends failed them.
-- The mended engine's hold: -248.9 ps at SS and -289.9 ps at FF on the
-  final layout, into `u_frontend.command`. The ECO routes the clock nets
-  again, and that leaf net grew from 73 to 281 um through the crowded
-  spot west of the first luma store, while the ECO's hold repair was timed
-  on the route stage's wires. Keeping the clock wires through the ECO's
-  new route was tried at the top and tripled the router's violations
-  (run `top_keepclk_probe`); a hold repair after the ECO's route stopped
-  at -253.5 ps with about 7,870 cells added (run
+  mends (`engine_pbfix_final`) and its whole sign-off run
+  (`engine_pbfix_signoff`): the checks that it leaves open stand in
+  signoff/pending with their figures.
+- The engine's hold: -312.0 ps at SS and -289.0 ps at FF on the layout
+  with the flow's mends (-248.9 and -289.9 ps before them), into
+  `u_frontend.command`. The ECO routes the clock nets again, and on the
+  layout before the mends that leaf net grew from 73 to 281 um through
+  the crowded spot west of the first luma store, while the ECO's hold
+  repair was timed on the route stage's wires. Keeping the clock wires
+  through the ECO's new route was tried at the top and tripled the
+  router's violations (run `top_keepclk_probe`); a hold repair after the
+  ECO's route stopped at -253.5 ps with about 7,870 cells added (run
   `engine_hold_after_eco_probe`). The crowded spot that the clock nets
   cross is the cause left to remove.
-- The mended top: built to its final stage against the engine's
-  route-stage views, GDS streamed, and signed off in part
-  (`top_mends_signoff`, every check but lvs and ir): drc reads 121,135
-  judged violations, most of two M5 rules, whose cause was not read. It
-  has to be built again against the engine with the flow's mends. No
-  whole `signoff run` of the top has ended on any layout.
+- The top: built against the engine's route-stage views and signed off in
+  part against its final views (`top_pbfix_signoff`). macros fails and
+  hold misses by 10.7 ps at FF into engine 0, both since the top was not
+  made against the final views; a top built by `make top` (final views)
+  has not been made. Its worst setup path is a command ready whose repair
+  buffers stand on both sides of engine 0 and whose wire goes round it on
+  M2 (run record, "The top's worst crossing"). No whole drc has ended on
+  a top streamed with the mended via names (`top_stream_drc` read 86 of
+  511 windows).
 - The top's hand-off views: `make top` streams its GDS, but no make target
   writes its LEF, Liberty, netlist, SPEF or SDC yet.
 - Weaknesses found with the mends (run record of the revision A mends):
