@@ -697,3 +697,35 @@ ir passed, but not as a test of its 'tool:' row: the engine's own run had
 emptied its report folder as it began, so the top's power check counted
 each engine with its Liberty power alone (total 56.48 mW, the top's cells
 only), as the release top's first run did. The row stays.
+
+**Engine** (run ``engine_pbfix_signoff``): the whole ``signoff run -j 10
+--record`` on ``engine_pbfix_final``'s layout, beside the top's partial
+run. It was stopped for the landing after 1 h 50 min, in its routing
+check, which was checking two tiles again in parts (tile 17, over the
+crowded spot, for 53 min); levels, goals and record did not run, so no
+SIGNOFF line was printed and ``runs/signoff.csv`` was not written. ir
+passed (signoff's drop within its bar). equiv and structure, which failed on the layout before the flow's
+mends, pass, as do lock, bench, design, coverage, gatesim, placement,
+mutants, grid, parasitics, corners, exceptions, constrained, sdc, power,
+crossings and macros. Open on their rows (signoff/pending, with the
+figures): size, lvs (30 shorts, was 56), drc (6 violations of M4.S.2 in the
+108 windows, was 43 of five rules), rtl (170 registers, was 15,254),
+electrical (1,904 slew pins at SS), slack (-1.622 ns; hold -312 ps at SS,
+worst into a scan input of ``u_reconstruct.spill_column_far``) and clocks
+(142 port registers over the skew bar, 259 clock pins over the slew bar,
+worst 362.3 ps at ``u_frontend.command[8]``). Excerpts::
+
+    PASS  structure    6 of 6 items passed, 129 s
+    PASS  equiv        6 of 6 items passed, 253 s
+    OPEN  lvs          6 of 7 items passed, 1094 s
+            fail shorts: 30 shorts: VDD to _000218_ to _010123_ to _010153_, VSS to _047144_ to _096103_ to _096105_, _112192_ to net708, ...
+    OPEN  drc          3 of 4 items passed, 1401 s
+            fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' at (193.81, 100.28) in intra_engine, ...
+    OPEN  rtl          5 of 6 items passed, 1597 s
+            fail registers: 170 of 17135 registers' next states differ from the RTL: u_array.window_main_1[1][0], ...
+    OPEN  slack        24 of 36 items passed, 3536 s
+            fail setup/func/SS: -1.6222 ns (at least 0), u_fetch.g_assembly_copy.low_fields[6]$_DFF_P_/QN to u_reconstruct.unit[0]$_DFFE_PP_/D; 13055 of 34514 endpoints miss, by 7397 ns in all
+            fail hold/func/SS: -0.31196 ns (at least 0), u_fetch.forward_word[0][66]$_DFFE_PP_/QN to u_reconstruct.spill_column_far[6]$_DFF_P_/SI; 1484 of 34514 endpoints miss, by 248.6 ns in all
+    OPEN  clocks       5 of 10 items passed, 5022 s
+            fail port_skew/func/SS/core_clk: 0.08747 ns (at most 0.05555), stat_error[1]$_SDFFE_PN0P_/CLK at 0.6858, mean 0.7732; 142 of 533 port registers over
+            fail slew/func/TT: 362.32 ps (at most 60), u_frontend.command[8]$_DFF_P_/CLK; 259 of 16765 pins over

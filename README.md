@@ -30,8 +30,12 @@ runs `engine_pbfix_build` (placement to the route stage at `e1c00ec`) and
 route without overflow, 315 router markers after the ECO's iteration 12,
 GDS with 209 cells and 0 errors. Extracted and functional, setup is
 -1,622.2 ps at SS and hold -312.0 ps at SS and -289.0 ps at FF. A whole
-`signoff run` of it (`engine_pbfix_signoff`, `--record`): see the targets
-table below; equiv and structure now pass on the layout. The hold miss
+`signoff run` of it (`engine_pbfix_signoff`, `--record`) was stopped for
+the landing after 1 h 50 min in its last long check (routing), so it
+printed no SIGNOFF line and wrote no record. Of its other checks, equiv
+and structure now pass on the layout, ir and 20 more pass, and size, lvs
+(30 shorts), drc (6 violations), rtl (170 registers), electrical, slack
+and clocks are open on their rows. The hold miss
 after the ECO comes from the ECO's new route of the clock nets (run record
 of the revision A mends, "The engine's hold after the ECO"); it is not
 mended.
@@ -99,7 +103,7 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 106 change no functional output, run record of the engine's mutants) | as above | |
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 19 of 20, with the same survivors as in the run record of the top's mutants | as above | |
 | bench time, both levels | under 40 s | 45.8 s (engine 16.5 s, top 29.3 s) at a load of about 18 processes on 15 cores, beside the engine's layout build; 37.8 s on a quiet machine before the mends | `mends_function_engine`, `mends_function_top`, `bench_time` | `44a6042`, `a639bda` |
-| whole `signoff run`, engine | SIGNOFF PASS | **The mended engine: SIGNOFF FAIL in 1 h 31 min (`-j 12`, `--record`): 18 passed; equiv and structure failed (port buffers' old nets under the ports' names); size, rtl, routing, drc, lvs, slack, clocks and electrical open with their rows; record wrote `runs/signoff.csv`** (`engine_mends_signoff`, `6cc01ad`). The release layout: SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `release_engine_signoff` | `4e5ee0e` configuration, `ddbdb86` layout |
+| whole `signoff run`, engine | SIGNOFF PASS | **With the flow's mends (`engine_pbfix_signoff`, `-j 10`, `--record`): stopped for the landing after 1 h 50 min in its routing check; equiv, structure, ir and 20 more passed; size, lvs (30 shorts), drc (6), rtl (170 registers), electrical, slack and clocks open with their rows; levels, goals and record did not run.** **The mended engine: SIGNOFF FAIL in 1 h 31 min (`-j 12`, `--record`): 18 passed; equiv and structure failed (port buffers' old nets under the ports' names); size, rtl, routing, drc, lvs, slack, clocks and electrical open with their rows; record wrote `runs/signoff.csv`** (`engine_mends_signoff`, `6cc01ad`). The release layout: SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `engine_pbfix_signoff`, `engine_mends_signoff`, `release_engine_signoff` | `57188d8`, `6cc01ad`, `4e5ee0e` configuration, `ddbdb86` layout |
 | whole `signoff run`, top | SIGNOFF PASS | not ended in two whole runs; none made on the mended top. Second run (`-j 8`, `--record`): 20 passed (lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, rtl, macros, coverage, bench, gatesim, exceptions, constrained, power, sdc, mutants); electrical, slack, clocks, routing and drc open with their rows; ir failed (6.92%, now a 'tool:' row); LVS began at 2 h 17 min with 44 GB in signoff's process, grew by about 3 GB a minute to 46 GB resident and 70 GB in swap, and was stopped before memory ran out; levels, goals and record did not run. The first run (21 passed, ir among them while the engines counted with Liberty's power alone) was stopped by the kernel as LVS began. LVS alone on an idle machine (`release_top_lvs2`, 4 threads): 2 h 24 min, up to 48.8 GB resident and 46 GB in swap and still growing, stopped at this landing. | `release_top_signoff2`, `release_top_signoff`, `release_top_lvs`, `release_top_lvs2` | `10354c8` and `4e5ee0e` configurations, `8446b22` layout |
 | project checks | pass | on the release layouts (`make own-checks` targets one by one): SLVT, floorplan (engine 54.05%, channels 9.72 um), reset X, the clock checks of both levels at SS, TT and FF, and the scan shift of both (8 engine chains, 16,196 flops; 36 chains at the top, 68,722 flops) pass. Flat timing: crossing setup -152.8 ps at SS (out of engine 2 into `u_rec_slice_2.out_valid`) and hold 27.2 ps at FF against 30 ps, both listed; hold 64.5 ps at SS and setup +352.7 ps at FF pass. The top's static drop stand-in (`check-ir-intra_top`, added since) passes at 1.966% on the voltage files of `release_top_signoff2` | `release_checks`, `release_top_signoff2` | `4e5ee0e`, `0ca30df` |
 
@@ -155,7 +159,9 @@ Open (each stands in signoff/pending with its figure, or below):
 - The engine's layout with the flow's port-net and port-register-gate
   mends (`engine_pbfix_final`) and its whole sign-off run
   (`engine_pbfix_signoff`): the checks that it leaves open stand in
-  signoff/pending with their figures.
+  signoff/pending with their figures; its routing check, levels, goals
+  and record did not end, so a whole run of this layout has still to be
+  made.
 - The engine's hold: -312.0 ps at SS and -289.0 ps at FF on the layout
   with the flow's mends (-248.9 and -289.9 ps before them), into
   `u_frontend.command`. The ECO routes the clock nets again, and on the
