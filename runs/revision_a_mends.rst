@@ -729,3 +729,92 @@ worst 362.3 ps at ``u_frontend.command[8]``). Excerpts::
     OPEN  clocks       5 of 10 items passed, 5022 s
             fail port_skew/func/SS/core_clk: 0.08747 ns (at most 0.05555), stat_error[1]$_SDFFE_PN0P_/CLK at 0.6858, mean 0.7732; 142 of 533 port registers over
             fail slew/func/TT: 362.32 ps (at most 60), u_frontend.command[8]$_DFF_P_/CLK; 259 of 16765 pins over
+
+Whole sign-off of the engine with both flow mends
+-------------------------------------------------
+
+Run ``engine_pbfix_signoff2``: the whole ``signoff run -j 8 --record`` on
+``engine_pbfix_final``'s layout (the configuration and flow of
+``62e82a6``; the engine's GDS streamed again by ``make engine`` first,
+since the stream script's stamp had changed), beside the top's build at 7
+threads. It ended in 2 h 01 min of checks (routing last, 7,256 s) with
+**SIGNOFF OPEN**: every check that fails is on its pending row, and
+``runs/signoff.csv`` was written again. 20 passed (lock, design, bench,
+structure, placement, coverage, equiv, grid, gatesim, mutants, crossings,
+power, parasitics, corners, ir, macros, exceptions, constrained, sdc,
+goals); size, rtl, routing, drc, lvs, slack, clocks and electrical are
+open; levels is not applicable at this level. ir: 0.398% (2.78 mV).
+Excerpts::
+
+    OPEN  drc          3 of 4 items passed, 1556 s
+            fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' at (193.81, 100.28) in intra_engine, ...
+    OPEN  rtl          5 of 6 items passed, 1672 s
+            fail registers: 170 of 17135 registers' next states differ from the RTL: u_array.window_main_1[1][0], ...
+    OPEN  lvs          6 of 7 items passed, 2496 s
+            fail shorts: 30 shorts: VDD to _000218_ to _010123_ to _010153_, VSS to _047144_ to _096103_ to _096105_, ...
+    OPEN  slack        24 of 36 items passed, 4029 s
+            fail setup/func/SS: -1.6222 ns (at least 0), u_fetch.g_assembly_copy.low_fields[6]$_DFF_P_/QN to u_reconstruct.unit[0]$_DFFE_PP_/D; 13055 of 34514 endpoints miss, by 7397 ns in all
+            fail hold/func/SS: -0.31196 ns (at least 0), u_fetch.forward_word[0][66]$_DFFE_PP_/QN to u_reconstruct.spill_column_far[6]$_DFF_P_/SI; 1484 of 34514 endpoints miss, by 248.6 ns in all
+    PASS  ir           2 of 2 items passed, 4273 s
+    OPEN  clocks       5 of 10 items passed, 5752 s
+            fail port_skew/func/SS/core_clk: 0.08747 ns (at most 0.05555), stat_error[1]$_SDFFE_PN0P_/CLK at 0.6858, mean 0.7732; 142 of 533 port registers over
+    OPEN  routing      3 of 20 items passed, 7256 s   (307 violations of 16 rules: Short/M3 73, Metal_Spacing/M3 52, Lef58EolKeepOut/M2 42 and more; no open)
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    SIGNOFF OPEN intra_engine (not signed off): 20 passed; open: size, rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The engine's hold: two clock nets
+---------------------------------
+
+Run ``engine_hold_clock_probe``: OpenSTA in OpenROAD on the final
+database and SPEF at SS (one corner loaded, functional constraints), with
+an uncommitted script that walks the clock tree from given buffers to
+their registers and sorts the hold misses by the buffers above them.
+
+- 1,461 of the 1,484 hold misses at SS are clocked below
+  ``delaybuf_19_core_clk`` (3,763 sinks), 1,407 below the next buffer
+  ``delaybuf_18_core_clk`` (1,104 sinks).
+- On the worst path the capture clock takes 75.2 ps at
+  ``delaybuf_19_core_clk``, then 257.9 ps to the output of
+  ``delaybuf_18_core_clk`` (its own arc is 84 ps; the rest is the wire
+  before it, whose far pin sees 507 ps of slew) and 199.7 ps to the next
+  leaf buffer (input slew 384 ps).
+- The two nets, measured on the DEFs of the route stage and of the final
+  stage: ``delaynet_19_core_clk`` 305.1 to 409.7 um, ``delaynet_18_core_clk``
+  167.2 to 261.5 um. ``delaynet_18_core_clk`` runs from its driver at
+  (190, 76) um south on M5 to the die's bottom edge (y 4 um), east on M6,
+  and north again on M5 to its three loads at (212, 95), (229, 23) and
+  (195, 110) um, round the crowded spot west of the first luma store.
+- Of the engine's 2,290 clock nets, 16 grew by more than 20 um in the ECO's
+  new route and 9 by more than 50 um; these two are the second and third
+  (the first is ``clknet_2_0_0_u_frontend.command_clk``, 72.8 to 242.4 um,
+  the net behind the clock slew miss at ``u_frontend.command``).
+
+So the hold repair is not short of cells: it was timed on the route
+stage's wires, and the ECO's new route made one branch of the tree about
+300 ps later.
+
+**Attempt: route the three nets again on the ECO's database** (run
+``engine_clock_reroute_probe``, 6 threads, an uncommitted script): their
+wires were removed on ``11_eco.odb`` and an incremental global and
+detailed route began. The detailed router loaded the whole engine and
+reached 35 GB resident at 10% of its first round, with the machine's swap
+filling beside the top's build, and was stopped. No figure came of it. A
+reroute confined to these nets needs the router's memory of a whole
+round at the engine (46 GB at 12 threads in the ECO), so it can only run
+alone on the machine.
+
+The rtl check's 170 registers
+-----------------------------
+
+signoff's list of points (``rtl/points.txt`` of ``engine_pbfix_signoff2``)
+holds 20 registers that differ, 150 unmatched and 907 undecided. The 20
+are ``u_array.window_main_1[1][0..9]`` and ``u_array.window_side_1[1][0..9]``,
+and the netlist's ``window_main_1[0][10..39]`` have no partner in the RTL.
+In the RTL both are arrays of eight 10-bit words, one a lane. The
+synthesis log shows ``memory_share`` widening them: "Widening base width
+of memory u_array.window_main_1 in module intra_engine by factor 4",
+after which the netlist holds two 40-bit words (word 1 from
+``main_window[89:50]``, lanes 4 to 7). The netlist's names therefore pair
+lane 4's bits with the RTL's lane 1. Synthesis with ``memory_share``'s
+``-nowiden`` (Yosys's ``memory -nowiden``) keeps the words as the RTL has
+them; it has not been run, and it would need a new layout.
