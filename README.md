@@ -30,32 +30,40 @@ runs `engine_pbfix_build` (placement to the route stage at `e1c00ec`) and
 route without overflow, 315 router markers after the ECO's iteration 12,
 GDS with 209 cells and 0 errors. Extracted and functional, setup is
 -1,622.2 ps at SS and hold -312.0 ps at SS and -289.0 ps at FF. A whole
-`signoff run` of it (`engine_pbfix_signoff`, `--record`) was stopped for
-the landing after 1 h 50 min in its last long check (routing), so it
-printed no SIGNOFF line and wrote no record. Of its other checks, equiv
-and structure now pass on the layout, ir and 20 more pass, and size, lvs
-(30 shorts), drc (6 violations), rtl (170 registers), electrical, slack
-and clocks are open on their rows. The hold miss
-after the ECO comes from the ECO's new route of the clock nets (run record
-of the revision A mends, "The engine's hold after the ECO"); it is not
-mended.
+`signoff run` of it (`engine_pbfix_signoff2`, `-j 8`, `--record`, with the
+configuration of `62e82a6`) ended in **SIGNOFF OPEN**: 20 checks pass
+(equiv, structure and ir among them) and size, rtl (170 registers), routing
+(307 violations), drc (6), lvs (30 shorts), slack, clocks and electrical
+are open on their rows; `runs/signoff.csv` holds its figures. Of the
+1,484 hold misses at SS, 1,461 are clocked below two delay buffers whose
+nets the ECO's new route takes round the crowded spot west of the first
+luma store, about 300 ps later than the route stage's timing that the hold
+repair used (run record of the revision A mends, "The engine's hold: two
+clock nets"); it is not mended. The rtl check's 170 registers come from
+synthesis widening two arrays of the prediction array into 40-bit words,
+so that their register names pair different lanes ("The rtl check's 170
+registers"); not mended either.
 
-The top was built by make against that engine's route-stage views
-(`top_pbfix_build`, at `57188d8`): -457.1 ps at SS and hold +51.9 ps at SS
-and +14.5 ps at FF, 16,162 router markers. Its GDS, streamed with the
+The top of record was built by make against that engine's route-stage
+views (`top_pbfix_build`, at `57188d8`): -457.1 ps at SS and hold +51.9 ps
+at SS and +14.5 ps at FF, 16,162 router markers. Its GDS, streamed with the
 mended script against the engine's final GDS, has 243 cells and 0 errors.
-A `signoff run --only` of every layout check but drc and lvs on it, with
-the engine's final views (`top_pbfix_signoff`), ends in **SIGNOFF FAIL**:
-14 checks pass; macros fails, since the top was made with the route-stage
-LEF, whose implant obstructions differ from the final LEF's by 6 nm at the
-outline's edges; routing, slack (-457.1 ps, and hold -10.7 ps at FF into
-engine 0 for the same reason as macros), clocks and electrical are open on
-their rows. A top built by make against the final views (the Makefile's
-default) has not been made. The top's drc count of the last run
-(121,135) came mostly from the GDS stream, which merged the engine's via
-cells into the top's (mended in `89a2c5d`; run record, "The top's M5
-violations"). No whole `signoff run` of the top has ended on any layout;
-its LVS outgrows the machine's memory.
+A whole `signoff run` of it against the engine's final views, GDS and
+report (`top_pbfix_whole`, `-j 14`, `--record`, configuration of
+`62e82a6`) ended in **SIGNOFF FAIL** in 1 h 02 min: 20 checks pass, among
+them rtl; macros fails, since the top was made with the route-stage LEF,
+whose implant obstructions differ from the final LEF's by 6 nm at the
+outline's edges; routing (16,111 violations), ir ('tool:' row), drc
+(5,279 violations in 511 windows), lvs (646 shorts), slack (-457.1 ps, and
+hold -10.7 ps at FF into engine 0 for the same reason as macros), clocks,
+electrical and levels (the engine's run is OPEN) are open on their rows.
+LVS now ends at the top (signoff traces the engines to their pins). A top
+built by `make top` against the final views (`top_final_build`, at
+`62e82a6`) stopped in the ECO's global route with 11,654 edges over in the
+west strip and along the south-west edge: its placement repair buffered a
+command net round engine 1 by the die's bottom edge (-2,549.5 ps after
+global route). It is recorded in "The top built against the engine's
+final views" of the run record of the revision A mends.
 
 How the flow reached its present form (grid, routing layers, ECO) is told
 in the run records under runs/, listed in runs/README.rst.
@@ -73,7 +81,9 @@ release pass). Bold figures are of the mended layouts (`engine_mends_final`,
 `engine_mends_signoff`, `top_mends_build`, and with the flow's two mends
 `engine_pbfix_final` and `engine_pbfix_signoff` from `57188d8` with the
 stream of `89a2c5d`, `top_pbfix_build` and `top_pbfix_signoff` from
-`57188d8`); the others are of the RTL before the mends. The
+`57188d8`, and their whole sign-off runs `engine_pbfix_signoff2`,
+`top_pbfix_whole` and `top_pbfix_ir` with the configuration of
+`62e82a6`); the others are of the RTL before the mends. The
 function figures, from `ctu_cycles` to the bench time, are of the mended
 RTL at `44a6042` (run record of the revision A mends), where runs named
 `mends_*` are recorded.
@@ -82,7 +92,7 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 |---|---|---|---|---|
 | engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | -1,039.9 ps placed (TNS -4,855 ns); -1,238.8 ps after global route; -1,387.4 ps routed and extracted (TNS -6,738.5 ns), which signoff reads as -1.387 ns. The netlist with the synthesis fixes for the rtl check (state encoding kept, reset register kept) places at -1,148.6 ps (TNS -5,394 ns) in CI. The engine with every fix and M2/M3 held back in global route: -1,148.37 ps placed, -1,492.2 ps after global route, -1,685.1 ps (TNS -7,798.8 ns) extracted after two rounds of routing, no ECO. Built by make with the thinned grid and the hold repair at global route: -1,539.5 ps after global route, -1,839.6 ps (TNS -8,582.2 ns) on the route stage's extracted layout, no ECO. **Built by make through the ECO, every wire routed again: -1,588.3 ps after global route, -1,952.8 ps (TNS -8,071.7 ns) on the final layout**. **The mended RTL: -923.4 ps placed, -1,116.9 ps after the tree, -1,558.5 ps after global route, -1,844.3 ps (TNS -7,604.8 ns) on the final layout, which signoff reads as -1.844 ns**. **With the flow's two mends: -1,349.0 ps after global route, -1,622.2 ps (TNS -7,396.8 ns) on the final layout** | `engine_pbfix_build`, `engine_pbfix_final`,  `engine_mends_final`, `engine_mends_signoff`, `release_engine`, `release_engine_signoff`, `ci_40f0c7b`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_build`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `40f0c7b`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
 | engine hold | at least 0 at SS and FF | +10.0 and -8.1 ps after the tree (1,140 hold cells); -29.1 and -33.7 ps routed, after the ECO's repair and second route. With every fix: +12.8 and +0.2 ps after the tree, -65.0 and -85.4 ps routed without an ECO. With hold repaired again at global route (6,085 buffers): +22.2 and +3.4 ps there, and +11.1 ps at SS, -15.2 ps at FF on the route stage's extracted layout, no ECO. **Built by make through the ECO (1,656 hold buffers, every wire routed again): -34.1 ps at SS and -63.1 ps at FF on the final layout**, where the repair began from -24.3 ps at FF; the new route is not the one the repair was timed on. **The mended RTL: +11.2 and +9.8 ps after the tree, +13.4 and +9.0 ps after global route, -248.9 ps at SS and -289.9 ps at FF on the final layout** (worst into `u_frontend.command`, whose clock pins see 538 ps of slew: the ECO's new route of the clock nets, run record of the revision A mends). **With the flow's two mends: +16.0 and +9.6 ps after global route, -312.0 ps at SS and -289.0 ps at FF on the final layout**, for the same cause, not mended | `engine_mends_final`, `release_engine`, `head_engine`, `head_final_probe`, `engine_gr_hold`, `engine_flowgrid_rsfinal`, `engine_eco_reroute`, `engine_eco_final`, `engine_mends_build` | `ddbdb86`, `1f15536`, `8e334cc`, `7c8f7e1`, `44a6042` |
-| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2. **Built against the route-stage views: -485.8 ps after global route, -507.1 ps (TNS -176.8 ns) on the final layout**, across engine 1 from `u_cmd_spine_slice_1.in_ready`. **Against the engine with the flow's mends: -491.1 ps after global route, -457.1 ps (TNS -160.6 ns) on the final layout, which signoff reads as -0.457 ns; the same command ready, whose wire goes round engine 0 on M2** | `top_pbfix_build`, `top_pbfix_signoff`,  `top_mends_build`, `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
+| top setup WNS | at least -56 ps at placement, 0 at sign-off | +6.7 ps placed; -152.8 ps after the tree; -178.6 ps after global route; -559.0 ps routed (TNS -83.7 ns), on the crossings from a spine slice to its strip slice over an engine. The ECO with a placement estimate for the nets it changes, on the same route: -303.0 ps (TNS -72.5 ns). The mended RTL, placed against the mended engine's views from its global route: -28.5 ps (TNS -48.6 ps), from `u_rec_slice_2.in_ready` into engine 2. **Built against the route-stage views: -485.8 ps after global route, -507.1 ps (TNS -176.8 ns) on the final layout**, across engine 1 from `u_cmd_spine_slice_1.in_ready`. **Against the engine with the flow's mends: -491.1 ps after global route, -457.1 ps (TNS -160.6 ns) on the final layout, which signoff reads as -0.457 ns in its whole run; the same command ready, whose wire goes round engine 0 on M2. Built against the engine's final views: -183.3 ps after the tree and -2,549.5 ps after global route (a command net round engine 1), stopped in the ECO's global route with overflow** | `top_pbfix_build`, `top_pbfix_signoff`, `top_pbfix_whole`, `top_final_build`, `top_mends_build`, `release_top`, `top_eco_trial`, `top_mends_place` | `8446b22`, `d41fb3a`, `44a6042` |
 | top hold | at least 0 at SS and FF | +57.4 and +16.2 ps routed (6,655 hold cells after the tree at a 30 ps margin); **the mended RTL: +54.0 and +11.6 ps on the final layout; against the engine with the flow's mends: +51.9 and +14.5 ps on the final layout, and -10.7 ps at FF in signoff on 12 endpoints into engine 0, whose final views the top was not balanced against** | `top_pbfix_build`, `top_pbfix_signoff`,  `release_top`, `top_mends_build` | `8446b22`, `6cc01ad` |
 | global route, both levels | no overflow | none at either level, in the route stage and in the ECO; the engine with M2 and M3 held back: none, after 22 min of rounds against overflow. With the denser grid of the drop's second attempt: 170 edges over (M5 125, M4 36); thinned over the SRAM columns, none after 42 rounds; with the 1.8 um pitch only in the bands and channels, none after 17 rounds; with the flow's grid, none after 14; built by make with it, none after 18 rounds and none after the hold repair's incremental route; again by make, none after 19 rounds at the global-route stage and none after 19 in the ECO's new global route; the mended RTL: none at the global-route stage | `release_engine`, `release_top`, `head_engine`, `rails_engine`, `thin3`, `vc`, `vd`, `engine_gr_hold`, `engine_eco_build`, `engine_eco_reroute`, `engine_mends_build` | `ddbdb86`, `8446b22`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `44a6042` |
 | detailed route | no marker | engine 126,619 after the ECO's one round (127,505 after the route stage's); with M2 and M3 held back, 72,574 after one round and 21,341 after two (no ECO); with the denser grid from a congested global route, 163,724 and 79,292; thinned over the SRAMs, 157,613 after one round; with the flow's grid less the neighbor banks' part, 99,217 and 37,044; with the flow's grid, 98,648 after one round; **built by make with the flow's grid, 108,571 after iteration 0 and 4,474 after iteration 5** (the route stage's six rounds, 1 h 28 min at 12 threads); signoff's lvs on that route-stage layout traces 145 shorts and its drc finds 212 violations in 108 windows; **built by make through the ECO, which routes every wire again (`7c8f7e1`): 108,515 after its iteration 0 and 1,722 after iteration 12 (2 h 31 min at 14 threads); signoff's lvs traces 86 shorts and its drc finds 105 violations in 108 windows**; top 6,974 after the ECO's two rounds (19,358 after the route stage's one); **the mended RTL: 114,140 after the route stage's one round, 111,810 after the ECO's iteration 0 and 899 after its iteration 12 (3 h 10 min at 12 threads); signoff's lvs traces 56 shorts and its drc finds 43 violations, all west of the first luma store; the mended top 15,932 after the ECO's two rounds**; **with the flow's two mends: engine 106,478 after the ECO's iteration 0 and 315 after its iteration 12 (3 h 04 min at 12 threads); top 16,162 after the ECO's two rounds** | `engine_pbfix_final`, `top_pbfix_build`,  `release_engine`, `head_engine`, `rails_droute`, `thin3_route`, `vc_route`, `vd_route`, `engine_flowgrid_route`, `engine_flowgrid_rs_signoff`, `engine_eco_reroute`, `engine_eco_signoff`, `release_top`, `engine_mends_build` | `ddbdb86`, `1f15536`, `b1875ff`, `01d7a75`, `14cd1ad`, `fd57940`, `8e334cc`, `7c8f7e1`, `8446b22`, `44a6042` |
@@ -92,8 +102,8 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | SLVT share | at most 25% | engine 5.2% placed, 4.75% of 190,946 cells routed; top 2.78% of 32,310 cells routed | `release_engine`, `release_top` | `ddbdb86`, `8446b22` |
 | engine utilization | 51% at freeze, at most 56% | 50.28% placed, 54.05% routed (tree, hold cells, repair and ECO buffers); the mended RTL 50.99% placed | `release_engine`, `ci_f58930e` | `ddbdb86`, `f58930e` |
 | port registers' clock, engine | within 5% of the period (55.5 ps) of the block's mean clock arrival | after the tree 658.1 to 730.1 ps about their own mean of 715.8 ps (two pin registers 57.7 ps early); routed at SS, 689.8 to 748.3 ps about their own mean of 730.9 ps (the final stage's record and the project's clock check agree on these midpoints; the check's wider 647.3 to 795.5 ps spans the early and late arrivals under the SDC's 5% derates). signoff measures from the block's mean of 687.1 ps, which the tree does not balance to: `cmd_ready`'s register is 61.2 ps after it, one of 2 of 532 over | `release_engine`, `release_engine_signoff` | `ddbdb86` |
-| static drop, engine | at most 0.5% of 0.7 V | **0.34% on VDD (2.39 mV) and 0.37% on VSS (2.62 mV) on the route stage's layout built by make with the flow's grid** (make's final stage and GDS on the route stage's database, no ECO; signoff's ir PASS). Built by make through the ECO: 0.35% on VDD (2.44 mV) and 0.41% on VSS (2.88 mV), ir PASS (`engine_eco_signoff`, `7c8f7e1`). **The mended engine: 0.334% on VDD (2.34 mV) and 0.403% on VSS (2.82 mV), ir PASS in its whole run** (`engine_mends_signoff`, `6cc01ad`). On a routed probe of the same grid before: 0.3369% and 0.3683%. Earlier: 1.1337% with the release grid; 1.4406% / 2.2247% with 0.504 um straps; 0.2594% with 1.8 um straps everywhere (overflows global route); 0.5494% / 0.5310% with the flow's grid less its part at the neighbor banks | `engine_flowgrid_rs_signoff`, `vd_ir`, `release_engine_signoff`, `head_rebuild_ir`, `rails_ir`, `vc_ir` | `8e334cc`, `fd57940`, `4e5ee0e` configuration, `1f15536`, `b1875ff`, `14cd1ad` |
-| static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); the project's stand-in: 1.565% on VDD and 1.966% on VSS at the pins farther than 40 um from those nodes | `release_top_signoff2`, `intra_top_ir3` | `10354c8` configuration, `8446b22` layout |
+| static drop, engine | at most 0.5% of 0.7 V | **0.34% on VDD (2.39 mV) and 0.37% on VSS (2.62 mV) on the route stage's layout built by make with the flow's grid** (make's final stage and GDS on the route stage's database, no ECO; signoff's ir PASS). Built by make through the ECO: 0.35% on VDD (2.44 mV) and 0.41% on VSS (2.88 mV), ir PASS (`engine_eco_signoff`, `7c8f7e1`). **The mended engine: 0.334% on VDD (2.34 mV) and 0.403% on VSS (2.82 mV), ir PASS in its whole run** (`engine_mends_signoff`, `6cc01ad`). **With the flow's mends: 0.398% (2.78 mV), ir PASS in its whole run** (`engine_pbfix_signoff2`, `62e82a6` configuration). On a routed probe of the same grid before: 0.3369% and 0.3683%. Earlier: 1.1337% with the release grid; 1.4406% / 2.2247% with 0.504 um straps; 0.2594% with 1.8 um straps everywhere (overflows global route); 0.5494% / 0.5310% with the flow's grid less its part at the neighbor banks | `engine_pbfix_signoff2`, `engine_flowgrid_rs_signoff`, `vd_ir`, `release_engine_signoff`, `head_rebuild_ir`, `rails_ir`, `vc_ir` | `8e334cc`, `fd57940`, `4e5ee0e` configuration, `1f15536`, `b1875ff`, `14cd1ad` |
+| static drop, top | at most 2.5% | signoff: 6.92% on VDD and 6.57% on VSS at the single node where its solver draws each engine's 85.82 mW ('tool:' row; the same figures when tried again); **on the top of record with the engines at the 87.21 mW of their own run: 6.129% and 5.724% at those nodes; the project's stand-in 1.440% on VDD and 1.769% on VSS at the pins farther than 40 um from them, PASS** (1.565% and 1.966% on the release top) | `top_pbfix_ir`, `top_pbfix_whole`, `release_top_signoff2`, `intra_top_ir3` | `62e82a6` and `10354c8` configurations, `8446b22` layout |
 | channel between engines | at most 12 um | 9.72 um measured on the routed top | `release_top` | `8446b22` |
 | `ctu_cycles` (engine, top) | at most 13,888 | 13,288 and 13,190 | `mends_function_engine`, `mends_function_top` | `44a6042` |
 | `issue_interval` | at most 8 | 8 | as above | |
@@ -103,8 +113,8 @@ RTL at `44a6042` (run record of the revision A mends), where runs named
 | mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 106 change no functional output, run record of the engine's mutants) | as above | |
 | mutants, top | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the main bench alone), 19 of 20, with the same survivors as in the run record of the top's mutants | as above | |
 | bench time, both levels | under 40 s | 45.8 s (engine 16.5 s, top 29.3 s) at a load of about 18 processes on 15 cores, beside the engine's layout build; 37.8 s on a quiet machine before the mends | `mends_function_engine`, `mends_function_top`, `bench_time` | `44a6042`, `a639bda` |
-| whole `signoff run`, engine | SIGNOFF PASS | **With the flow's mends (`engine_pbfix_signoff`, `-j 10`, `--record`): stopped for the landing after 1 h 50 min in its routing check; equiv, structure, ir and 20 more passed; size, lvs (30 shorts), drc (6), rtl (170 registers), electrical, slack and clocks open with their rows; levels, goals and record did not run.** **The mended engine: SIGNOFF FAIL in 1 h 31 min (`-j 12`, `--record`): 18 passed; equiv and structure failed (port buffers' old nets under the ports' names); size, rtl, routing, drc, lvs, slack, clocks and electrical open with their rows; record wrote `runs/signoff.csv`** (`engine_mends_signoff`, `6cc01ad`). The release layout: SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `engine_pbfix_signoff`, `engine_mends_signoff`, `release_engine_signoff` | `57188d8`, `6cc01ad`, `4e5ee0e` configuration, `ddbdb86` layout |
-| whole `signoff run`, top | SIGNOFF PASS | not ended in two whole runs; none made on the mended top. Second run (`-j 8`, `--record`): 20 passed (lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, rtl, macros, coverage, bench, gatesim, exceptions, constrained, power, sdc, mutants); electrical, slack, clocks, routing and drc open with their rows; ir failed (6.92%, now a 'tool:' row); LVS began at 2 h 17 min with 44 GB in signoff's process, grew by about 3 GB a minute to 46 GB resident and 70 GB in swap, and was stopped before memory ran out; levels, goals and record did not run. The first run (21 passed, ir among them while the engines counted with Liberty's power alone) was stopped by the kernel as LVS began. LVS alone on an idle machine (`release_top_lvs2`, 4 threads): 2 h 24 min, up to 48.8 GB resident and 46 GB in swap and still growing, stopped at this landing. | `release_top_signoff2`, `release_top_signoff`, `release_top_lvs`, `release_top_lvs2` | `10354c8` and `4e5ee0e` configurations, `8446b22` layout |
+| whole `signoff run`, engine | SIGNOFF PASS | **With the flow's mends: SIGNOFF OPEN in 2 h 01 min of checks (`engine_pbfix_signoff2`, `-j 8`, `--record`): 20 passed; size, rtl (170 registers), routing (307 violations), drc (6), lvs (30 shorts), slack, clocks and electrical open with their rows; record wrote `runs/signoff.csv`.** An earlier run of the same layout (`engine_pbfix_signoff`) was stopped in its routing check. **The mended engine: SIGNOFF FAIL in 1 h 31 min (`-j 12`, `--record`): 18 passed; equiv and structure failed (port buffers' old nets under the ports' names); size, rtl, routing, drc, lvs, slack, clocks and electrical open with their rows; record wrote `runs/signoff.csv`** (`engine_mends_signoff`, `6cc01ad`). The release layout: SIGNOFF OPEN in 3 h 28 min (`-j 5`, `--record`): 19 passed; size, rtl, routing, ir, drc, lvs, slack, clocks and electrical open with their rows; frozen, antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | `engine_pbfix_signoff2`, `engine_pbfix_signoff`, `engine_mends_signoff`, `release_engine_signoff` | `62e82a6`, `57188d8`, `6cc01ad`, `4e5ee0e` configuration, `ddbdb86` layout |
+| whole `signoff run`, top | SIGNOFF PASS | **The top of record against the engine's final views, GDS and report (`top_pbfix_whole`, `-j 14`, `--record`, in a memory control group that it did not reach, peak 43.0 GB): SIGNOFF FAIL in 1 h 02 min; 20 passed; macros failed (route-stage LEF); routing, ir, drc, lvs (646 shorts, ended in 29 min), slack, clocks, electrical and levels open with their rows; record wrote `runs/signoff.csv`.** A run before it with copies of the engine's views and GDS (`top_pbfix_whole_copy`) counted the engines at 0 mW and failed levels, since signoff reads a block's own run only for the very GDS file it judged. On the release layout no whole run ended: LVS traced the engines in full and outgrew the machine's memory (`release_top_signoff2`, `release_top_lvs2`: 48.8 GB resident and 46 GB in swap after 2 h 24 min) | `top_pbfix_whole`, `top_pbfix_whole_copy`, `release_top_signoff2`, `release_top_signoff`, `release_top_lvs`, `release_top_lvs2` | `62e82a6`, `10354c8` and `4e5ee0e` configurations, `57188d8` and `8446b22` layouts |
 | project checks | pass | on the release layouts (`make own-checks` targets one by one): SLVT, floorplan (engine 54.05%, channels 9.72 um), reset X, the clock checks of both levels at SS, TT and FF, and the scan shift of both (8 engine chains, 16,196 flops; 36 chains at the top, 68,722 flops) pass. Flat timing: crossing setup -152.8 ps at SS (out of engine 2 into `u_rec_slice_2.out_valid`) and hold 27.2 ps at FF against 30 ps, both listed; hold 64.5 ps at SS and setup +352.7 ps at FF pass. The top's static drop stand-in (`check-ir-intra_top`, added since) passes at 1.966% on the voltage files of `release_top_signoff2` | `release_checks`, `release_top_signoff2` | `4e5ee0e`, `0ca30df` |
 
 ## RTL freeze
@@ -149,6 +159,10 @@ Closed:
   that a block's GDS no longer adds its vias' shapes to the top's, and
   stops if any read changes the design's cell or its vias (`89a2c5d`; run
   record of the revision A mends, "The top's M5 violations").
+- Whole `signoff run`s of both levels on the layouts with every mend of
+  revision A, ended and recorded in `runs/signoff.csv`: the engine SIGNOFF
+  OPEN (`engine_pbfix_signoff2`), the top SIGNOFF FAIL on macros alone,
+  every other miss on its row (`top_pbfix_whole`). Neither is signed off.
 - A whole `signoff run` of the engine on its release layout, ended and
   recorded (SIGNOFF OPEN, every miss under its row, `runs/signoff.csv`
   written), and every project check on both release layouts, flat timing
@@ -156,32 +170,37 @@ Closed:
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- The engine's layout with the flow's port-net and port-register-gate
-  mends (`engine_pbfix_final`) and its whole sign-off run
-  (`engine_pbfix_signoff`): the checks that it leaves open stand in
-  signoff/pending with their figures; its routing check, levels, goals
-  and record did not end, so a whole run of this layout has still to be
-  made.
 - The engine's hold: -312.0 ps at SS and -289.0 ps at FF on the layout
-  with the flow's mends (-248.9 and -289.9 ps before them), into
-  `u_frontend.command`. The ECO routes the clock nets again, and on the
-  layout before the mends that leaf net grew from 73 to 281 um through
-  the crowded spot west of the first luma store, while the ECO's hold
-  repair was timed on the route stage's wires. Keeping the clock wires
-  through the ECO's new route was tried at the top and tripled the
-  router's violations (run `top_keepclk_probe`); a hold repair after the
-  ECO's route stopped at -253.5 ps with about 7,870 cells added (run
-  `engine_hold_after_eco_probe`). The crowded spot that the clock nets
-  cross is the cause left to remove.
-- The top: built against the engine's route-stage views and signed off in
-  part against its final views (`top_pbfix_signoff`). macros fails and
-  hold misses by 10.7 ps at FF into engine 0, both since the top was not
-  made against the final views; a top built by `make top` (final views)
-  has not been made. Its worst setup path is a command ready whose repair
-  buffers stand on both sides of engine 0 and whose wire goes round it on
-  M2 (run record, "The top's worst crossing"). No whole drc has ended on
-  a top streamed with the mended via names (`top_stream_drc` read 86 of
-  511 windows).
+  with the flow's mends (-248.9 and -289.9 ps before them). 1,461 of the
+  1,484 misses at SS are clocked below `delaybuf_19_core_clk`: its net and
+  the next one's grew from 305 to 410 um and from 167 to 262 um in the
+  ECO's new route, round the crowded spot west of the first luma store,
+  and deliver 507 and 384 ps of slew, while the ECO's hold repair was
+  timed on the route stage's wires (run `engine_hold_clock_probe`).
+  Keeping the clock wires through the ECO's new route was tried at the
+  top and tripled the router's violations (run `top_keepclk_probe`); a
+  hold repair after the ECO's route stopped at -253.5 ps with about 7,870
+  cells added (run `engine_hold_after_eco_probe`); routing the three
+  worst clock nets again on the ECO's database was stopped for memory at
+  10% of the router's first round (run `engine_clock_reroute_probe`). The
+  crowded spot that the clock nets cross is the cause left to remove.
+- The engine's rtl check: 170 registers, since synthesis widens
+  `u_array.window_main_1` and `u_array.window_side_1` (eight 10-bit
+  words in the RTL) into two 40-bit words, and the name pairing then
+  crosses lanes. Synthesis with `memory_share -nowiden` has not been run.
+- The top: the top of record was built against the engine's route-stage
+  views and signed off whole against its final ones (`top_pbfix_whole`,
+  SIGNOFF FAIL). macros fails and hold misses by 10.7 ps at FF into
+  engine 0, both since it was not made against the final views. A top
+  built by `make top` against the final views (`top_final_build`) stopped
+  in the ECO's global route with 11,654 edges over: the placement repair
+  buffers crossings along a straight line over an engine, the buffers are
+  legalized to the die's edges and the channels, and the route follows
+  them (one command net round engine 1 by the bottom edge, -2,549.5 ps
+  after global route). The top's worst setup path in the top of record is
+  a command ready whose wire goes round engine 0 on M2 (run record, "The
+  top's worst crossing"). Crossings that an engine column separates need
+  buffering that follows the routes the engine leaves open.
 - The top's hand-off views: `make top` streams its GDS, but no make target
   writes its LEF, Liberty, netlist, SPEF or SDC yet.
 - Weaknesses found with the mends (run record of the revision A mends):
@@ -282,29 +301,32 @@ Open (each stands in signoff/pending with its figure, or below):
   pins of the reconstruction port gates (2.05 ns), which one tie cell drove
   across the die; placement now gives each constant load its own tie cell
   (not yet in a layout).
-- Top DRC and LVS: the two-round ECO route leaves spacing and bend
-  violations on M2 to M5 in the GDS (run `release_top_signoff`). Its LVS
-  has not ended in four tries, since signoff's process outgrows the
-  machine's memory on the merged GDS, which holds the four engines'
-  layouts with their 5,599 shorts each (runs `release_top_lvs`,
-  `release_top_signoff2`, `release_top_lvs2`: alone on an idle machine, 48.8
-  GB resident and 46 GB in swap after 2 h 24 min, still growing); the engine's LVS alone takes 11 minutes and
-  9.1 GB (run `engine_lvs_alone`). signoff's documentation says that a block
-  of one's own is taken as right where an earlier run passed drc and lvs on
-  its GDS; whether that would shorten the top's LVS was not tried, since the
-  engine's do not pass.
+- Top DRC and LVS: on the top of record, streamed with the mended via
+  names, drc finds 5,279 judged violations of 18 rules in 511 windows
+  (121,135 before the stream's mend), 1,611 in the west strip and 516 in
+  the spine where the router's 16,111 violations lie, and 3,713 of M4.W.3
+  spread over the die, whose cause was not read. LVS now ends at the top
+  (21 to 29 min; signoff 1.6d traces the engines to their pins) with 646
+  shorts, VDD to VSS among them, which follow the router's 4,553 shorts
+  (run `top_pbfix_whole`). On the release layout it did not end in four
+  tries, growing past 48 GB while tracing the engines in full.
 - Top static drop: signoff's ir check draws each engine's current at one
-  node at its centre and reads 6.92% there; the top reaches the engines'
-  M6 supply pins through its M7 straps. This is listed as a 'tool:' row, and
-  `make check-ir-intra_top` stands in (1.966% away from those nodes, run
-  `release_top_signoff2`). Tried again with signoff 1.6d: the same 6.9177%
-  and 6.5651% (run `intra_top_ir3`).
+  node at its centre and reads 6.129% there on the top of record, with each
+  engine at the 87.21 mW of its own run (run `top_pbfix_ir`); the top
+  reaches the engines' M6 supply pins through its M7 straps. This is
+  listed as a 'tool:' row, tried again each time signoff asked, and `make
+  check-ir-intra_top` stands in (1.769% away from those nodes on the same
+  run's voltage files). signoff counts a block's own power only when the
+  macro's `gds` is the very file its own run judged; with a copy it counts
+  the engines at 0 mW and passes, which tests nothing (run
+  `top_pbfix_whole_copy`).
 - Flat timing across the hierarchy on the release layouts: crossing setup
   -152.8 ps at SS and hold 27.2 ps at FF against 30 ps (run `release_checks`).
 - IR drop inside the engine: met on the route stage's layout built by
   make with the flow's grid (0.37% on VSS, run
   `engine_flowgrid_rs_signoff`), after the routed probe (0.3683%, run
-  `vd_ir`); not yet read on a layout through the ECO. The path there
+  `vd_ir`), and on the layout through the ECO with the flow's mends,
+  0.398% (2.78 mV, ir PASS in run `engine_pbfix_signoff2`). The path there
   (run records of the engine grid's rails and of the thinned engine grid):
   0.12 um straps 1.13%, 0.504 um straps 2.22%, the drop being in the 18 nm
   rails between stacks; 1.8 um straps everywhere 0.26% but 170 edges over
@@ -313,15 +335,13 @@ Open (each stands in signoff/pending with its figure, or below):
   neighbor banks' pins alone (`vc_ir`); and with the neighbor banks dense
   too, the flow's grid, 0.3683%. The grid costs router markers (98,648
   after one round against 72,405).
-- The `rtl` check of signoff fails at the engine on the release netlist
-  (15,467 of 15,870 registers differ). Cause found: synthesis folded the
-  pin reset register `rst_n` into its kept port copy and recoded four state
-  machines, so neither had a partner in the RTL. Both are fixed in the
-  synthesis script and settings, and signoff's rtl check on a synthesis
-  with both fixes passes 5 of 6 items, with 169 of 16,249 registers still
-  differing or unpaired (run `rtlfix_nofsm`). Both fixes are in
-  `head_engine`'s route (placed at -1,148.37 ps against -1,039.86 ps for the
-  release netlist), which signoff has not read.
+- How the engine's rtl check came to its 170 registers: on the release
+  netlist 15,467 of 15,870 registers differed, since synthesis folded the
+  pin reset register `rst_n` into its kept port copy and recoded four
+  state machines; both are fixed in the synthesis script and settings
+  (169 of 16,249 left on such a synthesis, run `rtlfix_nofsm`), and the
+  port-net mend removed the rest but the widened arrays above (run
+  `engine_pbfix_signoff2`).
 - Port registers: signoff holds them to 55.5 ps of the block's mean clock
   arrival, while the tree stage balances them on their own mean, 43.8 ps
   later at SS; `cmd_ready`'s register is 61.2 ps after the block's mean
@@ -355,9 +375,10 @@ Open (each stands in signoff/pending with its figure, or below):
 - `make signoff` has not run from a clean checkout to its end in one call:
   the release pass ran its steps by make, but built the top against the
   engine's route-stage views (identical LEF) to reach the top's sign-off
-  sooner. The build takes about 4.5 hours and the engine's sign-off run 3.5
-  more, the top's run takes 2 h 17 min to reach LVS, and its LVS does not
-  fit the machine's memory (above).
+  sooner. The build takes about 4.5 hours, the engine's whole sign-off
+  run 2 h at 8 threads and the top's 1 h at 14 threads (runs
+  `engine_pbfix_signoff2`, `top_pbfix_whole`), and the top's build against
+  the final views now stops in its ECO (above).
 
 ## Test command
 
