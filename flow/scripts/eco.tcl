@@ -30,7 +30,15 @@ proc read_extracted {name} {
     read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $out_dir/$name.spef
   }
 }
-read_extracted 11_eco_before
+set incremental [expr {$eco_reroute eq "changed"}]
+if {$incremental} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $out_dir/10_route.spef
+  }
+} else {
+  read_extracted 11_eco_before
+}
 set ::clock_tree_built 1
 read_constraints func
 source flow/scripts/stage_report.tcl
@@ -60,7 +68,6 @@ proc net_signature {net} {
 proc signal_net {net} {
   expr {!([$net getSigType] in {POWER GROUND} || [$net isSpecial])}
 }
-set incremental [expr {$eco_reroute eq "changed"}]
 if {$incremental} {
   set signatures [dict create]
   foreach net [$block getNets] {

@@ -65,6 +65,9 @@ if {$global_route_repair ne "0"} {
     set_max_transition 320 [current_design]
     repair_design
   }
+  if {[info exists global_route_hold_margin]} {
+    set hold_margin $global_route_hold_margin
+  }
   repair_hold
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/9_congestion_incremental.rpt

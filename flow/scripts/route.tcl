@@ -25,3 +25,10 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 write_db $out_dir/10_route.odb
+
+# EXTRACTION
+# The route is extracted here, after its database is written, because
+# extraction drops the router's patches and the ECO keeps the wires of the
+# nets it does not change.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/10_route.spef

@@ -42,11 +42,30 @@ if {[info exists copy_cells]} {
 # Registers in front of a table stay there (-nordff). Merged into the table
 # as its output register, the prediction array's weight index took the
 # MIP weight lookup into the sequencer's cycle, the slowest of the array.
-# State registers keep the RTL's encoding (-nofsm): recoded, the engine's
+# State registers keep the RTL's encoding (no fsm pass): recoded, the engine's
 # four state machines (u_above.state, u_reconstruct.state and tile_phase,
 # u_fetch.window_distance) had no partner in the RTL for signoff's rtl
 # check, and every register that they steer differed.
-synth -flatten -top $top -run :fine -nordff -nofsm
+# Memory ports are merged but never widened (-nowiden). Widened, the
+# prediction array's window_main_1 and window_side_1 became two 40-bit words
+# instead of eight 10-bit ones, and the flops then paired lane 4 with the
+# RTL's lane 1 by name, which signoff's rtl check counted as 170 registers.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nordff -nowiden
+opt_clean
 synth -top $top -run fine:check -noabc
 
 # Flops take the names of the registers they hold, so that equivalence,

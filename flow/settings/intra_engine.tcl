@@ -189,31 +189,24 @@ set congestion_iterations 80
 # them the router, short of room, dropped them one net and 50 rounds at a
 # time and had not ended after two hours.
 set clock_ndr 0
-# Hold alone is repaired again on the global route's parasitics, before
-# detailed routing. Between the tree and global route hold fell from +13.6
-# to -56.4 ps at SS and from +0.2 to -90.3 ps at FF (run vd), since the
-# routed clock nets carry 1.21 times the wire of their placement estimate
-# (median over 2,166 nets) and some two to three times (run
-# engine_hold_after_route); on the extracted route it was -113.4 and -109.5
-# ps, and the ECO added 6,706 hold buffers, whose incremental global route
-# into the kept wires had not ended after 22 minutes (run vc_eco). Slew and
-# capacitance stay with the ECO, since that repair on routed lengths had
-# made no pass in 30 minutes on the engine.
-set global_route_repair hold
 
-# Detailed routing. Iteration 0 takes 17 to 20 minutes at 12 threads
-# with a peak of 47.7 GB (runs head_rebuild and engine_flowgrid_route). The
-# route stage runs that one round: its wires are extracted for the ECO's
-# repair and then removed. The ECO removes every signal wire, routes the
-# block globally again with its new cells and routes it in detail up to
-# iteration 12; the router stops earlier where no marker is left. Keeping
-# the untouched wires did not serve the engine: with 3,067 cells changed
-# and the wires of 18,588 nets removed, the ECO's incremental global route
-# took about 43 minutes and its first detailed round had 2,588,729
-# violations at 60% of its work, where a whole first round leaves 108,571
-# (runs engine_flowgrid_eco and engine_flowgrid_route).
-set detailed_route_iterations 0
-set eco_reroute all
+# Slew, capacitance and hold are repaired on the global route's parasitics,
+# before detailed routing, so that the detailed router follows guides that
+# already hold every repair cell. Hold met there falls by 22 ps at SS and
+# 39 ps at FF once the route is extracted (run engine_pbfix_build), so the
+# repair at global route keeps a wider margin than the tree's.
+set global_route_repair 1
+set global_route_hold_margin 30
+
+# Detailed routing runs to iteration 12 in the route stage; the router
+# stops earlier where no marker is left. The ECO then repairs what the
+# extracted route still misses and routes only the nets it changed, so the
+# clock nets keep the wires that the repair was timed on. An ECO that
+# removed every wire and routed the block again from a new global route
+# took the clock nets round the crowded spot west of the first luma store,
+# and hold fell from -29.8 to -289 ps at FF (runs engine_mends_final and engine_hold_clock_probe).
+set detailed_route_iterations 12
+set eco_reroute changed
 set eco_route_iterations 12
 # Setup is not repaired after routing: the engine misses the clock by far
 # more than a repair pass can mend.
