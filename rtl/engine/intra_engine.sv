@@ -254,11 +254,17 @@ module intra_engine #(
   logic [45:0]         bypass_row_word [2];
   logic [17:0]         bypass_corner_row_entry [2];
   logic [17:0]         bypass_corner_column_entry [2];
+  logic [4:0]          bypass_entry_row_group [2];
+  logic [4:0]          bypass_entry_column_group [2];
   logic [1:0]          column_write_valid;
   logic [1:0]          column_write_comp;
   logic [4:0]          column_write_group [2];
   logic [45:0]         column_write_word [2];
   logic [1:0]          column_write_done;
+  logic [1:0]          column_tail_valid;
+  logic                chroma_held;
+  logic [4:0]          column_tail_group [2];
+  logic [45:0]         column_tail_word [2];
   logic                row_write_valid;
   logic [1:0]          row_write_comp;
   logic [4:0]          row_write_group;
@@ -295,6 +301,8 @@ module intra_engine #(
   logic [7:0]          pending_address [12];
   logic [63:0]         pending_data [12];
 
+  logic                last_offered;
+
   reference_fetch #(.LANES(LANES)) u_fetch (
     .clk                        (engine_clk),
     .rst_n                      (rst_n),
@@ -310,6 +318,7 @@ module intra_engine #(
     .ctu_corner_available       (ctu_corner_available),
     .clip_count                 (clip_count),
     .write_count                (write_count),
+    .last_offered               (last_offered),
     .bypass_valid               (bypass_valid),
     .bypass_comp                (bypass_comp),
     .bypass_column_group        (bypass_column_group),
@@ -318,11 +327,16 @@ module intra_engine #(
     .bypass_row_word            (bypass_row_word),
     .bypass_corner_row_entry    (bypass_corner_row_entry),
     .bypass_corner_column_entry (bypass_corner_column_entry),
+    .bypass_entry_row_group     (bypass_entry_row_group),
+    .bypass_entry_column_group  (bypass_entry_column_group),
     .column_write_valid         (column_write_valid),
     .column_write_comp          (column_write_comp),
     .column_write_group         (column_write_group),
     .column_write_word          (column_write_word),
     .column_write_done          (column_write_done),
+    .column_tail_valid          (column_tail_valid),
+    .column_tail_group          (column_tail_group),
+    .column_tail_word           (column_tail_word),
     .row_write_valid            (row_write_valid),
     .row_write_comp             (row_write_comp),
     .row_write_group            (row_write_group),
@@ -349,6 +363,7 @@ module intra_engine #(
     .left_read_granted          (left_read_granted),
     .left_read_data             (left_read_data),
     .tiles_settled              (tiles_settled),
+    .chroma_held                (chroma_held),
     .luma_valid                 (luma_valid),
     .luma_data                  (luma_data),
     .luma_ready                 (luma_ready),
@@ -388,6 +403,8 @@ module intra_engine #(
   logic [LANES*10-1:0] pred_data;
   logic                pred_last;
   logic                pred_ready;
+
+  assign last_offered = pred_valid && pred_last;
 
   prediction_array #(.LANES(LANES)) u_array (
     .clk               (lane_clk),
@@ -452,6 +469,9 @@ module intra_engine #(
     .column_write_group         (column_write_group),
     .column_write_word          (column_write_word),
     .column_write_done          (column_write_done),
+    .column_tail_valid          (column_tail_valid),
+    .column_tail_group          (column_tail_group),
+    .column_tail_word           (column_tail_word),
     .row_write_valid            (row_write_valid),
     .row_write_comp             (row_write_comp),
     .row_write_group            (row_write_group),
@@ -474,6 +494,7 @@ module intra_engine #(
     .pending_address            (pending_address),
     .pending_data               (pending_data),
     .tiles_settled              (tiles_settled),
+    .chroma_held                (chroma_held),
     .left_read                  (left_read),
     .left_read_group            (left_read_group),
     .left_read_granted          (left_read_granted),
@@ -486,6 +507,8 @@ module intra_engine #(
     .bypass_row_word            (bypass_row_word),
     .bypass_corner_row_entry    (bypass_corner_row_entry),
     .bypass_corner_column_entry (bypass_corner_column_entry),
+    .bypass_entry_row_group     (bypass_entry_row_group),
+    .bypass_entry_column_group  (bypass_entry_column_group),
     .clip_count                 (clip_count),
     .write_count                (write_count),
     .busy                       (reconstruct_busy)

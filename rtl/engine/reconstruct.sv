@@ -37,6 +37,9 @@ module reconstruct #(
   output logic [4:0]          column_write_group [2],
   output logic [45:0]         column_write_word [2],
   input  logic [1:0]          column_write_done,
+  output logic [1:0]          column_tail_valid,  // words waiting behind the slots
+  output logic [4:0]          column_tail_group [2],
+  output logic [45:0]         column_tail_word [2],
   output logic                row_write_valid,
   output logic [1:0]          row_write_comp,
   output logic [4:0]          row_write_group,
@@ -64,6 +67,9 @@ module reconstruct #(
   // no downsampled-luma write waits
   output logic                tiles_settled,
 
+  // a Cb block's entries wait for its Cr block
+  output logic                chroma_held,
+
   // column x0 - 1 of blocks taller than 4, from the row line
   output logic                left_read,
   output logic [4:0]          left_read_group,
@@ -79,6 +85,8 @@ module reconstruct #(
   output logic [45:0]         bypass_row_word [2],
   output logic [17:0]         bypass_corner_row_entry [2],
   output logic [17:0]         bypass_corner_column_entry [2],
+  output logic [4:0]          bypass_entry_row_group [2],     // y0 / 4 of the entries' block
+  output logic [4:0]          bypass_entry_column_group [2],  // x0 / 4
 
   output logic [3:0]          clip_count,
   output logic [3:0]          write_count,
@@ -346,7 +354,6 @@ module reconstruct #(
   logic slots_free;
   logic [1:0] depth_pending;
   logic [1:0] depth_tail_valid; // a second word waits behind the slot
-  logic [1:0] column_tail_valid;
   logic [1:0] depth_need;       // halves that the beat's depth words take
   logic       row_pending;
 
@@ -436,11 +443,12 @@ module reconstruct #(
   assign needs_row = beat_flags.row;
   assign column_depth_words = luma && beat_flags.depth;
   assign row_depth_words = luma && needs_row;
-  // A 4x4 block's words go into empty slots only, where reference fetch
-  // forwards them. A larger block's beats may also fill the place behind a
-  // slot, since the slot is written the cycle after it loads. Nothing reads
-  // a larger block's words before all of them have landed, so the places
-  // behind the slots are not forwarded.
+  // A 4x4 block's words go into empty slots only. A larger block's beats
+  // may also fill the place behind a slot, since the slot is written the
+  // cycle after it loads. Reference fetch forwards the line 0 slots and the
+  // places behind them, but not the depth words behind the depth slots, so
+  // a block on lines 1 or 2 reads only once a larger block's writes have
+  // landed.
   assign slots_free = !(needs_column && four_by_four && (column_write_valid != 2'b00))
                    && !(needs_column && !four_by_four
                         && ((column_tail_valid != 2'b00) || ((column_write_valid != 2'b00) && (column_write_comp != comp))))
@@ -654,6 +662,8 @@ module reconstruct #(
 
     assign column_write_group[slot] = slot_group;
     assign column_write_word[slot] = slot_word;
+    assign column_tail_group[slot] = tail_group;
+    assign column_tail_word[slot] = tail_word;
   end
 
   logic row_write_clk;
@@ -1683,6 +1693,8 @@ module reconstruct #(
     end
   end
 
+  assign chroma_held = held_valid;
+
   // LAST 4X4 LUMA BLOCK
   assign last_valid = previous_four_luma;
   assign last_column = previous_column;
@@ -2061,13 +2073,24 @@ module reconstruct #(
 
   // BYPASS
   // Holds the line 0 words and the corner samples of the last two 4x4
-  // blocks. A larger block writes before its last beat, so its first beat
-  // empties the bypass.
+  // blocks. A larger block's last beat replaces both entries with its last
+  // column-line groups (one, or two at 8 lanes), its last row-line group and
+  // its short corner entries, because the next block may read the banks
+  // before that beat is clipped. The first beat of a larger block empties
+  // the bypass.
+  logic [4:0]  last_groups [2];     // column-line groups of the last beat, the last one first
+  logic [45:0] last_words [2];
+
+  assign last_groups[0] = bottom_first_group + (both_groups ? 5'd1 : 5'd0);
+  assign last_groups[1] = bottom_first_group;
+  assign last_words[0] = {column_marker, bottom_group[both_groups ? 1 : 0]};
+  assign last_words[1] = {column_marker, bottom_group[0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass_valid <= 2'b00;
-    end else if (handoff && four_by_four) begin
-      bypass_valid <= {bypass_valid[0], 1'b1};
+    end else if (handoff) begin
+      bypass_valid <= four_by_four ? {bypass_valid[0], 1'b1} : 2'b11;
     end else if (take && !four_by_four) begin
       bypass_valid <= 2'b00;
     end
@@ -2077,26 +2100,42 @@ module reconstruct #(
 
   clock_gate u_bypass_gate (
     .clk       (clk),
-    .enable    (handoff && four_by_four),
+    .enable    (handoff),
     .test_mode (test_mode),
     .gated_clk (bypass_clk)
   );
 
   always_ff @(posedge bypass_clk) begin
-    bypass_comp[1] <= bypass_comp[0];
-    bypass_column_group[1] <= bypass_column_group[0];
-    bypass_column_word[1] <= bypass_column_word[0];
-    bypass_row_group[1] <= bypass_row_group[0];
-    bypass_row_word[1] <= bypass_row_word[0];
-    bypass_corner_row_entry[1] <= bypass_corner_row_entry[0];
-    bypass_corner_column_entry[1] <= bypass_corner_column_entry[0];
     bypass_comp[0] <= comp;
-    bypass_column_group[0] <= x0[6:2];
-    bypass_column_word[0] <= {column_marker, bottom_group[0]};
-    bypass_row_group[0] <= y0[6:2];
+    bypass_column_group[0] <= last_groups[0];
+    bypass_column_word[0] <= last_words[0];
+    bypass_row_group[0] <= y0[6:2] + beat_y[6:2];
     bypass_row_word[0] <= {row_marker, right_column};
     bypass_corner_row_entry[0] <= row_entry_short;
     bypass_corner_column_entry[0] <= column_entry_short;
+    bypass_entry_row_group[0] <= y0[6:2];
+    bypass_entry_column_group[0] <= x0[6:2];
+    if (four_by_four) begin
+      bypass_comp[1] <= bypass_comp[0];
+      bypass_column_group[1] <= bypass_column_group[0];
+      bypass_column_word[1] <= bypass_column_word[0];
+      bypass_row_group[1] <= bypass_row_group[0];
+      bypass_row_word[1] <= bypass_row_word[0];
+      bypass_corner_row_entry[1] <= bypass_corner_row_entry[0];
+      bypass_corner_column_entry[1] <= bypass_corner_column_entry[0];
+      bypass_entry_row_group[1] <= bypass_entry_row_group[0];
+      bypass_entry_column_group[1] <= bypass_entry_column_group[0];
+    end else begin
+      bypass_comp[1] <= comp;
+      bypass_column_group[1] <= last_groups[1];
+      bypass_column_word[1] <= last_words[1];
+      bypass_row_group[1] <= y0[6:2] + beat_y[6:2];
+      bypass_row_word[1] <= {row_marker, right_column};
+      bypass_corner_row_entry[1] <= row_entry_short;
+      bypass_corner_column_entry[1] <= column_entry_short;
+      bypass_entry_row_group[1] <= y0[6:2];
+      bypass_entry_column_group[1] <= x0[6:2];
+    end
   end
 
   // PROGRESS

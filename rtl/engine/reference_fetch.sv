@@ -22,6 +22,7 @@ module reference_fetch #(
   // progress of reconstruction
   input  logic [3:0]          clip_count,         // blocks whose last beat is clipped
   input  logic [3:0]          write_count,        // blocks whose writes have all landed
+  input  logic                last_offered,       // the last beat of the block in the array is offered
 
   // bypass of the last two 4x4 blocks, the newest first
   input  logic [1:0]          bypass_valid,
@@ -32,6 +33,8 @@ module reference_fetch #(
   input  logic [45:0]         bypass_row_word [2],
   input  logic [17:0]         bypass_corner_row_entry [2],
   input  logic [17:0]         bypass_corner_column_entry [2],
+  input  logic [4:0]          bypass_entry_row_group [2],
+  input  logic [4:0]          bypass_entry_column_group [2],
 
   // line 0 writes from reconstruction
   input  logic [1:0]          column_write_valid,   // even and odd group slots
@@ -39,6 +42,9 @@ module reference_fetch #(
   input  logic [4:0]          column_write_group [2],
   input  logic [45:0]         column_write_word [2],
   output logic [1:0]          column_write_done,
+  input  logic [1:0]          column_tail_valid,
+  input  logic [4:0]          column_tail_group [2],
+  input  logic [45:0]         column_tail_word [2],
   input  logic                row_write_valid,
   input  logic [1:0]          row_write_comp,
   input  logic [4:0]          row_write_group,
@@ -75,6 +81,7 @@ module reference_fetch #(
 
   // co-located downsampled luma of the block in the array
   input  logic                tiles_settled,        // no downsampled-luma write waits in reconstruction
+  input  logic                chroma_held,          // a Cb block's entries wait for its Cr block
   output logic                luma_valid,
   output logic [LANES*10-1:0] luma_data,
   input  logic                luma_ready,
@@ -185,11 +192,15 @@ module reference_fetch #(
 
   // HAZARDS
   // A block reads the stores once every older block has written them, except
-  // that a line-0 4x4 block takes the last two 4x4 blocks from the bypass.
+  // that a line-0 4x4 block takes the last two 4x4 blocks from the bypass,
+  // and that a line-0 block reads ahead of the block before (see below).
   logic [3:0] unwritten;
   logic [3:0] unclipped;
   logic       early;
   logic       reads_allowed;
+  logic       ahead_allowed;      // a line-0 block may read before the block before is clipped
+  logic       first_allowed;      // and may read its first main step
+  logic       main_go;
   logic       assemble_allowed;
   logic       refs_busy;
 
@@ -247,6 +258,22 @@ module reference_fetch #(
                           && four_by_four && multi_line);
   assign assemble_allowed = (unclipped == 4'd0) && (!refs_busy || refs_free);
 
+  // A line-0 block other than a CCLM block reads its corner entries while
+  // the block before is still in the array, and its first main step once
+  // that block's last beat is offered, or at once where that block is 4x4
+  // and so wholly in the bypass. Every word of the block before and of
+  // the one two back is then in the banks, in a line 0 slot or behind it,
+  // which the bank reads forward, in the bypass (the last beat), or in the
+  // entry stage or the spill, which the store reads forward. A corner entry
+  // that the block before writes comes from the bypass. Chroma entries are
+  // not forwarded, so a chroma block waits until the block two back has
+  // written them and no Cb entry waits for its Cr block. Later main steps
+  // wait until the block before is clipped, so that each step's raw words
+  // are assembled before the next step's come back.
+  assign ahead_allowed = !multi_line && !from_luma && (unclipped <= 4'd1)
+                      && ((comp == 2'd0) ? (unwritten <= 4'd2) : ((unwritten <= 4'd1) && !chroma_held));
+  assign first_allowed = ahead_allowed && ((unclipped == 4'd0) || last_offered || previous_four);
+
   // READ SEQUENCE
   // A luma block reads the near and far word of one corner entry in one
   // cycle: by row, or by column in the CTU's first column. Where the entry by
@@ -254,8 +281,8 @@ module reference_fetch #(
   // main steps of a larger block and after them for a 4x4 block, which then
   // waits for it to assemble. A chroma block reads both of its entry words
   // at once. A block on lines 1 or 2 takes a second cycle per main step for
-  // the left side's depth words. Blocks other than line-0 4x4 start only
-  // when they can stream.
+  // the left side's depth words. A larger block on lines 1 or 2 or from
+  // luma starts only when it can stream.
   typedef enum logic [2:0] {
     READ_IDLE,
     READ_CORNER,
@@ -275,10 +302,27 @@ module reference_fetch #(
   // The block in the array waits for its co-located luma, so a new block
   // starts reading only when that stream does not want the store. A block on
   // lines 1 or 2 also lets the downsampled-luma writes of the block before
-  // go first, because the beats in the array wait for them.
-  assign read_go = reads_allowed && (four_by_four || assemble_allowed) && !stream_request
-                && !(multi_line && !tiles_settled && (unclipped != 4'd0));
+  // go first, because the beats in the array wait for them. A larger
+  // block's ahead reads have time to spare, since its first main step waits
+  // for the last beat anyway, so they leave the luma store to reconstruction
+  // while that had an operation waiting in the last cycle.
+  logic store_wanted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_wanted <= 1'b0;
+    end else begin
+      store_wanted <= store_op_valid;
+    end
+  end
+
+  assign read_go = ((reads_allowed && (four_by_four || assemble_allowed)) || (ahead_allowed && (four_by_four || !store_wanted)))
+                && !stream_request && !(multi_line && !tiles_settled && (unclipped != 4'd0));
+  assign main_go = ((main_step == 5'd0) && !main_second)
+                 ? ((reads_allowed && (four_by_four || assemble_allowed)) || first_allowed)
+                 : (four_by_four || assemble_allowed);
   assign reading = (read_state == READ_CORNER) ? read_go
+                 : (read_state == READ_MAIN) ? main_go
                  : (read_state != READ_IDLE) && (read_state != READ_DONE) && (read_state != READ_CROSS);
 
   // main groups of this step
@@ -407,7 +451,7 @@ module reference_fetch #(
   logic [5:0]  line_write_group;
   logic        main_banks;
 
-  assign main_banks = (read_state == READ_MAIN) && !main_second;
+  assign main_banks = (read_state == READ_MAIN) && !main_second && main_go;
 
   always_comb begin
     if (line_read_index[5] == 1'b0) begin
@@ -431,6 +475,8 @@ module reference_fetch #(
   logic [3:0] left_here;
   logic [3:0] bank_written;        // a line word is written, initialization aside
   logic [4:0] bank_address [4];
+  logic [3:0] bank_forward;        // the main step's word comes from a line 0 slot
+  logic [45:0] bank_forward_word [4];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_neighbor
     localparam logic ROW = bank[0];
@@ -447,6 +493,8 @@ module reference_fetch #(
     logic        we;
     logic [4:0]  address;
     logic [45:0] wdata;
+    logic        slot_hit;
+    logic        tail_hit;
 
     always_comb begin
       block_read = 1'b0;
@@ -508,6 +556,25 @@ module reference_fetch #(
 
     assign bank_written[bank] = we && !init_running;
     assign bank_address[bank] = address;
+
+    // A main step's read holds the bank, so a line 0 word still in its slot,
+    // or behind it, is older in the bank and is taken from the slot. The
+    // match is made in the read cycle and the word registered, off the
+    // assembly stage. The word behind the slot is the newer.
+    assign slot_hit = block_read && update && (update_address == block_address);
+    if (ROW) begin : g_no_tail
+      assign tail_hit = 1'b0;
+    end else begin : g_tail
+      assign tail_hit = block_read && column_tail_valid[ODD]
+                     && (line_address(column_write_comp, {1'b0, column_tail_group[ODD]}) == block_address);
+    end
+
+    always_ff @(posedge clk) begin
+      bank_forward[bank] <= slot_hit || tail_hit;
+      if (slot_hit || tail_hit) begin
+        bank_forward_word[bank] <= tail_hit ? column_tail_word[ODD] : update_word;
+      end
+    end
 
     if (bank == 0) begin : g_0
       sram_32x46 neighbor_bank_0 (
@@ -954,11 +1021,16 @@ module reference_fetch #(
   // The flags are looked up from the captured groups, off the bank address
   // path. A word is never written in the cycle that reads it, because the
   // read holds its bank, so the flag seen a cycle later still fits the word.
-  logic [1:0] capture_written;
+  logic [1:0]  capture_written;
+  logic [45:0] bank_word [4];
 
   always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_word[bank] = bank_forward[bank] ? bank_forward_word[bank] : bank_rdata[bank];
+    end
     for (int k = 0; k < 2; k++) begin
-      capture_written[k] = column_written[capture_above_group[k][0]][line_address(comp, capture_above_group[k])];
+      capture_written[k] = column_written[capture_above_group[k][0]][line_address(comp, capture_above_group[k])]
+                        || bank_forward[capture_above_group[k][0] ? 2 : 0];
     end
   end
 
@@ -984,9 +1056,9 @@ module reference_fetch #(
       // a word left by an earlier CTU takes the marker that matches no block
       raw_above[k] <= capture_above_next[k] ? {6'd0, (capture_above_group[k] == ctu_groups) ? next_first[comp]
                                                                                             : fetch_rdata[capture_above_group[k][0]][39:0]}
-                                            : (bank_rdata[capture_above_group[k][0] ? 2 : 0]
+                                            : (bank_word[capture_above_group[k][0] ? 2 : 0]
                                                | {{6{!capture_written[k]}}, 40'd0});
-      raw_left[k] <= bank_rdata[capture_left_group[k][0] ? 3 : 1];
+      raw_left[k] <= bank_word[capture_left_group[k][0] ? 3 : 1];
       raw_above_far[k] <= fetch_rdata[depth_half(capture_above_group[k][4:0], distance[1])][39:0];
     end
     raw_above_next <= capture_above_next;
@@ -1230,14 +1302,14 @@ module reference_fetch #(
     if (!column_read && !last_column_entry && !older_column_entry) begin
       column_entry[17] = 1'b0;
     end
-    // The entry by row of a 4x4 block sits at its own y0 / 4, which is its
-    // row group. The bypass holds the short entry alone, so a block on lines
+    // The entry by row sits at the writer's y0 / 4, the entry by column at
+    // its x0 / 4. The bypass holds the short entry alone, so a block on lines
     // 1 or 2 takes it only where it has the whole entry's words too.
     for (int b = 1; b >= 0; b--) begin
-      if (bypass_here[b] && (bypass_row_group[b] == y_group) && (!multi_line || row_read || last_row_entry || older_row_entry)) begin
+      if (bypass_here[b] && (bypass_entry_row_group[b] == y_group) && (!multi_line || row_read || last_row_entry || older_row_entry)) begin
         row_entry = bypass_corner_row_entry[b];
       end
-      if (bypass_here[b] && (bypass_column_group[b] == x_group) && (!multi_line || column_read || last_column_entry || older_column_entry)) begin
+      if (bypass_here[b] && (bypass_entry_column_group[b] == x_group) && (!multi_line || column_read || last_column_entry || older_column_entry)) begin
         column_entry = bypass_corner_column_entry[b];
       end
     end
@@ -2459,9 +2531,9 @@ module reference_fetch #(
         end
 
         READ_MAIN: begin
-          if (left_reads && !main_second) begin
+          if (main_go && left_reads && !main_second) begin
             main_second <= 1'b1;
-          end else begin
+          end else if (main_go) begin
             main_second <= 1'b0;
             main_step <= main_step + 1'b1;
             if (main_step == steps - 5'd1) begin
