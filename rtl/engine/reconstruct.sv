@@ -987,8 +987,10 @@ module reconstruct #(
   // line: for a 4x4 block from reference fetch, which saw the bypass, for a
   // taller one by a read of the row line before the block overwrites it.
   // Two words alternate, so the next group of rows is read while the
-  // present one is in use. A read waits while the row line's write slot
-  // holds the same group, which it would overtake in the bank.
+  // present one is in use. The first read goes out as soon as the block is
+  // at the head, during its unit copy and save reads, so the first beat does
+  // not wait for it. A read waits while the row line's write slot holds the
+  // same group, which it would overtake in the bank.
   logic [1:0]  tile_new;
   logic [7:0]  tile_new_index [2];
   logic [39:0] tile_new_data [2];
@@ -1022,7 +1024,7 @@ module reconstruct #(
 
   assign left_ready = beat_flags.left_short || (left_match != 2'b00);
   assign left_samples = (log2h == 3'd2) ? left_group[39:0] : (left_match[1] ? left_word[1] : left_word[0]);
-  assign left_read = (state == BEATS) && luma && (log2h != 3'd2) && (!left_ready || left_ahead) && !left_pending
+  assign left_read = !info_empty && luma && (log2h != 3'd2) && (!left_ready || left_ahead) && !left_pending
                   && !(row_write_valid && (row_write_comp == 2'd0) && (row_write_group == left_target));
   assign left_read_group = left_target;
 
