@@ -830,6 +830,55 @@ def case_top_workload():
     return top_case("workload", 901, 3, 4 * CTU_SIZE, plan_for)
 
 
+# SPLIT BLOCKS
+# CTUs whose 8x8 luma regions are each split into two 8x4 or two 4x8
+# blocks, with one 4x4 Cb and one 4x4 Cr block per region, planar, DC and
+# angular modes, and no CCLM, MIP or reference line other than 0. They
+# follow one another in row 1 as columns 0 (8x4) and 1 (4x8). Column 2
+# holds one block per unit: it only ends the measure of column 1, which
+# runs from its first reconstruction beat to that of the next CTU.
+SPLIT_LEAVES = {0: (8, 4), 1: (4, 8)}
+
+
+def split_plan(rng, column):
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    chroma = lambda block: chroma_directional(rng, block)
+
+    def plan(unit_x, unit_y):
+        if column not in SPLIT_LEAVES:
+            return ([(unit_x, unit_y, UNIT, UNIT, luma)],
+                    [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, chroma)])
+        width, height = SPLIT_LEAVES[column]
+        return (leaves_with(tile(unit_x, unit_y, UNIT, UNIT, width, height), luma),
+                leaves_with(tile(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, 4, 4), chroma))
+    return plan
+
+
+def check_split_stream(stream, row):
+    for column, (width, height) in SPLIT_LEAVES.items():
+        blocks = [block for block in stream if (block.ctu_row, block.ctu_col) == (row, column)]
+        luma = [block for block in blocks if block.comp == 0]
+        assert len(luma) == 512 and all((block.width, block.height) == (width, height) for block in luma)
+        assert len(blocks) - len(luma) == 512 and all(block.width == block.height == 4 for block in blocks if block.comp)
+        assert not any(block.mip or block.cclm or block.ref_idx for block in blocks)
+
+
+def case_split_blocks():
+    stream = engine_case("split_blocks", 2401, 3, 1, lambda rng, column: split_plan(rng, column))
+    check_split_stream(stream, 1)
+    return stream
+
+
+# The same CTUs in row 1 on engine 1 of a picture two rows high. Row 0
+# holds one block per unit, so row 1 starts soon.
+def case_top_split_blocks():
+    def plan_for(rng, column, row):
+        return split_plan(rng, column if row == 1 else None)
+    stream = top_case("split_blocks", 2501, 3, 2 * CTU_SIZE, plan_for, engines=0x3)
+    check_split_stream(stream, 1)
+    return stream
+
+
 # One column, and row 8 is 8 samples high, which keeps the run short. Rows 4
 # to 6 hold one block per 64x64 luma unit and 32x32 chroma unit, which take
 # about half the cycles of the mixed rows.
@@ -1071,6 +1120,40 @@ def case_top_block_rate():
         if block.comp == 0:
             scale = im.pdpc_scale(block.width, block.height, block.mode)
             assert block.mode in (0, 18, 50) or scale is None or scale < 0
+
+
+# DEPENDENT BLOCKS
+# One CTU on engine 0 whose luma blocks each use the samples of the block
+# before them. The first three units are rows of 8x8, 16x16 and 32x32
+# blocks (strips split left to right), and the last holds 8x8 blocks in
+# z-order, which adds above, above-right and below-left neighbors. Modes
+# run planar, planar, DC, DC, so every pair of the two follows once in
+# every four blocks. Chroma is one 32x32 planar block per unit.
+DEPENDENT_UNITS = {(0, 0): 8, (UNIT, 0): 16, (0, UNIT): 32}
+DEPENDENT_MODES = (0, 0, 1, 1)
+
+
+def strips(x, y, size):
+    leaves = []
+    for top in range(y, y + UNIT, size):
+        leaves += tile(x, top, UNIT, size, size, size)
+    return leaves
+
+
+def case_top_dependent():
+    counter = [0]
+
+    def luma(block):
+        block.mode = DEPENDENT_MODES[counter[0] % len(DEPENDENT_MODES)]
+        counter[0] += 1
+
+    def plan_for(rng, column, row):
+        def plan(unit_x, unit_y):
+            size = DEPENDENT_UNITS.get((unit_x, unit_y))
+            leaves = strips(unit_x, unit_y, size) if size else tile(unit_x, unit_y, UNIT, UNIT, 8, 8)
+            return leaves_with(leaves, luma), [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, setter(mode=0))]
+        return plan
+    return top_case("dependent", 2601, 1, CTU_SIZE, plan_for, engines=0x1)
 
 
 # PICTURE SEQUENCES
@@ -1492,6 +1575,7 @@ CASE_LIST = {
     "engine/illegal_size": case_illegal_size,
     "engine/cclm_field": case_cclm_field,
     "engine/luma_fields": case_luma_fields,
+    "engine/split_blocks": case_split_blocks,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,
@@ -1502,6 +1586,8 @@ CASE_LIST = {
     "top/no_engine0": case_top_no_engine0,
     "top/no_engine2": case_top_no_engine2,
     "top/block_rate": case_top_block_rate,
+    "top/split_blocks": case_top_split_blocks,
+    "top/dependent": case_top_dependent,
 }
 
 
