@@ -147,6 +147,11 @@ module intra_engine_tb;
   task automatic configure();
     void'($value$plusargs("test=%s", test));
     case (test)
+      // CTUs of 8x4 and of 4x8 luma blocks follow those of 4x4 blocks.
+      "workload": begin
+        case_name  = "engine/workload";
+        more_cases = '{"engine/split_blocks"};
+      end
       "refline": begin
         case_name  = "engine/mrl";
         more_cases = '{"engine/mrl_left"};
@@ -173,6 +178,7 @@ module intra_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("timeout_cycles=%d", timeout_cycles));
     void'($value$plusargs("case_root=%s", case_root));
+    void'($value$plusargs("lanes=%d", u_reconstruction.lanes));
 
     u_command.random_state        ^= 32'(seed) * 32'h2545_f491;
     u_reconstruction.random_state ^= 32'(seed) * 32'h9e37_79b9;
@@ -183,8 +189,9 @@ module intra_engine_tb;
     case (test)
       // The top returns read data two cycles after the grant.
       "workload": begin
-        u_above.grant_wait_max = 3;
-        u_above.latency_max    = 2;
+        u_above.grant_wait_max       = 3;
+        u_above.latency_max          = 2;
+        u_reconstruction.report_ctus = 1'b1;
       end
       "refline", "pdpc": begin
         check_interval = 1'b1;
@@ -384,6 +391,13 @@ module intra_engine_tb;
     $display("%0d dependent 4x4 pairs, longest issue interval %0d cycles (block %0d); %0d CTU pairs, worst CTU %0d cycles",
              u_reconstruction.issue_pairs, u_reconstruction.worst_issue_interval, u_reconstruction.worst_pair,
              u_reconstruction.ctu_pairs, u_reconstruction.worst_ctu_cycles);
+    if (u_reconstruction.dependent_pairs > 0)
+      $display("%0d dependent pairs after a larger planar or DC luma block, worst block %0d%s %0d cycles after block %0d%s, %0d over the bound",
+               u_reconstruction.dependent_pairs, u_reconstruction.worst_dependent_pair,
+               u_reconstruction.describe_block(u_reconstruction.worst_dependent_pair),
+               u_reconstruction.worst_dependent_interval, u_reconstruction.worst_dependent_pair - 1,
+               u_reconstruction.describe_block(u_reconstruction.worst_dependent_pair - 1),
+               u_reconstruction.worst_dependent_excess);
   endtask
 
   // The measures and checks take in every case played so far.
@@ -393,13 +407,19 @@ module intra_engine_tb;
     if (!busy_seen)
       fail("stat_busy never rose");
 
-    if (test == "workload") begin
+    // The figures follow the last case. The dependent excess is only
+    // printed, and a project check holds it to 0.
+    if (test == "workload" && more_cases.size() == 0) begin
       if (u_reconstruction.ctu_pairs == 0)
         fail("the workload holds no two CTUs of one row, so ctu_cycles is not measured");
       if (u_reconstruction.issue_pairs == 0)
         fail("the workload holds no dependent 4x4 blocks, so issue_interval is not measured");
+      if (u_reconstruction.dependent_pairs == 0)
+        fail("the workload holds no dependent pair after a larger planar or DC luma block, so dependent_excess is not measured");
+      u_reconstruction.report_dependent();
       $display("FIGURE ctu_cycles %0d", u_reconstruction.worst_ctu_cycles);
       $display("FIGURE issue_interval %0d", u_reconstruction.worst_issue_interval);
+      $display("FIGURE dependent_excess %0d", u_reconstruction.worst_dependent_excess);
     end
 
     if (check_interval) begin

@@ -178,11 +178,16 @@ module intra_top_tb;
   int  issue_interval  [4] = '{default: 0};
   int  ctu_pairs       [4] = '{default: 0};
   int  ctu_cycles      [4] = '{default: 0};
+  int  dependent_pairs [4] = '{default: 0};
+  int  dependent_excess [4] = '{default: 0};
+  int  dependent_pair  [4] = '{default: 0};
+  int  dependent_interval [4] = '{default: 0};
 
   event load_streams;
   event start_streams;
   event restart_streams;
   event controls_changed;
+  event report_dependent;
 
   string phase = "";                   // the case a failure belongs to, where a run holds several
 
@@ -230,6 +235,8 @@ module intra_top_tb;
       u_command.load($sformatf("%scmd%0d.hex", folder, e), int'(params[4 + 2 * e]));
       u_reconstruction.load($sformatf("%srec%0d.hex", folder, e), int'(params[5 + 2 * e]));
       u_reconstruction.chroma_format = chroma_format;
+      u_reconstruction.lanes         = lanes;
+      u_reconstruction.report_ctus   = test == "workload";
       for (int i = 0; i < u_command.count; i++) begin
         beat = u_command.beat(i);
         if (beat[128])
@@ -259,6 +266,9 @@ module intra_top_tb;
       u_reconstruction.restart();
     end
 
+    always @(report_dependent)
+      u_reconstruction.report_dependent();
+
     always @(controls_changed) begin
       u_reconstruction.force_low = hold_ready[e];
       u_reconstruction.name      = stream_name[e];
@@ -273,6 +283,10 @@ module intra_top_tb;
       issue_interval[e]  = u_reconstruction.worst_issue_interval;
       ctu_pairs[e]       = u_reconstruction.ctu_pairs;
       ctu_cycles[e]      = u_reconstruction.worst_ctu_cycles;
+      dependent_pairs[e]    = u_reconstruction.dependent_pairs;
+      dependent_excess[e]   = u_reconstruction.worst_dependent_excess;
+      dependent_pair[e]     = u_reconstruction.worst_dependent_pair;
+      dependent_interval[e] = u_reconstruction.worst_dependent_interval;
     end
   end
 
@@ -574,37 +588,51 @@ module intra_top_tb;
     foreach (issue_pairs[e])
       $display("engine %0d: %0d dependent 4x4 pairs, longest issue interval %0d; %0d CTU pairs, worst CTU %0d cycles",
                e, issue_pairs[e], issue_interval[e], ctu_pairs[e], ctu_cycles[e]);
+    foreach (dependent_pairs[e])
+      if (dependent_pairs[e] > 0)
+        $display("engine %0d: %0d dependent pairs after a larger planar or DC luma block, worst block %0d %0d cycles after the block before it, %0d over the bound",
+                 e, dependent_pairs[e], dependent_pair[e], dependent_interval[e], dependent_excess[e]);
   endtask
 
   // RUNS
   task automatic run_picture(bit poll);
-    int worst_ctu = 0;
-    int worst_issue = 0;
-
     program_picture();
     -> start_streams;
     start_picture();
     wait_streams(poll);
     end_picture(32'h0);
     report_measures();
+  endtask
 
-    if (test == "workload") begin
-      foreach (issue_pairs[e]) begin
-        if (engine_en[e] && ctu_pairs[e] == 0)
-          fail($sformatf("engine %0d has no two CTUs of one row, so ctu_cycles is not measured", e));
-        if (engine_en[e] && issue_pairs[e] == 0)
-          fail($sformatf("engine %0d has no dependent 4x4 blocks, so issue_interval is not measured", e));
-        if (issue_interval[e] > 8)
-          fail($sformatf("engine %0d issued a dependent 4x4 block %0d cycles after the block before it, over 8",
-                         e, issue_interval[e]));
-        if (ctu_cycles[e] > worst_ctu)
-          worst_ctu = ctu_cycles[e];
-        if (issue_interval[e] > worst_issue)
-          worst_issue = issue_interval[e];
-      end
-      $display("FIGURE ctu_cycles %0d", worst_ctu);
-      $display("FIGURE issue_interval %0d", worst_issue);
+  // CTUs of 4x4 blocks on every engine, then CTUs of 8x4 and of 4x8 luma
+  // blocks in row 1 of a second picture. The measures take in both.
+  task automatic run_workload();
+    logic [3:0] engines;
+    int         worst_ctu = 0;
+    int         worst_issue = 0;
+
+    run_picture(1'b0);
+    engines = engine_en;
+    load_case("top/split_blocks");
+    run_picture(1'b0);
+
+    foreach (issue_pairs[e]) begin
+      if (engines[e] && ctu_pairs[e] == 0)
+        fail($sformatf("engine %0d has no two CTUs of one row, so ctu_cycles is not measured", e));
+      if (engines[e] && issue_pairs[e] == 0)
+        fail($sformatf("engine %0d has no dependent 4x4 blocks, so issue_interval is not measured", e));
+      if (issue_interval[e] > 8)
+        fail($sformatf("engine %0d issued a dependent 4x4 block %0d cycles after the block before it, over 8",
+                       e, issue_interval[e]));
+      if (ctu_cycles[e] > worst_ctu)
+        worst_ctu = ctu_cycles[e];
+      if (issue_interval[e] > worst_issue)
+        worst_issue = issue_interval[e];
     end
+    -> report_dependent;
+    #0.01;
+    $display("FIGURE ctu_cycles %0d", worst_ctu);
+    $display("FIGURE issue_interval %0d", worst_issue);
   endtask
 
   // Square luma blocks of 8x8 to 64x64, planar and angular without
@@ -634,6 +662,16 @@ module intra_top_tb;
         worst_excess = rate_most[beats] - 8 * beats / lanes;
     end
     $display("FIGURE luma_block_excess %0d", worst_excess);
+
+    // Rows of dependent planar and DC blocks of 8x8, 16x16 and 32x32. The
+    // figure is only printed, and a project check holds it to 0.
+    load_case("top/dependent");
+    run_picture(1'b0);
+    -> report_dependent;
+    #0.01;
+    if (dependent_pairs[0] == 0)
+      fail("no dependent pair after a larger planar or DC luma block was measured");
+    $display("FIGURE dependent_excess %0d", dependent_excess[0]);
   endtask
 
   // STALE CTU_ALLOW
@@ -1157,6 +1195,7 @@ module intra_top_tb;
       "registers":    run_registers();
       "backpressure": run_picture(1'b1);
       "block_rate":   run_block_rate();
+      "workload":     run_workload();
       "interlock": begin
         run_rows_picture();
         run_stall_picture();

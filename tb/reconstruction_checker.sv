@@ -55,6 +55,19 @@ module reconstruction_checker #(
   int     ctu_pairs = 0;
   int     worst_pair = 0;                // later block of the worst dependent pair
 
+  // Dependent pairs after a luma block larger than 4x4, planar or DC
+  int     lanes = 8;                     // the engine's LANES, which the bench cannot read
+  int     prediction_stages = 4;         // P of the neighbor loop
+  int     dependent_pairs = 0;
+  int     worst_dependent_excess = 0;
+  int     worst_dependent_pair = 0;
+  int     worst_dependent_interval = 0;
+  int     dependent_count [int];         // by the earlier block's samples
+  int     dependent_fewest [int];        // excess over the bound
+  int     dependent_most [int];
+  bit     report_ctus = 0;               // print the cycles of every CTU measured
+  int     ctu_column = 0;
+
   // Hold rule
   bit           holding = 0;
   logic [109:0] held_beat;
@@ -177,9 +190,25 @@ module reconstruction_checker #(
     return command[18:16] == 2 && command[21:19] == 2;
   endfunction
 
+  function automatic bit planar_or_dc(logic [127:0] command);
+    return command[1:0] == 0 && command[28:22] <= 1 && command[30:29] == 0 && !command[31] && command[38:37] == 0;
+  endfunction
+
+  // Dependent interval, first beat to first beat. Of planar and DC, only a
+  // DC successor spends cycles before its first beat, one less than its
+  // boundary sums.
+  function automatic int dependent_bound(logic [127:0] earlier, logic [127:0] later);
+    int samples = (1 << earlier[18:16]) * (1 << earlier[21:19]);
+    int longer = 1 << (later[18:16] > later[21:19] ? later[18:16] : later[21:19]);
+    int sums = longer / lanes > 1 ? longer / lanes : 1;
+    return 2 + prediction_stages + samples / lanes + (later[28:22] == 1 ? sums - 1 : 0);
+  endfunction
+
   // MEASUREMENT
   task automatic note_block_start();
     int interval;
+    int excess;
+    int samples;
 
     if (block_seen && block < commands.size() && is_4x4(commands[block]) && is_4x4(commands[block - 1])
         && depends(commands[block - 1], commands[block]) && ready_low_cycle < block_cycle) begin
@@ -190,22 +219,55 @@ module reconstruction_checker #(
         worst_pair           = block;
       end
     end
+    if (block_seen && block < commands.size() && !is_4x4(commands[block - 1])
+        && planar_or_dc(commands[block - 1]) && planar_or_dc(commands[block])
+        && depends(commands[block - 1], commands[block]) && ready_low_cycle < block_cycle) begin
+      interval = int'(cycle - block_cycle);
+      excess = interval - dependent_bound(commands[block - 1], commands[block]);
+      if (dependent_pairs == 0 || excess > worst_dependent_excess) begin
+        worst_dependent_excess   = excess;
+        worst_dependent_pair     = block;
+        worst_dependent_interval = interval;
+      end
+      dependent_pairs++;
+
+      samples = (1 << commands[block - 1][18:16]) * (1 << commands[block - 1][21:19]);
+      if (!dependent_count.exists(samples)) begin
+        dependent_count[samples]  = 0;
+        dependent_fewest[samples] = excess;
+        dependent_most[samples]   = excess;
+      end
+      dependent_count[samples]++;
+      if (excess < dependent_fewest[samples])
+        dependent_fewest[samples] = excess;
+      if (excess > dependent_most[samples])
+        dependent_most[samples] = excess;
+    end
     block_cycle = cycle;
     block_seen  = 1'b1;
   endtask
 
-  task automatic note_ctu_start(int row);
+  task automatic note_ctu_start(int row, int column);
     int interval;
 
     if (ctu_seen && row == ctu_row && ready_low_cycle < ctu_cycle) begin
       interval = int'(cycle - ctu_cycle);
       ctu_pairs++;
+      if (report_ctus)
+        $display("%s: CTU (%0d, %0d) %0d cycles from its first beat to that of the next", name, ctu_row, ctu_column, interval);
       if (interval > worst_ctu_cycles)
         worst_ctu_cycles = interval;
     end
-    ctu_cycle = cycle;
-    ctu_row   = row;
-    ctu_seen  = 1'b1;
+    ctu_cycle  = cycle;
+    ctu_row    = row;
+    ctu_column = column;
+    ctu_seen   = 1'b1;
+  endtask
+
+  task automatic report_dependent();
+    foreach (dependent_count[samples])
+      $display("%s: %0d dependent pairs after a planar or DC luma block of %0d samples, %0d to %0d cycles over the bound",
+               name, dependent_count[samples], samples, dependent_fewest[samples], dependent_most[samples]);
   endtask
 
   // CHECK
@@ -239,7 +301,7 @@ module reconstruction_checker #(
       if (index == 0 || expected[index - 1][BLOCK_LAST])
         note_block_start();
       if (index == 0 || expected[index - 1][CTU_LAST])
-        note_ctu_start(int'(expected[index][80 + 27 -: 6]));
+        note_ctu_start(int'(expected[index][80 + 27 -: 6]), int'(expected[index][80 + 21 -: 6]));
       if (expected[index][BLOCK_LAST])
         block++;
       index++;
