@@ -141,11 +141,11 @@ $(BUILD)/%/7_congestion.log: $(BUILD)/%/7_placed.odb $(call stamp,flow/scripts/c
 	DESIGN=$* OUT_DIR=$(@D) ENGINE_DIR=$(ENGINE) openroad -exit -no_init flow/scripts/congestion.tcl > $@ 2>&1 || (tail -20 $@; mv $@ $@.failed; exit 1)
 
 # CONTINUOUS INTEGRATION
-# Function checks, coverage and mutants of both levels, the engine's flow
-# through placement from an empty folder, the early sign-off of both levels,
-# the floorplan and SLVT checks of the placed engine and the reset check of
-# the control outputs. Every step runs, and the run fails at the end if
-# any step failed.
+# Function checks, coverage and mutants of both levels, the dependent
+# interval from their bench figures, the engine's flow through placement
+# from an empty folder, the early sign-off of both levels, the floorplan and
+# SLVT checks of the placed engine and the reset check of the control
+# outputs. Every step runs, and the run fails at the end if any step failed.
 CI_BUILD := build/ci
 CI_FAILED := $(CI_BUILD)/failed_steps
 ci:
@@ -153,6 +153,7 @@ ci:
 	mkdir -p $(CI_BUILD)
 	$(SIGNOFF) signoff/intra_engine.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/intra_engine.ci || echo "intra_engine function checks" >> $(CI_FAILED)
 	$(SIGNOFF) signoff/intra_top.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/intra_top.ci || echo "intra_top function checks" >> $(CI_FAILED)
+	$(MAKE) -k check-dependent-interval || echo "dependent interval after a larger block" >> $(CI_FAILED)
 	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/intra_engine/7_placed.odb || echo "intra_engine flow through placement" >> $(CI_FAILED)
 	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/intra_top/synth.v || echo "intra_top synthesis" >> $(CI_FAILED)
 	$(SIGNOFF) signoff/intra_engine.toml -D build=$(CI_BUILD) --early $(CI_BUILD)/intra_engine/7_placed.odb --out build/signoff/intra_engine.early || echo "intra_engine early sign-off" >> $(CI_FAILED)
@@ -215,7 +216,7 @@ OWN_CHECKS := check-flat-timing-SS check-flat-timing-FF check-ir-intra_top \
   $(foreach design,$(LEVELS),check-scan-$(design) check-x-$(design) check-vt-$(design) check-floorplan-$(design) \
     $(foreach corner,SS TT FF,check-clock-$(design)-$(corner)))
 
-.PHONY: own-checks check-flat-timing check-scan check-x check-vt check-clock check-floorplan check-ir-intra_top
+.PHONY: own-checks check-flat-timing check-scan check-x check-vt check-clock check-floorplan check-ir-intra_top check-dependent-interval
 
 own-checks:
 	rm -f $(CHECKS_FAILED)
@@ -263,6 +264,14 @@ check-scan-intra_top: $(CHECKS)/intra_top.v $(CHECKS)/intra_engine.v $(CHECKS)/k
 IR_DIR_intra_top ?= build/signoff/intra_top/ir
 check-ir-intra_top:
 	python3 scripts/check_top_ir.py $(IR_DIR_intra_top) --limit 2.5
+
+# The dependent successor of a block larger than 4x4, from the figure that
+# each level's bench prints in its function run of CI.
+FUNCTION_REPORT_intra_engine ?= build/signoff/intra_engine.ci/report.json
+FUNCTION_REPORT_intra_top ?= build/signoff/intra_top.ci/report.json
+check-dependent-interval: $(addprefix check-dependent-interval-,$(LEVELS))
+check-dependent-interval-%:
+	python3 scripts/check_dependent_interval.py $* $(FUNCTION_REPORT_$*)
 
 # Control outputs after reset, on the RTL.
 check-x-%: $(CHECKS)/kit_cells.v

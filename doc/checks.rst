@@ -35,6 +35,9 @@ earlier one fails, and the target fails at the end if any failed.
    * - top static drop (stand-in)
      - ``check-ir-intra_top``
      - in the voltage files of the top's sign-off run, every pin farther than 40 um in x from an engine's current node drops at most 2.5% of the supply on VDD and VSS
+   * - dependent interval
+     - ``check-dependent-interval-LEVEL``
+     - the bench figure ``bench_dependent_excess`` of the level's function run in CI is at most 0
 
 ``LEVEL`` is ``intra_engine`` or ``intra_top``. The databases default to
 ``final.odb`` of each level and the parasitics to ``final.spef``. They can be
@@ -46,7 +49,7 @@ line with its verdict.
 A miss that cannot be closed yet is listed in ``signoff/pending`` under
 ``LEVEL.CHECK.ITEM`` (for example ``intra_top.flat_timing.hold_FF``). The
 checks are named ``flat_timing``, ``scan``, ``reset_x``, ``vt``, ``clock``,
-``floorplan`` and ``ir_standin``, and each prints its items by name. The check then reports the
+``floorplan``, ``ir_standin`` and ``dependent_interval``, and each prints its items by name. The check then reports the
 listed miss as open and passes. A listed item that passes, or that
 the check no longer has, fails the check, so the row gets removed.
 
@@ -106,6 +109,29 @@ Every output is a control output except data that a valid or a request
 qualifies: ``*_data``, ``*_wdata``, ``*_rdata``, ``ahb_hrdata``, ``*_info``,
 ``*_addr``, ``above_write`` (a field of the above-line request) and
 ``scan_out``.
+
+Dependent interval
+------------------
+
+The specification bounds the interval from a block larger than 4x4 to its
+dependent successor (section Neighbor loop timing by mode). Counted from
+first beat to first beat, it is 2 + P + N/LANES cycles for a block of N
+samples, plus the cycles that the successor's sequencer takes before its
+first beat, which DC alone of planar and DC has. Each bench measures every
+consecutive pair of planar or DC luma blocks in which the earlier block is
+larger than 4x4 and the later one reads its samples, with every output
+ready, and prints the worst excess over that bound as ``FIGURE
+dependent_excess``. The engine's ``workload`` run takes it from its CTUs of
+8x4 and 4x8 blocks, and the top's ``block_rate`` run from a CTU of rows of
+8x8, 16x16 and 32x32 blocks and one unit of 8x8 blocks in z-order.
+
+The figure does not fail the run, because the mutant check needs every run
+to pass with no mutant. ``make ci`` runs ``check-dependent-interval`` after
+the function checks of both levels, and it reads the figure from
+``build/signoff/LEVEL.ci/report.json`` (``FUNCTION_REPORT_LEVEL`` names
+another report). A missing or unreadable report, a report of another
+design, a bench check that did not pass and a missing figure each fail the
+check. Its one item is ``excess``.
 
 Clock trees
 -----------
