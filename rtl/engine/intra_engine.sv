@@ -263,6 +263,7 @@ module intra_engine #(
   logic [1:0]          column_write_done;
   logic [1:0]          column_tail_valid;
   logic                chroma_held;
+  logic                depth_settled;
   logic [4:0]          column_tail_group [2];
   logic [45:0]         column_tail_word [2];
   logic                row_write_valid;
@@ -364,6 +365,7 @@ module intra_engine #(
     .left_read_data             (left_read_data),
     .tiles_settled              (tiles_settled),
     .chroma_held                (chroma_held),
+    .depth_settled              (depth_settled),
     .luma_valid                 (luma_valid),
     .luma_data                  (luma_data),
     .luma_ready                 (luma_ready),
@@ -495,6 +497,7 @@ module intra_engine #(
     .pending_data               (pending_data),
     .tiles_settled              (tiles_settled),
     .chroma_held                (chroma_held),
+    .depth_settled              (depth_settled),
     .left_read                  (left_read),
     .left_read_group            (left_read_group),
     .left_read_granted          (left_read_granted),

@@ -69,6 +69,8 @@ module reconstruct #(
 
   // a Cb block's entries wait for its Cr block
   output logic                chroma_held,
+  // no depth word waits behind a depth slot
+  output logic                depth_settled,
 
   // column x0 - 1 of blocks taller than 4, from the row line
   output logic                left_read,
@@ -1696,6 +1698,7 @@ module reconstruct #(
   end
 
   assign chroma_held = held_valid;
+  assign depth_settled = (depth_tail_valid == 2'b00);
 
   // LAST 4X4 LUMA BLOCK
   assign last_valid = previous_four_luma;

@@ -82,6 +82,7 @@ module reference_fetch #(
   // co-located downsampled luma of the block in the array
   input  logic                tiles_settled,        // no downsampled-luma write waits in reconstruction
   input  logic                chroma_held,          // a Cb block's entries wait for its Cr block
+  input  logic                depth_settled,        // no depth word waits behind a depth slot
   output logic                luma_valid,
   output logic [LANES*10-1:0] luma_data,
   input  logic                luma_ready,
@@ -199,6 +200,7 @@ module reference_fetch #(
   logic       early;
   logic       reads_allowed;
   logic       ahead_allowed;      // a line-0 block may read before the block before is clipped
+  logic       clipped_allowed;    // a block on lines 1 or 2 or a CCLM block may read once it is clipped
   logic       first_allowed;      // and may read its first main step
   logic       main_go;
   logic       assemble_allowed;
@@ -248,13 +250,14 @@ module reference_fetch #(
   // line 0 is in the bypass and its luma-store words are forwarded. A 4x4
   // block on lines 1 or 2 reads even before that, and takes what the block
   // before writes from reconstruction when it assembles. It may read as soon
-  // as the 4x4 block two back is clipped, because every word that block
-  // still has to write then waits in reconstruction and is forwarded.
-  assign reads_allowed = (unwritten == 4'd0) || ((unwritten == 4'd1) && previous_four && early)
+  // as the block two back is clipped, because every word that block still
+  // has to write then waits in reconstruction and is forwarded, unless a
+  // larger block's depth word waits behind its slot.
+  assign reads_allowed = (unwritten == 4'd0) || clipped_allowed || ((unwritten == 4'd1) && previous_four && early)
                       || ((unwritten == 4'd2) && previous_four && earlier_four && early)
                       || ((unwritten == 4'd1) && previous_four && (unclipped == 4'd0))
                       || ((unwritten == 4'd1) && previous_four && four_by_four && multi_line)
-                      || ((unwritten == 4'd2) && (unclipped <= 4'd1) && previous_four && earlier_four
+                      || ((unwritten == 4'd2) && (unclipped <= 4'd1) && previous_four && (earlier_four || depth_settled)
                           && four_by_four && multi_line);
   assign assemble_allowed = (unclipped == 4'd0) && (!refs_busy || refs_free);
 
@@ -273,6 +276,16 @@ module reference_fetch #(
   assign ahead_allowed = !multi_line && !from_luma && (unclipped <= 4'd1)
                       && ((comp == 2'd0) ? (unwritten <= 4'd2) : ((unwritten <= 4'd1) && !chroma_held));
   assign first_allowed = ahead_allowed && ((unclipped == 4'd0) || last_offered || previous_four);
+
+  // A block on lines 1 or 2 reads once the block before is clipped, because
+  // every luma-store word of the last two blocks then waits in a depth slot,
+  // the row line's depth slot, the entry stage or the spill, and is
+  // forwarded, unless a depth word waits behind its slot. A CCLM block
+  // reads once the block before is clipped and its downsampled luma has
+  // been written.
+  assign clipped_allowed = (unclipped == 4'd0)
+                        && (multi_line ? ((unwritten <= 4'd2) && depth_settled)
+                                       : (from_luma && tiles_settled && (unwritten <= 4'd1) && !chroma_held));
 
   // READ SEQUENCE
   // A luma block reads the near and far word of one corner entry in one
