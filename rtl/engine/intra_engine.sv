@@ -85,6 +85,9 @@ module intra_engine #(
   logic                left_read_granted;
   logic [39:0]         left_read_data;
   logic                tiles_settled;
+  logic                chroma_held;
+  logic                depth_settled;
+  logic                saves_done;
   logic                luma_valid;
   logic [LANES*10-1:0] luma_data;
   logic                luma_ready;
@@ -262,8 +265,6 @@ module intra_engine #(
   logic [45:0]         column_write_word [2];
   logic [1:0]          column_write_done;
   logic [1:0]          column_tail_valid;
-  logic                chroma_held;
-  logic                depth_settled;
   logic [4:0]          column_tail_group [2];
   logic [45:0]         column_tail_word [2];
   logic                row_write_valid;
@@ -366,6 +367,7 @@ module intra_engine #(
     .tiles_settled              (tiles_settled),
     .chroma_held                (chroma_held),
     .depth_settled              (depth_settled),
+    .saves_done                 (saves_done),
     .luma_valid                 (luma_valid),
     .luma_data                  (luma_data),
     .luma_ready                 (luma_ready),
@@ -498,6 +500,7 @@ module intra_engine #(
     .tiles_settled              (tiles_settled),
     .chroma_held                (chroma_held),
     .depth_settled              (depth_settled),
+    .saves_done                 (saves_done),
     .left_read                  (left_read),
     .left_read_group            (left_read_group),
     .left_read_granted          (left_read_granted),

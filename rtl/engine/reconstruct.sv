@@ -71,6 +71,8 @@ module reconstruct #(
   output logic                chroma_held,
   // no depth word waits behind a depth slot
   output logic                depth_settled,
+  // the head block's save reads are done and its beats may go
+  output logic                saves_done,
 
   // column x0 - 1 of blocks taller than 4, from the row line
   output logic                left_read,
@@ -1699,6 +1701,7 @@ module reconstruct #(
 
   assign chroma_held = held_valid;
   assign depth_settled = (depth_tail_valid == 2'b00);
+  assign saves_done = (state == BEATS) && !save_running;
 
   // LAST 4X4 LUMA BLOCK
   assign last_valid = previous_four_luma;

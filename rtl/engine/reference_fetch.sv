@@ -83,6 +83,7 @@ module reference_fetch #(
   input  logic                tiles_settled,        // no downsampled-luma write waits in reconstruction
   input  logic                chroma_held,          // a Cb block's entries wait for its Cr block
   input  logic                depth_settled,        // no depth word waits behind a depth slot
+  input  logic                saves_done,           // the block in reconstruction has done its save reads
   output logic                luma_valid,
   output logic [LANES*10-1:0] luma_data,
   input  logic                luma_ready,
@@ -318,8 +319,11 @@ module reference_fetch #(
   // go first, because the beats in the array wait for them. A larger
   // block's ahead reads have time to spare, since its first main step waits
   // for the last beat anyway, so they leave the luma store to reconstruction
-  // while that had an operation waiting in the last cycle.
+  // while that had an operation waiting in the last cycle, and after a
+  // larger block until that block's save reads are done, because its first
+  // beat waits for them.
   logic store_wanted;
+  logic ahead_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -329,7 +333,8 @@ module reference_fetch #(
     end
   end
 
-  assign read_go = ((reads_allowed && (four_by_four || assemble_allowed)) || (ahead_allowed && (four_by_four || !store_wanted)))
+  assign ahead_go = ahead_allowed && (four_by_four || (!store_wanted && (previous_four || saves_done)));
+  assign read_go = ((reads_allowed && (four_by_four || assemble_allowed)) || ahead_go)
                 && !stream_request && !(multi_line && !tiles_settled && (unclipped != 4'd0));
   assign main_go = ((main_step == 5'd0) && !main_second)
                  ? ((reads_allowed && (four_by_four || assemble_allowed)) || first_allowed)
