@@ -88,6 +88,7 @@ module intra_engine #(
   logic                chroma_held;
   logic                depth_settled;
   logic                saves_done;
+  logic                penult_offered;
   logic                luma_valid;
   logic [LANES*10-1:0] luma_data;
   logic                luma_ready;
@@ -321,6 +322,7 @@ module intra_engine #(
     .clip_count                 (clip_count),
     .write_count                (write_count),
     .last_offered               (last_offered),
+    .penult_offered             (penult_offered),
     .bypass_valid               (bypass_valid),
     .bypass_comp                (bypass_comp),
     .bypass_column_group        (bypass_column_group),
@@ -501,6 +503,7 @@ module intra_engine #(
     .chroma_held                (chroma_held),
     .depth_settled              (depth_settled),
     .saves_done                 (saves_done),
+    .penult_offered             (penult_offered),
     .left_read                  (left_read),
     .left_read_group            (left_read_group),
     .left_read_granted          (left_read_granted),

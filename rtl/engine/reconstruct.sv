@@ -73,6 +73,8 @@ module reconstruct #(
   output logic                depth_settled,
   // the head block's save reads are done and its beats may go
   output logic                saves_done,
+  // the beat before the head block's last is offered
+  output logic                penult_offered,
 
   // column x0 - 1 of blocks taller than 4, from the row line
   output logic                left_read,
@@ -374,6 +376,7 @@ module reconstruct #(
     logic       tile;           // the beat completes tiles
     logic       left_short;     // 4 high, column x0 - 1 comes with the block
     logic [4:0] left_group;     // row-line group of column x0 - 1
+    logic       penult;         // the beat before the block's last
   } beat_flags_t;
 
   function automatic beat_flags_t flags_of(input logic [34:0] fields, input logic [6:0] x, input logic [6:0] y);
@@ -408,6 +411,13 @@ module reconstruct #(
     flags.tile = at_two_rows ? y[1] : (y[1:0] == 2'b11);
     flags.left_short = (fields[21:19] == 3'd2);
     flags.left_group = at_y0[6:2] + y[6:2];
+    if (at_two_rows) begin
+      flags.penult = (y + 7'd4 == at_height);
+    end else if (at_row_end) begin
+      flags.penult = (y + 7'd2 == at_height) && (STEP >= at_width);
+    end else begin
+      flags.penult = (y + 7'd1 == at_height) && (x + STEP + STEP >= at_width);
+    end
     return flags;
   endfunction
 
@@ -1702,6 +1712,7 @@ module reconstruct #(
   assign chroma_held = held_valid;
   assign depth_settled = (depth_tail_valid == 2'b00);
   assign saves_done = (state == BEATS) && !save_running;
+  assign penult_offered = pred_valid && !info_empty && beat_flags.penult;
 
   // LAST 4X4 LUMA BLOCK
   assign last_valid = previous_four_luma;
@@ -2184,7 +2195,9 @@ module reconstruct #(
                  && (!beat_flags.depth || (beat_flags.depth_halves == depth_need))
                  && (beat_flags.tile == tile_due)
                  && (beat_flags.left_short == (log2h == 3'd2))
-                 && (beat_flags.left_group == y0[6:2] + beat_y[6:2]));
+                 && (beat_flags.left_group == y0[6:2] + beat_y[6:2])
+                 && (beat_flags.penult == (two_rows ? (beat_y + 7'd4 == height)
+                                                    : ((step_y + 7'd1 == height) && (step_x + STEP >= width)))));
 `endif
 
 endmodule

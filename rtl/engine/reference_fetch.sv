@@ -23,6 +23,7 @@ module reference_fetch #(
   input  logic [3:0]          clip_count,         // blocks whose last beat is clipped
   input  logic [3:0]          write_count,        // blocks whose writes have all landed
   input  logic                last_offered,       // the last beat of the block in the array is offered
+  input  logic                penult_offered,     // the beat before it is offered
 
   // bypass of the last two 4x4 blocks, the newest first
   input  logic [1:0]          bypass_valid,
@@ -203,6 +204,9 @@ module reference_fetch #(
   logic       ahead_allowed;      // a line-0 block may read before the block before is clipped
   logic       clipped_allowed;    // a block on lines 1 or 2 or a CCLM block may read once it is clipped
   logic       first_allowed;      // and may read its first main step
+  logic       replay;             // a first main step read on the beat before the last is read again
+  logic       replayed;
+  logic       line_slots_empty;   // no line 0 word waits for its bank
   logic       main_go;
   logic       assemble_allowed;
   logic       refs_busy;
@@ -265,18 +269,26 @@ module reference_fetch #(
   // A line-0 block other than a CCLM block reads its corner entries while
   // the block before is still in the array, and its first main step once
   // that block's last beat is offered, or at once where that block is 4x4
-  // and so wholly in the bypass. Every word of the block before and of
+  // and so wholly in the bypass. A larger block reads it already when the
+  // beat before the last is offered and no line 0 word waits for its bank,
+  // since the read would hold that word back and the last beat would then
+  // wait for its slot. It reads its second main step when the last
+  // beat is offered, so that its steps stream from the cycle after the last
+  // clip. A step whose read was early is read again: the first where the
+  // beat before the last was not clipped in the read cycle, the second
+  // where the first is not assembled when the second comes back. Every word of the block before and of
   // the one two back is then in the banks, in a line 0 slot or behind it,
   // which the bank reads forward, in the bypass (the last beat), or in the
   // entry stage or the spill, which the store reads forward. A corner entry
   // that the block before writes comes from the bypass. Chroma entries are
   // not forwarded, so a chroma block waits until the block two back has
-  // written them and no Cb entry waits for its Cr block. Later main steps
-  // wait until the block before is clipped, so that each step's raw words
-  // are assembled before the next step's come back.
+  // written them and no Cb entry waits for its Cr block. The third and
+  // later main steps wait until the block before is clipped.
   assign ahead_allowed = !multi_line && !from_luma && (unclipped <= 4'd1)
                       && ((comp == 2'd0) ? (unwritten <= 4'd2) : ((unwritten <= 4'd1) && !chroma_held));
-  assign first_allowed = ahead_allowed && ((unclipped == 4'd0) || last_offered || previous_four);
+  assign line_slots_empty = (column_write_valid == 2'b00) && (column_tail_valid == 2'b00) && !row_write_valid;
+  assign first_allowed = ahead_allowed && ((unclipped == 4'd0) || last_offered || previous_four
+                                          || (!four_by_four && penult_offered && !replayed && line_slots_empty));
 
   // A block on lines 1 or 2 reads once the block before is clipped, because
   // every luma-store word of the last two blocks then waits in a depth slot,
@@ -338,7 +350,8 @@ module reference_fetch #(
                 && !stream_request && !(multi_line && !tiles_settled && (unclipped != 4'd0));
   assign main_go = ((main_step == 5'd0) && !main_second)
                  ? ((reads_allowed && (four_by_four || assemble_allowed)) || first_allowed)
-                 : (four_by_four || assemble_allowed);
+                 : (four_by_four || assemble_allowed
+                    || ((main_step == 5'd1) && !main_second && ahead_allowed && last_offered && !replayed));
   assign reading = (read_state == READ_CORNER) ? read_go
                  : (read_state == READ_MAIN) ? main_go
                  : (read_state != READ_IDLE) && (read_state != READ_DONE) && (read_state != READ_CROSS);
@@ -493,8 +506,6 @@ module reference_fetch #(
   logic [3:0] left_here;
   logic [3:0] bank_written;        // a line word is written, initialization aside
   logic [4:0] bank_address [4];
-  logic [3:0] bank_forward;        // the main step's word comes from a line 0 slot
-  logic [45:0] bank_forward_word [4];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_neighbor
     localparam logic ROW = bank[0];
@@ -511,8 +522,6 @@ module reference_fetch #(
     logic        we;
     logic [4:0]  address;
     logic [45:0] wdata;
-    logic        slot_hit;
-    logic        tail_hit;
 
     always_comb begin
       block_read = 1'b0;
@@ -574,25 +583,6 @@ module reference_fetch #(
 
     assign bank_written[bank] = we && !init_running;
     assign bank_address[bank] = address;
-
-    // A main step's read holds the bank, so a line 0 word still in its slot,
-    // or behind it, is older in the bank and is taken from the slot. The
-    // match is made in the read cycle and the word registered, off the
-    // assembly stage. The word behind the slot is the newer.
-    assign slot_hit = block_read && update && (update_address == block_address);
-    if (ROW) begin : g_no_tail
-      assign tail_hit = 1'b0;
-    end else begin : g_tail
-      assign tail_hit = block_read && column_tail_valid[ODD]
-                     && (line_address(column_write_comp, {1'b0, column_tail_group[ODD]}) == block_address);
-    end
-
-    always_ff @(posedge clk) begin
-      bank_forward[bank] <= slot_hit || tail_hit;
-      if (slot_hit || tail_hit) begin
-        bank_forward_word[bank] <= tail_hit ? column_tail_word[ODD] : update_word;
-      end
-    end
 
     if (bank == 0) begin : g_0
       sram_32x46 neighbor_bank_0 (
@@ -1040,15 +1030,33 @@ module reference_fetch #(
   // path. A word is never written in the cycle that reads it, because the
   // read holds its bank, so the flag seen a cycle later still fits the word.
   logic [1:0]  capture_written;
-  logic [45:0] bank_word [4];
+
+  // A main step's read holds its bank, so a line 0 word that waits in its
+  // slot, or behind it, in the read cycle still waits there in the capture
+  // cycle, and so does a word clipped in the read cycle. The raw register
+  // takes such a word in place of the bank's. The matches compare
+  // registers only, beside the bank access, and the word behind a slot is
+  // the newer.
+  logic [1:0]  column_slot_hit;
+  logic [1:0]  column_tail_hit;
+  logic [1:0]  row_slot_hit;
+  logic [45:0] above_bank_word [2];
+  logic [45:0] left_bank_word [2];
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_word[bank] = bank_forward[bank] ? bank_forward_word[bank] : bank_rdata[bank];
-    end
     for (int k = 0; k < 2; k++) begin
-      capture_written[k] = column_written[capture_above_group[k][0]][line_address(comp, capture_above_group[k])]
-                        || bank_forward[capture_above_group[k][0] ? 2 : 0];
+      logic odd;
+      odd = capture_above_group[k][0];
+      column_slot_hit[k] = column_write_valid[odd] && (column_write_comp == comp)
+                        && (column_write_group[odd] == capture_above_group[k][4:0]);
+      column_tail_hit[k] = column_tail_valid[odd] && (column_write_comp == comp)
+                        && (column_tail_group[odd] == capture_above_group[k][4:0]);
+      row_slot_hit[k] = row_write_valid && (row_write_comp == comp) && (row_write_group == capture_left_group[k][4:0]);
+      above_bank_word[k] = column_tail_hit[k] ? column_tail_word[odd]
+                         : column_slot_hit[k] ? column_write_word[odd] : bank_rdata[odd ? 2 : 0];
+      left_bank_word[k] = row_slot_hit[k] ? row_write_word : bank_rdata[capture_left_group[k][0] ? 3 : 1];
+      capture_written[k] = column_written[odd][line_address(comp, capture_above_group[k])]
+                        || column_slot_hit[k] || column_tail_hit[k];
     end
   end
 
@@ -1057,7 +1065,7 @@ module reference_fetch #(
 
   clock_gate u_raw_gate (
     .clk       (clk),
-    .enable    (capture_main && !capture_second),
+    .enable    (capture_main && !capture_second && !replay),
     .test_mode (test_mode),
     .gated_clk (raw_clk)
   );
@@ -1074,9 +1082,8 @@ module reference_fetch #(
       // a word left by an earlier CTU takes the marker that matches no block
       raw_above[k] <= capture_above_next[k] ? {6'd0, (capture_above_group[k] == ctu_groups) ? next_first[comp]
                                                                                             : fetch_rdata[capture_above_group[k][0]][39:0]}
-                                            : (bank_word[capture_above_group[k][0] ? 2 : 0]
-                                               | {{6{!capture_written[k]}}, 40'd0});
-      raw_left[k] <= bank_word[capture_left_group[k][0] ? 3 : 1];
+                                            : (above_bank_word[k] | {{6{!capture_written[k]}}, 40'd0});
+      raw_left[k] <= left_bank_word[k];
       raw_above_far[k] <= fetch_rdata[depth_half(capture_above_group[k][4:0], distance[1])][39:0];
     end
     raw_above_next <= capture_above_next;
@@ -1093,10 +1100,28 @@ module reference_fetch #(
     end
   end
 
+  // A first main step read on the beat before the last has missed that
+  // beat's words unless the last beat is offered or clipped by the capture.
+  // A second main step read on the last beat finds the raw registers still
+  // full unless that beat was clipped in the read cycle.
+  assign replay = capture_main && !capture_second && !four_by_four
+               && (((capture_step == 5'd0) && !previous_four && (unclipped != 4'd0) && !last_offered)
+                   || ((capture_step == 5'd1) && raw_valid && !assemble));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replayed <= 1'b0;
+    end else if (issue_valid && issue_ready) begin
+      replayed <= 1'b0;
+    end else if (replay) begin
+      replayed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raw_valid <= 1'b0;
-    end else if (capture_last) begin
+    end else if (capture_last && !replay) begin
       raw_valid <= 1'b1;
     end else if (assemble) begin
       raw_valid <= 1'b0;
@@ -2607,6 +2632,14 @@ module reference_fetch #(
           end
         end
       endcase
+
+      // A step read again returns the read sequence to it. Its read was the
+      // last one issued, so no later step is in flight.
+      if (replay) begin
+        read_state <= READ_MAIN;
+        main_step <= capture_step;
+        main_second <= 1'b0;
+      end
     end
   end
 
