@@ -204,7 +204,7 @@ module reference_fetch #(
   logic       ahead_allowed;      // a line-0 block may read before the block before is clipped
   logic       clipped_allowed;    // a block on lines 1 or 2 or a CCLM block may read once it is clipped
   logic       first_allowed;      // and may read its first main step
-  logic       replay;             // a first main step read on the beat before the last is read again
+  logic       replay;             // a main step read too early is read again
   logic       replayed;
   logic       line_slots_empty;   // no line 0 word waits for its bank
   logic       main_go;
@@ -266,24 +266,16 @@ module reference_fetch #(
                           && four_by_four && multi_line);
   assign assemble_allowed = (unclipped == 4'd0) && (!refs_busy || refs_free);
 
-  // A line-0 block other than a CCLM block reads its corner entries while
-  // the block before is still in the array, and its first main step once
-  // that block's last beat is offered, or at once where that block is 4x4
-  // and so wholly in the bypass. A larger block reads it already when the
-  // beat before the last is offered and no line 0 word waits for its bank,
-  // since the read would hold that word back and the last beat would then
-  // wait for its slot. It reads its second main step when the last
-  // beat is offered, so that its steps stream from the cycle after the last
-  // clip. A step whose read was early is read again: the first where the
-  // beat before the last was not clipped in the read cycle, the second
-  // where the first is not assembled when the second comes back. Every word of the block before and of
-  // the one two back is then in the banks, in a line 0 slot or behind it,
-  // which the bank reads forward, in the bypass (the last beat), or in the
-  // entry stage or the spill, which the store reads forward. A corner entry
-  // that the block before writes comes from the bypass. Chroma entries are
-  // not forwarded, so a chroma block waits until the block two back has
-  // written them and no Cb entry waits for its Cr block. The third and
-  // later main steps wait until the block before is clipped.
+  // A line-0 block other than a CCLM block reads ahead of the block before.
+  // Its corner reads go while that block is in the array. A 4x4 block reads
+  // its main step on that block's last beat, or at once after a 4x4 block,
+  // which is wholly in the bypass. A larger block reads its first step on
+  // the beat before the last, where no line 0 word waits for its bank, and
+  // its second on the last beat, and a step read too early is read again.
+  // Every word of the last two blocks is then in a bank, a line 0 slot, the
+  // bypass, or the entry stage or spill, and the reads forward it. Chroma
+  // entries are not forwarded, so a chroma block also waits for the block
+  // two back and for a held Cb entry.
   assign ahead_allowed = !multi_line && !from_luma && (unclipped <= 4'd1)
                       && ((comp == 2'd0) ? (unwritten <= 4'd2) : ((unwritten <= 4'd1) && !chroma_held));
   assign line_slots_empty = (column_write_valid == 2'b00) && (column_tail_valid == 2'b00) && !row_write_valid;
