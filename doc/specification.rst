@@ -737,11 +737,20 @@ takes the corner elsewhere:
 Bypass and forwarding
 ^^^^^^^^^^^^^^^^^^^^^
 
-A block reads the stores before the block before it is clipped. Four paths
+A block reads the stores before the block before it is clipped. Five paths
 cover what the last blocks have not written yet.
 
 - The bypass holds the line 0 groups and the short corner entries of the last
-  two 4x4 blocks.
+  two 4x4 blocks. The last beat of a larger block fills both entries with
+  that beat's column-line groups (two at 8 lanes where the block is at least
+  8 wide), the block's last row-line group and its short corner entries. The
+  corner entries are matched on the block's x0 / 4 and y0 / 4.
+- The words of a main step's bank read are compared in the cycle after the
+  read with the line 0 words that reconstruction has not written yet (the
+  column and row slots and the words behind the column slots), and the
+  newest held word replaces the bank's on a match. A main step holds its
+  bank, so a word that waited in the read cycle still waits then, and a word
+  clipped in the read cycle is there too.
 - Reads of the luma store are compared in their read cycle with the words that
   reconstruction still holds (depth slots, the row line's depth words, and the
   luma entries in the entry stage and in the spill) and take the held word on
@@ -770,12 +779,44 @@ block between, the above-right group is one of the last two 4x4 blocks or
 unavailable, and neither above group is read. An assertion in
 ``reference_fetch`` checks that such a group is held or unavailable.
 
-A 4x4 block on lines 1 or 2 may read once the 4x4 block two back is clipped,
-before that block's writes have landed. Every word it has still to write then
-waits in a depth slot, the row line's depth slot, the entry stage or the
-spill, and is forwarded. Its first read waits while the block before has
-downsampled-luma writes pending, because the beats in the array wait for
-those.
+A line-0 block other than a CCLM block reads ahead of the block before,
+whatever the sizes. It reads its corner entries while the block before is
+still in the array. A 4x4 block reads its main step in the cycle that the
+block before offers its last beat to reconstruction, or at once where that
+block is 4x4. A larger block reads its first main step already when the beat
+before the last is offered, unless a line 0 word waits for its bank, which the
+read would hold back so that the last beat would wait for its slot. It reads
+its second step when the last beat is offered, and the third and later steps
+once the block before is clipped. A first step is read again where the beat
+before the last was not clipped in its read cycle, and a second step where it
+comes back while the raw registers still hold the first. After one such read
+the block waits for the clip, so a stalled stream does not make it read again
+and again. Every beat of the block before but the last is then clipped when
+the read comes back, so each of its words is in a bank, a line 0 slot or the
+bypass, and an entry that the block before writes is taken from the bypass's
+short entry. A luma block reads so while at most the last two blocks are
+unwritten, because their entries are forwarded. Chroma entries are not
+forwarded, so a chroma block reads ahead only where the block before alone is
+unwritten and no Cb entry waits for its Cr block. The corner and entry reads
+of a larger block leave the luma store to reconstruction while it had an
+operation waiting in the cycle before, and after a larger block until that
+block's save reads are done, because its first beat waits for them.
+
+A block on lines 1 or 2 and a CCLM block read once the block before is
+clipped. Every luma-store word of the last two blocks is then held in a depth
+slot, the row line's depth slot, the entry stage or the spill and forwarded,
+except a depth word behind a depth slot, which such a block waits for. A CCLM
+block also waits until the downsampled luma of the block before is written,
+and a chroma block until the block two back is written and no Cb entry waits
+for its Cr block.
+
+A 4x4 block on lines 1 or 2 after a 4x4 block may read once the block two
+back is clipped, before that block's writes have landed. Every word it has
+still to write then waits in a depth slot, the row line's depth slot, the
+entry stage or the spill, and is forwarded. Where the block two back is
+larger, its depth words behind the depth slots must have gone too. Its first
+read waits while the block before has downsampled-luma writes pending,
+because the beats in the array wait for those.
 
 Reconstruction also keeps the edge samples of the 4x4 luma block two back,
 so the save reads of a group that either of the last two 4x4 luma blocks
@@ -905,9 +946,33 @@ The loop above holds for 4x4 blocks of every mode whose beats start in the
 cycle of ``blk_valid``. That covers planar, DC, the angular modes with PDPC,
 4x4 MIP and CCLM with its picks among the first eight neighbors (every 4x4
 chroma block, and ``cclm`` mode 1 up to 8x8). A block of N samples leaves
-the lanes over N/LANES cycles, so its dependent successor issues
-2 + P + N/LANES cycles later. The other cases take sequencer cycles before
-their first beat:
+the lanes over N/LANES cycles. After a 4x4 block its dependent 4x4 successor
+issues 2 + P + N/LANES cycles later, as drawn above. The design does not meet
+that interval in two cases, and the lanes then stand idle between the blocks:
+
+- A successor with S = max(W, H)/4 main steps, S at least 2, assembles one
+  step per cycle and loads its last window a cycle after its last step, so
+  its first beat comes S cycles later than that of a 4x4 block.
+- After a larger block, a 4x4 successor reads its main step on the last beat
+  and assembles one cycle later than in the loop above. So does a larger
+  successor where a line 0 word still waits for its bank at the beat before
+  the last. That is the case after a block 4 wide, whose row-line word
+  comes on the beat before that, and after a block whose last row takes
+  more than two beats (see Bypass and forwarding).
+
+A planar 8x8 block after the planar 8x8 block to its left therefore follows it
+by 16 cycles at 8 lanes and 24 at 4 lanes, against 14 and 22. Reconstruction
+adds a cycle or more where a larger luma block waits for its save reads, which
+follow the depth words of a larger block before it. In the engine bench's
+workload run the dependent pairs after a planar or DC luma block of 32 samples
+(8x4 and 4x8) come 2 to 6 cycles over 2 + P + N/LANES, and in the top bench's
+``block_rate`` run those after 8x8, 16x16 and 32x32 blocks come 2, 4 and 9
+cycles over. The figure ``dependent_excess`` reports the worst. A block on
+lines 1 or 2 or a CCLM block after a larger block starts its reads in the
+cycle after that block's last clip, so its corner, entry and main reads still
+come between that clip and its assembly.
+
+The other cases take sequencer cycles before their first beat:
 
 - A CCLM block beyond those sizes reads one above and one left pick per cycle
   through the windows, two or four cycles.
@@ -1208,6 +1273,13 @@ In the top bench's ``workload`` run a CTU of 4x4 blocks takes 12,900 cycles in
 row 0, which reads nothing, and at most 13,190 in rows 1 to 3. At 13,190
 cycles per CTU a picture takes 7,148,980 cycles, so the measured design holds
 both bounds.
+
+The same run plays a CTU of 8x4 and a CTU of 4x8 luma blocks in row 1, each
+with 512 luma and 512 chroma blocks of 4x4. Nearly every luma block uses the
+one before, and it follows it by 2 to 6 cycles more than 2 + P + N/LANES
+(Neighbor loop timing by mode). The CTUs take 11,015 and 11,547 cycles at the
+top and 11,115 and 11,592 in the engine bench, so the CTU of 4x4 blocks stays
+the worst case and both bounds hold for them too.
 
 The last row of a 4,320-line picture is 96 lines high, so its CTUs carry three
 quarters of the blocks. That shortens the picture to 541.5T and moves the

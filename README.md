@@ -209,6 +209,22 @@ Open (each stands in signoff/pending with its figure, or below):
   its bank; the luma modes whose PDPC projects onto the left side run with
   further passes that were not counted against the specification.
 
+- The dependent interval after a block larger than 4x4: the
+  specification's 2 + P + N/LANES holds for 4x4 pairs only. Such a block's
+  successor now reads ahead of it, but a successor of S main steps
+  (S = max(W, H)/4, at least 2) still assembles one step per cycle after the
+  last clip and gives its first beat S cycles later than a 4x4 block would,
+  and a 4x4 successor, or one after a block 4 wide or one whose last row
+  takes more than two beats, assembles a cycle late (specification,
+  Neighbor loop timing by mode).
+  `dependent_excess` reads 6 cycles at the engine (8x4 and 4x8 pairs, 2 to
+  6) and 9 at the top (8x8 pairs 2, 16x16 4, 32x32 9), against 14 and 18
+  before the mend. The CTUs of 8x4 and 4x8 luma blocks take 11,015 and
+  11,547 cycles at the top (11,115 and 11,592 at the engine), within the
+  13,837 of the frame time, so this miss costs no throughput target.
+  Reaching 0 needs the last beat's words put into the windows after
+  assembly, with their smoothing and substitution, so that a larger
+  successor can assemble its steps before the clip.
 - Engine timing: the mended engine places at -923.4 ps and reads
   -1,844.3 ps on its final layout (-1,039.9 ps placed and -1,387.4 ps
   routed at the release). The worst
