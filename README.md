@@ -381,9 +381,16 @@ Open (each stands in signoff/pending with its figure, or below):
   and `mends_function_top`), against 40 s; not measured again on a quiet
   machine.
 - Mutant survivors without a better test: at the engine, 23 and 106 of the
-  current draw change no functional output (one by a SAT proof of its
-  gates, one by argument); at the top, survivors in the engine logic as in
-  the run record of the top's mutants.
+  draw before the reads ahead of a larger block change no functional output
+  (one by a SAT proof of its gates, one by argument). The draw on the RTL
+  with those reads leaves 22 and 106, the same two, and 101 and 102 in
+  control: 101 drops the reset of `flush`, which the next cycle's
+  assignment restores while the reset is held, and 102 leaves
+  `previous_x_group` unchanged after a block that ends in the gather, a
+  chroma block, which only a later block of the same component compares,
+  and in decoding order the next block is of another component (both by
+  argument). At the top, survivors in the engine logic as in the run record
+  of the top's mutants.
 - Revision B does not fit the neighbor store map as built: at 4:2:2 the map
   needs 320 more words of the downsampled-luma pair.
 - The MIP weight table is a stand-in (see the model's notes), so MIP is
