@@ -147,10 +147,11 @@ module intra_engine_tb;
   task automatic configure();
     void'($value$plusargs("test=%s", test));
     case (test)
-      // CTUs of 8x4 and of 4x8 luma blocks follow those of 4x4 blocks.
+      // CTUs of 8x4 and of 4x8 luma blocks follow those of 4x4 blocks, on
+      // reference line 0 and then on lines 1 and 2.
       "workload": begin
         case_name  = "engine/workload";
-        more_cases = '{"engine/split_blocks"};
+        more_cases = '{"engine/split_blocks", "engine/split_lines"};
       end
       "refline": begin
         case_name  = "engine/mrl";

@@ -869,6 +869,30 @@ def case_split_blocks():
     return stream
 
 
+# CTUs of 8x4 and of 4x8 luma blocks in row 1, each block angular and on
+# reference line 1 or 2 below the CTU's first row of blocks, with 4x4 chroma.
+# Such a block reads only once the block before is clipped.
+def lines_plan(rng, column):
+    def luma(block):
+        block.mode = rng.randint(2, 66)
+        if block.y0 % CTU_SIZE != 0:
+            block.ref_idx = rng.choice((1, 2))
+    chroma = lambda block: chroma_directional(rng, block)
+
+    def plan(unit_x, unit_y):
+        if column not in SPLIT_LEAVES:
+            return ([(unit_x, unit_y, UNIT, UNIT, luma)],
+                    [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, chroma)])
+        width, height = SPLIT_LEAVES[column]
+        return (leaves_with(tile(unit_x, unit_y, UNIT, UNIT, width, height), luma),
+                leaves_with(tile(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, 4, 4), chroma))
+    return plan
+
+
+def case_split_lines():
+    return engine_case("split_lines", 2403, 3, 1, lines_plan)
+
+
 # The same CTUs in row 1 on engine 1 of a picture two rows high. Row 0
 # holds one block per unit, so row 1 starts soon.
 def case_top_split_blocks():
@@ -1576,6 +1600,7 @@ CASE_LIST = {
     "engine/cclm_field": case_cclm_field,
     "engine/luma_fields": case_luma_fields,
     "engine/split_blocks": case_split_blocks,
+    "engine/split_lines": case_split_lines,
     "top/workload": case_top_workload,
     "top/rows9": case_top_rows9,
     "top/short": case_top_short,
