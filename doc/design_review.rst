@@ -16,7 +16,13 @@ simulation of the crossing alone with random fabric resets, which is not kept
 in the repository, lost a start written just after the reset in 148 of 4,000
 trials before the fix and in none after it.
 R17 is a fault in the RTL that a bench case with a second picture found. Its
-test failed on the design before the fix.
+test failed on the design before the fix. R19 to R22 come from the review of
+the reads ahead of the block before in reference fetch, which worked cases
+cycle by cycle through the specification and played them in the benches and
+in scratch cases outside the repository. It found no wrong samples, hang or
+unresolved bank conflict in 17 random streams under five stream settings,
+at 8 and 4 lanes, and in the reset run. R19 fails in the engine bench. R20
+to R22 were seen in scratch cases only and are open.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +123,23 @@ test failed on the design before the fix.
      - medium
      - A second two-entry slice per command bus in the spine, beside the engine's pins, so that the strip slice sees only a registered ``in_ready``. One more cycle of latency on the command path and no change at the ports. The top's ``scan_out`` bits of the engines' chains are gated by ``test_mode``, as ``scan_in`` is, so that no functional path runs from an engine's last scan flop to the south edge (-219 ps).
      - Every run of the top bench (``ctu_cycles`` unchanged at 13,190), the top's flow after its tree and global route.
+   * - R19
+     - A CTU of 8x4 luma blocks on reference lines 1 and 2 in row 1 takes 14,216 cycles (the 4x8 CTU 13,882), over the goal of 13,888 and the 13,837 of the frame time. A block on lines 1 or 2 after a larger block starts its corner, entry and main reads once that block is clipped and takes two cycles per main step, so such 8x4 blocks come 17 to 24 cycles apart, mostly 18, against 10.
+     - high
+     - Not fixed. Such a block could read its corner and first main step ahead of the last clip, since the depth words are forwarded from the depth slots.
+     - Engine run ``workload`` plays ``engine/split_lines``; the goal ``bench_ctu_cycles`` fails (signoff/pending).
+   * - R20
+     - MIP blocks of 8x4 and 4x8 take the boundary sums and matrix passes that the specification gives for 8x8 and larger. A CTU of 8x4 MIP luma blocks takes 14,854 to 14,971 cycles, of 4x8 blocks 15,436 to 15,551, and of 8x4 blocks with CCLM on every chroma block 15,786 to 15,903, all over the requirement's 14,700 (19,241 to 19,358 before the reads ahead).
+     - high
+     - Not fixed, and not yet stated in the specification.
+     - Scratch cases only; no bench run plays such a CTU.
+   * - R21
+     - A 4x4 line-0 block to the right of a larger block on the same top row comes two cycles after the interval of the 4x4 loop, not one as the specification states (an 8x4 block at (36, 12) and a 4x4 block at (44, 12) come 12 cycles apart; 51 of 52 such pairs). Its corner read ahead finds no entry by row, which the block before has not yet written, and it reads the entry after the last beat.
+     - low
+     - Not fixed. The corner could come from the short entry of a larger block in the bypass.
+     - Scratch case only.
+   * - R22
+     - A CTU of 4x4 blocks with CCLM on every chroma block takes 13,732 to 13,849 cycles, and 13,853 with reference lines 1 and 2 on its luma blocks: over the frame time's 13,837, under the goal of 13,888.
+     - low
+     - Not fixed.
+     - Scratch cases only.

@@ -976,7 +976,7 @@ The other cases take sequencer cycles before their first beat:
 
 - A CCLM block beyond those sizes reads one above and one left pick per cycle
   through the windows, two or four cycles.
-- An 8x8 or larger MIP block sums its boundary over max(W, H)/LANES cycles
+- A MIP block larger than 4x4, 8x4 and 4x8 among them, sums its boundary over max(W, H)/LANES cycles
   (at least one), waits one cycle for the sums, runs its reduced samples LANES/2 at a time
   through P2, and waits two cycles for the last of them. An 8x8 block (16
   reduced samples) takes 1 + 1 + 4 + 2 = 8 cycles at 8 lanes and
@@ -1278,8 +1278,15 @@ The same run plays a CTU of 8x4 and a CTU of 4x8 luma blocks in row 1, each
 with 512 luma and 512 chroma blocks of 4x4. Nearly every luma block uses the
 one before, and it follows it by 2 to 6 cycles more than 2 + P + N/LANES
 (Neighbor loop timing by mode). The CTUs take 11,015 and 11,547 cycles at the
-top and 11,115 and 11,592 in the engine bench, so the CTU of 4x4 blocks stays
-the worst case and both bounds hold for them too.
+top and 11,115 and 11,592 in the engine bench. The engine bench's workload
+run also plays these CTUs with every luma block below the CTU's first row of
+blocks on reference line 1 or 2. Such a block starts its reads only once the
+block before is clipped and takes two cycles per main step, so the CTU of 8x4
+blocks takes 14,216 cycles and that of 4x8 blocks 13,882. The first is over
+both bounds, and the design does not meet the frame time with it (7,705,072
+cycles at 542 CTU times). CTUs of 8x4 and 4x8 MIP blocks, which take the
+boundary sums and matrix passes of larger MIP blocks, were measured outside
+the benches at 14,854 to 15,551 cycles.
 
 The last row of a 4,320-line picture is 96 lines high, so its CTUs carry three
 quarters of the blocks. That shortens the picture to 541.5T and moves the
