@@ -840,10 +840,7 @@ def case_top_workload():
 SPLIT_LEAVES = {0: (8, 4), 1: (4, 8)}
 
 
-def split_plan(rng, column):
-    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
-    chroma = lambda block: chroma_directional(rng, block)
-
+def split_units(column, luma, chroma):
     def plan(unit_x, unit_y):
         if column not in SPLIT_LEAVES:
             return ([(unit_x, unit_y, UNIT, UNIT, luma)],
@@ -852,6 +849,12 @@ def split_plan(rng, column):
         return (leaves_with(tile(unit_x, unit_y, UNIT, UNIT, width, height), luma),
                 leaves_with(tile(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, 4, 4), chroma))
     return plan
+
+
+def split_plan(rng, column):
+    luma = lambda block: luma_mix(rng, block, mrl=False, mip=False)
+    chroma = lambda block: chroma_directional(rng, block)
+    return split_units(column, luma, chroma)
 
 
 def check_split_stream(stream, row):
@@ -878,15 +881,7 @@ def lines_plan(rng, column):
         if block.y0 % CTU_SIZE != 0:
             block.ref_idx = rng.choice((1, 2))
     chroma = lambda block: chroma_directional(rng, block)
-
-    def plan(unit_x, unit_y):
-        if column not in SPLIT_LEAVES:
-            return ([(unit_x, unit_y, UNIT, UNIT, luma)],
-                    [(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, chroma)])
-        width, height = SPLIT_LEAVES[column]
-        return (leaves_with(tile(unit_x, unit_y, UNIT, UNIT, width, height), luma),
-                leaves_with(tile(unit_x // 2, unit_y // 2, UNIT // 2, UNIT // 2, 4, 4), chroma))
-    return plan
+    return split_units(column, luma, chroma)
 
 
 def case_split_lines():
