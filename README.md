@@ -102,9 +102,6 @@ Closed:
   slew and capacitance on the global route, global and detailed route, a
   post-route ECO, final reports, GDS, and views written one session a
   corner. At the engine the ECO routes only the nets it changes (`37c6153`).
-- Synthesis keeps the RTL's memory words (`memory -nowiden`), whose
-  widening gave the rtl check its 170 registers; not yet judged by signoff
-  on a layout.
 - The GDS stream keeps the design's own via cells apart from a block's.
 - Whole `signoff run`s of both levels ended and recorded on the last
   finished layouts (`engine_pbfix_signoff2`, `top_pbfix_whole`).
@@ -152,6 +149,10 @@ Open (each stands in signoff/pending with its figure, or below):
   mode). Reaching 0 needs the last beat's words put into the windows after
   assembly, with their smoothing and substitution. CTUs of such blocks on
   reference line 0 stay within the budget.
+- The engine's rtl check: 170 registers on the last finished layout, since
+  synthesis had widened two arrays of the prediction array into 40-bit
+  words. Synthesis now keeps the RTL's words (`memory -nowiden`,
+  `37c6153`), which no layout judged by signoff carries yet.
 - Engine timing: -1,622.2 ps on the last finished layout, on the fetch's
   assembly copy into reconstruction and the array's first loop stage. The
   8-cycle loop leaves no stage to add, and three attempts are recorded, so
