@@ -209,8 +209,10 @@ on their figures; the engine's flow from synthesis to placement in
 floorplan and SLVT checks of the placed engine; and the reset check of both
 levels' control outputs. A step that fails fails the run, except misses
 listed in signoff/pending, which signoff and the project checks report as
-open. It took 4,121 s on 3 threads beside two engine layout builds (run
-`ci_c9d563f`).
+open. It took 3,815 s on 3 threads beside the engine's ECO (run
+`ci_827610b`, CI PASS). Later commits change documents, records, the
+reasons of pending rows and the case generator's layout (its cases
+regenerate byte-identical), which CI's steps read only as pending reasons.
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
 (the engine's hand-off views: LEF, a timing model for each corner written in
