@@ -212,7 +212,7 @@ listed in signoff/pending, which signoff and the project checks report as
 open. It took 3,815 s on 3 threads beside the engine's ECO (run
 `ci_827610b`, CI PASS). Later commits change documents, records, the
 reasons of pending rows and the case generator's layout (its cases
-regenerate byte-identical), which CI's steps read only as pending reasons.
+regenerate byte-identical); none of them changes what CI's steps judge.
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
 (the engine's hand-off views: LEF, a timing model for each corner written in
