@@ -89,11 +89,11 @@ JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
 ROUTE_MEMORY_KB := 80000000
 route_memory_check = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {exit !(total >= $(ROUTE_MEMORY_KB))}' /proc/meminfo || { echo "detailed route: less than 80 GB of memory and swap together"; exit 1; }
-$(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts/route.tcl)
+$(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts/route.tcl flow/scripts/droute.tcl)
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	@$(route_memory_check)
 	$(ROUTE_ALLOCATOR) $(call run_openroad,route)
-$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/stage_report.tcl)
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/droute.tcl flow/scripts/stage_report.tcl)
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	@$(route_memory_check)
 	$(ROUTE_ALLOCATOR) CORNERS="SS FF" $(call run_openroad,eco)

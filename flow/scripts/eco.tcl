@@ -30,7 +30,16 @@ proc read_extracted {name} {
     read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $out_dir/$name.spef
   }
 }
-set incremental [expr {$eco_reroute eq "changed"}]
+# eco_reroute names how the block is routed after the repair:
+#   changed  the unchanged nets keep their guides and wires, and only the
+#            changed nets and their neighbours are routed again;
+#   guides   the unchanged nets keep their guides, every signal wire is
+#            removed, and the block is routed again from those guides;
+#   all      a whole new global route, and the block routed again from it.
+if {$eco_reroute ni {changed guides all}} {
+  utl::error FLW 55 "eco_reroute is $eco_reroute, not changed, guides or all"
+}
+set incremental [expr {$eco_reroute in {changed guides}}]
 if {$incremental} {
   estimate_parasitics -placement
   foreach corner $corners {
@@ -90,9 +99,12 @@ if {$incremental} {
 # must.
 set_max_transition 320 [current_design]
 repair_design
+# Under the incremental global route the setup repair neither removes
+# buffers nor swaps pins: the router's update of a net whose pins moved
+# that way finds no segment at the new pin (GRT-0703, top_gr_views_build).
 if {$eco_setup_passes > 0} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -repair_tns 0 -max_passes $eco_setup_passes
+  repair_timing -setup -repair_tns 0 -max_passes $eco_setup_passes {*}[expr {$incremental ? {-skip_buffer_removal -skip_pin_swap} : {}}]
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 repair_hold
@@ -173,8 +185,26 @@ if {$incremental} {
       incr destroyed
     }
   }
-  puts "ECO: [llength $changed_cells] cells added, moved or resized; the wires of $destroyed of [dict size $dirty] changed or neighbouring nets are removed, the rest are kept"
+  puts "ECO: [llength $changed_cells] cells added, moved or resized; the wires of $destroyed of [dict size $dirty] changed or neighbouring nets are removed"
   global_route -end_incremental -congestion_report_file $out_dir/11_eco_congestion.rpt
+  if {$eco_reroute eq "guides"} {
+    # EVERY WIRE FROM THE KEPT GUIDES
+    # Routed into the kept wires, the engine's ECO left 202,927 markers
+    # after its first round and 86,152 after its second, where a route from
+    # guides alone left 91,812 and 43,103 (run engine_rA_build). Here the
+    # incremental global route has guided the changed nets, the others keep
+    # the guides that the route stage followed, and every signal wire goes.
+    set removed 0
+    foreach net [$block getNets] {
+      if {![signal_net $net]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "ECO: the wires of $removed more signal nets are removed, to be routed again from their kept guides"
+  }
 } else {
   # ROUTE AGAIN FROM NEW GUIDES
   # A first version kept the wires of the untouched nets and routed only
@@ -218,7 +248,12 @@ set rounds $eco_route_iterations
 if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
   set rounds $::env(DETAILED_ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $rounds -drc_report_iter_step 5 -verbose 1
+if {[info exists detailed_route_clip_size]} {
+  source flow/scripts/droute.tcl
+  route_in_rounds $out_dir/11_eco_drc.rpt $rounds $detailed_route_clip_size
+} else {
+  detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $rounds -drc_report_iter_step 5 -verbose 1
+}
 write_db $out_dir/11_eco_routed.odb
 if {[check_antennas -report_file $out_dir/11_antenna.txt]} {
   utl::error FLW 52 "antenna violations after the ECO route, see 11_antenna.txt"

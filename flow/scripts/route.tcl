@@ -7,10 +7,18 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 # are counted in the report and by the checks that follow.
 # DETAILED_ROUTE_ITERATIONS cuts the rounds for a first pass that must end
 # within a session; the markers it leaves are counted like any others.
+# A design that sets detailed_route_clip_size is routed in rounds of that
+# worker size (droute.tcl), which bounds the router's memory; the others
+# run the router's own loop.
 if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
   set detailed_route_iterations $::env(DETAILED_ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $out_dir/10_route_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
+if {[info exists detailed_route_clip_size]} {
+  source flow/scripts/droute.tcl
+  route_in_rounds $out_dir/10_route_drc.rpt $detailed_route_iterations $detailed_route_clip_size
+} else {
+  detailed_route -output_drc $out_dir/10_route_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
+}
 # The routed database is kept before the checks below, so that a check
 # that stops the stage leaves the route to read.
 write_db $out_dir/10_detailed_route.odb

@@ -198,15 +198,23 @@ set clock_ndr 0
 set global_route_repair 1
 set global_route_hold_margin 30
 
-# Detailed routing runs to iteration 12 in the route stage; the router
-# stops earlier where no marker is left. The ECO then repairs what the
-# extracted route still misses and routes only the nets it changed, so the
-# clock nets keep the wires that the repair was timed on. An ECO that
-# removed every wire and routed the block again from a new global route
-# took the clock nets round the crowded spot west of the first luma store,
-# and hold fell from -29.8 to -289 ps at FF (runs engine_mends_final and engine_hold_clock_probe).
-set detailed_route_iterations 12
-set eco_reroute changed
+# Detailed routing runs in rounds of workers 12 gcells wide (6.84 um), so
+# that the router's memory fits a machine of 48 GB without swap (see the
+# rounds in droute.tcl): the route stage's rounds peaked at 34.2 GB (run
+# engine_r38_build), against 47.7 GB with the router's own 7 gcells.
+# The route stage's rounds 0 to 4 give the wires whose extraction the ECO
+# repairs on. The ECO then routes the block again, rounds 0 to 12, from
+# the guides that the route stage followed, with only the changed nets
+# guided anew, so the clock nets take the paths that the repair was timed
+# on. An ECO that routed from a new global route took the clock nets round
+# the crowded spot west of the first luma store, and hold fell from -29.8
+# to -289 ps at FF (runs engine_mends_final and engine_hold_clock_probe);
+# one that routed only the changed nets into the kept wires left about
+# twice the markers of a route from guides after each of its first two
+# rounds (run engine_rA_build).
+set detailed_route_clip_size 12
+set detailed_route_iterations 4
+set eco_reroute guides
 set eco_route_iterations 12
 # Setup is not repaired after routing: the engine misses the clock by far
 # more than a repair pass can mend.
