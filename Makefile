@@ -170,23 +170,25 @@ feeds: $(TOP)/4_pdn.odb $(call stamp,scripts/feed_points.tcl)
 	DESIGN=intra_top DATABASE=$(TOP)/4_pdn.odb OUTPUT=signoff/intra_top_feeds.toml ENGINE_DIR=$(ENGINE) openroad -exit -no_init scripts/feed_points.tcl
 
 # SIGN-OFF
-# Every level from an empty folder to GDS, the engine's views for the top,
-# then the full sign-off of each level in all its modes and the project
-# checks, which hold the floorplan check of each final database. The
-# engine's sign-off run (SIGNOFF_ENGINE_THREADS) goes beside the top's flow,
-# and the top's run follows. Every step runs, and the run fails at the end
-# if any step failed.
+# The machine is checked first (scripts/check_machine.sh). Then every level
+# from an empty folder to GDS, the engine's views for the top, the full
+# sign-off of each level in all its modes and the project checks, which
+# hold the floorplan check of each final database. The engine's sign-off
+# run (SIGNOFF_ENGINE_THREADS) goes beside the top's flow, and the top's run
+# follows both, since its levels check reads the engine's report. Every
+# step runs, and the run fails at the end if any step failed.
 SIGNOFF_BUILD := build/release
 SIGNOFF_FAILED := $(SIGNOFF_BUILD)/failed_steps
 SIGNOFF_ENGINE_THREADS ?= 4
 signoff:
+	bash scripts/check_machine.sh $(ROUTE_MEMORY_KB) $(JEMALLOC) $(PYTHON_EXE)
 	rm -rf $(SIGNOFF_BUILD)
 	mkdir -p $(SIGNOFF_BUILD)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) views || echo "intra_engine flow to GDS and views" >> $(SIGNOFF_FAILED)
 	{ signoff run -j $(SIGNOFF_ENGINE_THREADS) signoff/intra_engine.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_engine || echo "intra_engine sign-off" >> $(SIGNOFF_FAILED); } & \
-	{ $(MAKE) BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_BUILD)/intra_top/final.gds || echo "intra_top flow to GDS" >> $(SIGNOFF_FAILED); \
-	  $(SIGNOFF) signoff/intra_top.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_top || echo "intra_top sign-off" >> $(SIGNOFF_FAILED); } ; \
+	{ $(MAKE) BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_BUILD)/intra_top/final.gds || echo "intra_top flow to GDS" >> $(SIGNOFF_FAILED); } ; \
 	wait
+	$(SIGNOFF) signoff/intra_top.toml -D build=$(SIGNOFF_BUILD) --out build/signoff/intra_top || echo "intra_top sign-off" >> $(SIGNOFF_FAILED)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) own-checks || echo "project checks" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "SIGN-OFF RUN FAIL in:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
