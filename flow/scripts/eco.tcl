@@ -77,6 +77,19 @@ proc net_signature {net} {
 proc signal_net {net} {
   expr {!([$net getSigType] in {POWER GROUND} || [$net isSpecial])}
 }
+# Removes the wires of every signal net and returns how many had wires.
+proc remove_signal_wires {block} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
 if {$incremental} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -194,16 +207,7 @@ if {$incremental} {
     # guides alone left 91,812 and 43,103 (run engine_rA_build). Here the
     # incremental global route has guided the changed nets, the others keep
     # the guides that the route stage followed, and every signal wire goes.
-    set removed 0
-    foreach net [$block getNets] {
-      if {![signal_net $net]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    puts "ECO: the wires of $removed more signal nets are removed, to be routed again from their kept guides"
+    puts "ECO: the wires of [remove_signal_wires $block] more signal nets are removed, to be routed again from their kept guides"
   }
 } else {
   # ROUTE AGAIN FROM NEW GUIDES
@@ -225,16 +229,7 @@ if {$incremental} {
       }
     }
   }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![signal_net $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "ECO: the wires of $destroyed signal nets are removed"
+  puts "ECO: the wires of [remove_signal_wires $block] signal nets are removed"
   global_route -congestion_iterations $congestion_iterations -congestion_report_file $out_dir/11_eco_congestion.rpt -verbose
 }
 if {[check_antennas -report_file $out_dir/11_antenna_global.txt]} {
