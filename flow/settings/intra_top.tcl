@@ -185,13 +185,10 @@ set clock_ndr 1
 set global_route_repair 1
 # Detailed routing. The route stage's round gives the wires whose
 # extracted parasitics the ECO repairs on, and the ECO routes the top again
-# with up to two rounds, from the route stage's guides with only the
-# changed nets guided anew. A round took about 18 minutes with 6 threads
-# (run top_outline_slices). An ECO that made a whole new global route
-# stopped with 11,654 edges over in the west strip and along the
-# south-west edge (run top_final_build).
+# from new guides with up to two rounds. A round took about 18 minutes
+# with 6 threads (run top_outline_slices).
 set detailed_route_iterations 0
-set eco_reroute guides
+set eco_reroute all
 set eco_route_iterations 1
 # Setup repair after routing, in functional mode
 set eco_setup_passes 3
