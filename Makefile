@@ -77,18 +77,18 @@ $(BUILD)/%/8_cts.odb: $(BUILD)/%/7_placed.odb $(call stamp,flow/scripts/cts.tcl 
 	CORNERS="SS FF" VIEW_STAGE=$(VIEW_STAGE) $(call run_openroad,cts)
 $(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb $(call stamp,flow/scripts/global_route.tcl)
 	CORNERS="SS FF" $(call run_openroad,global_route)
-# The detailed router keeps every worker of a quarter of the die until that
-# quarter ends. With glibc's allocator the engine's route never gave that
-# memory back and was killed at 47 GB in its third quarter; jemalloc returns
-# it (29 GB after the first quarter fell to 9 GB).
-# Debian's package libjemalloc2 gives the library. At the engine's outline
-# of 297 x 175 um even so the last quarter of the first round passed 48 GB
-# and was killed, so the route also needs swap: 80 GB of memory and swap
-# together are checked before it starts.
+# The detailed router keeps every worker of a batch until the batch ends.
+# With glibc's allocator the engine's route never gave that memory back and
+# was killed at 47 GB; jemalloc returns it at the end of each batch (Debian's
+# package libjemalloc2 gives the library). In rounds of 12-gcell workers
+# (flow/scripts/droute.tcl) the engine's route stage peaked at 34.3 GB and
+# its ECO at 39.7 GB in its first round (run engine_r38_build), so 46 GB of
+# memory and swap together are checked before either starts: a machine of
+# 48 GB needs no swap.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTE_ALLOCATOR := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
-ROUTE_MEMORY_KB := 80000000
-route_memory_check = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {exit !(total >= $(ROUTE_MEMORY_KB))}' /proc/meminfo || { echo "detailed route: less than 80 GB of memory and swap together"; exit 1; }
+ROUTE_MEMORY_KB := 46000000
+route_memory_check = awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {exit !(total >= $(ROUTE_MEMORY_KB))}' /proc/meminfo || { echo "detailed route: less than 46 GB of memory and swap together"; exit 1; }
 $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts/route.tcl flow/scripts/droute.tcl)
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	@$(route_memory_check)

@@ -173,3 +173,15 @@ without an engine's node fails the check; a pin that drops 3% of the
 supply, 175 um from the nearest engine column, was seen to fail it. It stands in
 for signoff's check only where signoff/pending says so, and says nothing of
 the drop inside an engine, which the engine's own sign-off run judges.
+
+Machine check
+-------------
+
+``make signoff`` first runs ``scripts/check_machine.sh``, which checks what
+the flow needs of the machine: ``yosys``, ``openroad``, ``sta`` and
+``signoff`` on the path, Debian's libjemalloc2 for the detailed route and
+the ECO, the KLayout module of ``PYTHON_EXE``, the ASAP7 platform under
+``FLOW_HOME``, and memory and swap together of at least the Makefile's
+``ROUTE_MEMORY_KB`` (46 GB). It names each item that is missing and stops
+the run with status 1 before anything is built. It is not one of
+``make own-checks``, which judge the design.

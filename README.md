@@ -26,17 +26,18 @@ outside the benches, and the dependent interval after a luma block larger
 than 4x4 is 6 cycles (engine) and 9 cycles (top) over the specification's
 2 + P + N/LANES (open items).
 
-The RTL of record is `f883311`. Its engine layout was started by make from
-an empty folder with the flow of `37c6153` (run `engine_rA2_build`) and
-reached the global-route stage without overflow at -1,403.7 ps, with hold
-+37.3 ps at SS and +26.9 ps at FF; it was not routed in this pass. The same
-flow on the RTL before the last mend (`37c6153`, run `engine_rA_build`)
-routed to 178 router markers in its route stage, where the extracted route
-held hold at +21.9 ps at SS and -15.9 ps at FF, against -312 ps and -289 ps
-on the last finished layout; its ECO, which routes only the nets it changes,
-left 202,927 and 86,152 violations after the detailed router's first two
-rounds (91,812 and 43,103 in the route stage), and was stopped for the
-landing, so that build has no final layout.
+The RTL of record is `f883311`. Its engine was made by make from an empty
+folder with the flow of `da32d92` (run `engine_r38_build`, 12 threads):
+global route without overflow at -1,324.9 ps, with hold +32.2 ps at SS and
++16.8 ps at FF; the route stage, whose detailed route now runs in rounds of
+12-gcell workers, left 1,484 router markers after its round 4, peaked at
+34.3 GB, and reads -1,559.4 ps extracted, with hold +38.7 ps at SS and
+-5.2 ps at FF. Its ECO repaired 907 slew misses with 944 buffers, resized
+228 cells and added 52 hold buffers, routed the changed nets globally
+without overflow, and routed the block again from the kept guides: 118,324
+markers after its round 0 (the route stage's: 78,892) at a peak of 39.7 GB.
+It was stopped for the landing in its round 1, so the RTL of record has
+no final layout, views or sign-off yet.
 
 The last finished layouts, each with a whole sign-off run, are of `57188d8`
 (RTL before the block-rate mend, flow before `37c6153`): the engine
@@ -55,12 +56,12 @@ run named here has its row in runs/README.rst.
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | the RTL of record: -980.8 ps placed, -1,173.6 ps after the tree and -1,403.7 ps after global route; the flow of `37c6153` on the RTL before the block-rate mend: -2.118 ns on its route stage in signoff; on the last finished layout -1,622.2 ps (TNS -7,396.8 ns), which signoff reads as -1.622 ns | `engine_rA2_build`, `engine_rA_route_slack`, `engine_pbfix_final`, `engine_pbfix_signoff2` | `f883311`, `37c6153`, `57188d8` |
-| engine hold | at least 0 at SS and FF | the RTL of record: +37.3 ps at SS and +26.9 ps at FF at global route; with the flow of `37c6153` (RTL before the block-rate mend), +21.9 ps at SS and -15.9 ps at FF on the route stage's extracted route, before the ECO; signoff reads -15.9 ps at FF on 42 endpoints, -0.3 ps at TT and no miss at SS on that route (`engine_rA_route_slack`); on the last finished layout -312.0 ps at SS and -289.0 ps at FF, on clock nets that its ECO had routed again | `engine_rA2_build`, `engine_rA_build`, `engine_rA_route_slack`, `engine_pbfix_final` | `f883311`, `37c6153`, `57188d8` |
+| engine setup WNS at 1,111 ps | at least -56 ps at placement, 0 at sign-off | the RTL of record: -980.8 ps placed, -1,173.6 ps after the tree, -1,324.9 ps after global route and -1,559.4 ps on the route stage, extracted; on the last finished layout -1,622.2 ps (TNS -7,396.8 ns), which signoff reads as -1.622 ns | `engine_r38_build`, `engine_pbfix_final`, `engine_pbfix_signoff2` | `f883311` with the flow of `da32d92`, `57188d8` |
+| engine hold | at least 0 at SS and FF | the RTL of record: +32.2 ps at SS and +16.8 ps at FF at global route, +38.7 ps at SS and -5.2 ps at FF on the route stage, extracted, before the ECO; on the last finished layout -312.0 ps at SS and -289.0 ps at FF, on clock nets that its ECO had routed again | `engine_r38_build`, `engine_pbfix_final` | `f883311` with the flow of `da32d92`, `57188d8` |
 | top setup WNS | at least -56 ps at placement, 0 at sign-off | -457.1 ps routed (TNS -160.6 ns), a command ready whose wire goes round engine 0 on M2 | `top_pbfix_build` | `57188d8` |
 | top hold | at least 0 at SS and FF | +51.9 and +14.5 ps in the flow; -10.7 ps at FF in signoff on 12 endpoints into engine 0, whose final views the top was not made against | `top_pbfix_build`, `top_pbfix_whole` | `57188d8` |
-| global route, both levels | no overflow | none at the engine's global-route stage with slew and hold repaired there, and none in the ECO's incremental route; none at the top of record | `engine_rA_build`, `top_pbfix_build` | `37c6153`, `57188d8` |
-| detailed route | no marker | 178 markers after the route stage's iteration 12 with the flow of `37c6153`; on the last finished layouts, engine 315 and top 16,162 | `engine_rA_build`, `engine_pbfix_final`, `top_pbfix_build` | `37c6153`, `57188d8` |
+| global route, both levels | no overflow | none at the engine's global-route stage with slew and hold repaired there, and none in the ECO's incremental route; none at the top of record | `engine_r38_build`, `top_pbfix_build` | `f883311` with the flow of `da32d92`, `57188d8` |
+| detailed route | no marker | 1,484 markers after the route stage's round 4, in rounds of 12-gcell workers; on the last finished layouts, engine 315 and top 16,162 | `engine_r38_build`, `engine_pbfix_final`, `top_pbfix_build` | `f883311` with the flow of `da32d92`, `57188d8` |
 | GDS | streams, with the engine merged into the top | engine 209 cells, top 243 cells, 0 errors each | `engine_pbfix_final`, `top_pbfix_build` | `57188d8` with the stream of `89a2c5d` |
 | engine cells | about 24,000 (size check 36,000) | 169,683 after synthesis | `engine_rA2_build` | `f883311` |
 | top cells | about 14,000 (size check 21,000) | 17,780 by signoff's count (the engines not counted) | `mends_size` | `44a6042` |
@@ -70,15 +71,15 @@ run named here has its row in runs/README.rst.
 | static drop, engine | at most 0.5% | 0.398% (2.78 mV) | `engine_pbfix_signoff2` | `57188d8` |
 | static drop, top | at most 2.5% | signoff 6.129% at the one node where it draws each engine's power ('tool:' row); the project's stand-in 1.440% on VDD and 1.769% on VSS | `top_pbfix_ir` | `57188d8` |
 | channel between engines | at most 12 um | 9.72 um | `release_top` | `8446b22` |
-| `ctu_cycles` (engine, top) | at most 13,888 | engine 14,216, the CTU of 8x4 luma blocks on reference lines 1 and 2 (over, signoff/pending; 13,882 for 4x8 blocks there, 13,288 for the CTU of 4x4 blocks); top 13,190. CTUs of 8x4 and 4x8 luma blocks on line 0: 11,115 and 11,592 at the engine, 11,015 and 11,547 at the top | `ci_827610b`, `s4_mend_engine`, `s4_mend_top` | `827610b` |
+| `ctu_cycles` (engine, top) | at most 13,888 | engine 14,216, the CTU of 8x4 luma blocks on reference lines 1 and 2 (over, signoff/pending; 13,882 for 4x8 blocks there, 13,288 for the CTU of 4x4 blocks); top 13,190. CTUs of 8x4 and 4x8 luma blocks on line 0: 11,115 and 11,592 at the engine, 11,015 and 11,547 at the top | `ci_c5aa22b`, `s4_mend_engine`, `s4_mend_top` | `c5aa22b` |
 | `issue_interval` | at most 8 | 8 | as above | `827610b` |
 | frame time (542 CTU times) | at most 7,500,000 cycles | engine 7,705,072 (over, from the CTU above), top 7,148,980 | as above | `827610b` |
 | dependent interval after a block larger than 4x4 | 2 + P + N/LANES (specification) | 6 cycles over at the engine, 9 at the top (signoff/pending) | as above | `827610b` |
 | luma blocks of 8x8 and larger, beyond N/LANES cycles | 0 | 0 at 8 lanes | as above | `827610b` |
-| coverage, lines and branches | at least 90% each | engine 99.76% and 99.77%, top 99.60% and 99.51% | `ci_827610b` | `827610b` |
-| mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 107 change no output) | `ci_827610b` | `827610b` |
-| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 4, 9, 21, 93 and 100) | `ci_827610b` | `827610b` |
-| bench time, both levels | under 40 s together | 11.5 s at the engine and 16.1 s at the top (signoff's `rtl_simulation_s`, the runs alone) beside two layout builds | `ci_827610b` | `827610b` |
+| coverage, lines and branches | at least 90% each | engine 99.76% and 99.77%, top 99.60% and 99.51% | `ci_c5aa22b` | `c5aa22b` |
+| mutants, engine | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 23 and 107 change no output) | `ci_c5aa22b` | `c5aa22b` |
+| mutants, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (survivors 4, 9, 21, 93 and 100) | `ci_c5aa22b` | `c5aa22b` |
+| bench time, both levels | under 40 s together | 17.4 s at the engine and 27.6 s at the top (signoff's `rtl_simulation_s`, the runs alone), 45.0 s together, with 16 threads of work on 15 cores beside the runs; 11.5 s and 16.1 s beside two layout builds at `827610b` | `ci_c5aa22b`, `ci_827610b` | `c5aa22b`, `827610b` |
 | whole `signoff run`, engine | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; size, rtl (170 registers), routing (307 violations), drc (6), lvs (30 shorts), slack, clocks and electrical open | `engine_pbfix_signoff2` | `57188d8` |
 | whole `signoff run`, top | SIGNOFF PASS | SIGNOFF FAIL on macros (route-stage LEF); 20 passed; routing, ir, drc (5,279), lvs (646 shorts), slack, clocks, electrical and levels open | `top_pbfix_whole` | `57188d8` |
 | project checks | pass | flat timing on the release layouts: crossing setup -152.8 ps at SS and hold 27.2 ps at FF against 30 ps; scan shift, reset X, SLVT, floorplan and clock checks pass | `release_checks` | `4e5ee0e` |
@@ -94,43 +95,50 @@ Closed:
   passes, the CTU of 4x4 blocks, CTUs of 8x4 and 4x8 luma blocks on
   reference line 0 and luma blocks of 8x8 and larger at one sample per lane
   per cycle meet their goals, coverage and mutants meet their bars, and all
-  of it runs in CI. Both benches' runs take under 40 s together.
+  of it runs in CI.
 - The flow at both levels from synthesis to GDS and the engine's hand-off
   views, one Tcl script a stage driven by make: scan swap and stitch,
   floorplan and grid, port buffers, placement with a repair, clock tree with
   the engine's port branch balanced, hold repaired after the tree and with
   slew and capacitance on the global route, global and detailed route, a
   post-route ECO, final reports, GDS, and views written one session a
-  corner. At the engine the ECO routes only the nets it changes (`37c6153`).
+  corner. The detailed route runs in rounds of a worker size that the
+  design sets, which bounds the router's memory (34.3 GB at the engine's
+  route stage, `engine_r38_build`), and the ECO routes the block again from
+  the route stage's guides.
 - The GDS stream keeps the design's own via cells apart from a block's.
 - Whole `signoff run`s of both levels ended and recorded on the last
   finished layouts (`engine_pbfix_signoff2`, `top_pbfix_whole`).
 
 Open (each stands in signoff/pending with its figure, or below):
 
-- A layout of the RTL of record at both levels, with its whole sign-off. The
-  engine of the RTL of record reached global route (`engine_rA2_build`); its
-  route stage, ECO, final stage and views, the top made against those views,
-  and the whole sign-off of both remain.
+- A layout of the RTL of record at both levels, with its whole sign-off.
+  The engine of the RTL of record has its route stage (`engine_r38_build`);
+  its ECO was stopped for the landing in its detailed route (118,324
+  markers after round 0, against the route stage's 78,892, cause not read).
+  Its final stage and views, the top made against those views, and the
+  whole sign-off of both remain.
 - The engine's hold. The last finished layout misses by -312.0 ps at SS and
-  -289.0 ps at FF, since its ECO routed the clock nets again after the hold
-  repair (run record of the revision A mends, "The engine's hold: two clock
-  nets"). The flow of `37c6153` repairs slew, capacitance and hold at global
-  route, routes to iteration 12 in the route stage, and lets the ECO route
-  only the nets it changes. On the RTL before the block-rate mend its route
-  stage reads -15.9 ps at FF in signoff and meets hold at SS
-  (`engine_rA_route_slack`), but the ECO's detailed route into the kept
-  wires left 202,927 and 86,152 violations after its first two rounds, about
-  twice the route stage's, and was stopped for the landing
-  (`engine_rA_build`). A route of the ECO's changed nets that converges is
-  still needed, so no final layout shows hold after an ECO.
+  -289.0 ps at FF, since its ECO routed the clock nets again from a new
+  global route after the hold repair (run record of the revision A mends,
+  "The engine's hold: two clock nets"). The flow now repairs slew,
+  capacitance and hold at global route, and its ECO routes the block again
+  from the guides that the route stage followed. The route stage of the RTL
+  of record reads -5.2 ps at FF before the ECO; no final layout shows hold
+  after the ECO yet.
 - The top made by `make top` against the engine's final views. The last try
-  (`top_final_build`, `62e82a6`) stopped in the ECO's global route with
-  11,654 edges over: the placement repair buffers a crossing along a
+  (`top_final_build`, `62e82a6`) stopped in the ECO's whole new global route
+  with 11,654 edges over: the placement repair buffers a crossing along a
   straight line over an engine, the buffers are legalized to the die's edges
-  and channels, and the route follows them. Such crossings need buffering
-  along the routes that the engines leave open. Until then the top fails
-  signoff's macros check, and its hold misses by 10.7 ps at FF.
+  and channels, and the route follows them. An ECO that kept the route
+  stage's guides instead (`top_gr_views_build`, against the engine's
+  global-route views) first stopped in its setup repair with GRT-0703,
+  mended by skipping buffer removal and pin swaps under an incremental
+  route, and then had not ended its incremental global route after
+  3 h, so the top keeps the whole new global route. Such crossings
+  need buffering along the routes that the engines leave open. Until a top
+  is made against the final views it fails signoff's macros check, and its
+  hold misses by 10.7 ps at FF.
 - Throughput of small non-square blocks (doc/design_review.rst, R19 to R22).
   A CTU of 8x4 luma blocks on reference lines 1 and 2 takes 14,216 cycles in
   the engine bench, over the goal of 13,888 (frame time 7,705,072 cycles): a
@@ -173,9 +181,19 @@ Open (each stands in signoff/pending with its figure, or below):
 - The top's hand-off views: `make top` streams its GDS, but no target writes
   its LEF, Liberty, netlist, SPEF or SDC yet.
 - `make signoff` has not run from a clean checkout to its end in one call.
-  The engine took 3 h from an empty folder to its route stage at 12 threads
-  (`engine_rA_build`), the top's build about 3.5 h, the engine's whole sign-
-  off 2 h at 8 threads and the top's 1 h at 14 threads.
+  It checks the machine first (tools, libjemalloc2, the KLayout module, the
+  ASAP7 platform and the memory) and stops at once if anything is missing.
+  The engine took 57 min from an empty folder to global route and 2 h 16 min
+  for its route stage at 12 threads (`engine_r38_build`); its ECO routes the
+  block again from guides and takes at least as long as the route stage.
+  Its round 0 took 36 min 41 s (the route stage's 30 min 44 s), so the
+  engine alone takes over 6 h. The top's build took about 3.5 h at 3 threads, the
+  engine's whole sign-off 2 h at 8 threads and the top's 1 h at 14 threads
+  (earlier runs), so the whole run is over 10 h.
+- Bench time: 45.0 s for both benches together in `ci_c5aa22b`, over the
+  target of 40 s, with 16 threads of work on the machine's 15 cores beside
+  CI; 27.6 s in `ci_827610b` beside two layout builds. No CI run on an idle
+  machine has measured it since.
 - Mutant survivors without a better test (run `mut_survivors`). At the
   engine, 23 (a bit of the MIP boundary sum, argued before) and 107, which
   reloads `gather_row_patch` during the gather from `fields`, which change
@@ -209,16 +227,17 @@ on their figures; the engine's flow from synthesis to placement in
 floorplan and SLVT checks of the placed engine; and the reset check of both
 levels' control outputs. A step that fails fails the run, except misses
 listed in signoff/pending, which signoff and the project checks report as
-open. It took 3,815 s on 3 threads beside the engine's ECO (run
-`ci_827610b`, CI PASS). Later commits change documents, records, the
-reasons of pending rows and the case generator's layout (its cases
-regenerate byte-identical); none of them changes what CI's steps judge.
+open. It took 3,894 s on 3 threads beside the engine's route and ECO and a
+build of the top (run `ci_c5aa22b`, CI PASS). Later commits change the top's
+ECO setting, the route stages' memory check, documents and records; none
+of them changes what CI's steps judge.
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
 (the engine's hand-off views: LEF, a timing model for each corner written in
 a session of its own, GDS, netlist, SPEF, and the SDC of the `func` and
-`shift` modes as sign-off reads them), `make signoff` (every level from an
-empty folder, the whole `signoff run` of both and `make own-checks`),
+`shift` modes as sign-off reads them), `make signoff` (a check of the
+machine, every level from an empty folder, the whole `signoff run` of both
+and `make own-checks`),
 `make own-checks` (doc/checks.rst), `make feeds` (the top's supply feed
 points), `make pictures` and `make congestion`. `THREADS` sets the thread
 count (8 by default). A stage is redone when the content of its RTL,
@@ -232,6 +251,9 @@ SIGNOFF PASS is signed off. It also needs Yosys with `read_slang`, OpenROAD
 with its `sta`, Verilator, Icarus Verilog, Python 3 for the model and the
 cases, Debian's libjemalloc2 for the detailed route and the ECO, the ASAP7
 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, and the KLayout Python
-module (`$PYTHON_EXE`) for the layout pictures and the GDS. The engine's
-detailed route needs 80 GB of memory and swap together (the Makefile checks
-it), so a 48 GB machine needs a swap file of 32 GB or more.
+module (`$PYTHON_EXE`) for the layout pictures and the GDS. The detailed
+route and the ECO need 46 GB of memory and swap together, which
+`make signoff` checks before it starts (scripts/check_machine.sh) and each
+of those stages checks again: a machine of 48 GB needs no swap. The
+engine's route stage peaked at 34.3 GB and its ECO at 39.7 GB in its
+first round (`engine_r38_build`).
