@@ -82,7 +82,7 @@ $(BUILD)/%/9_global_route.odb: $(BUILD)/%/8_cts.odb $(call stamp,flow/scripts/gl
 # was killed at 47 GB; jemalloc returns it at the end of each batch (Debian's
 # package libjemalloc2 gives the library). In rounds of 12-gcell workers
 # (flow/scripts/droute.tcl) the engine's route stage peaked at 34.3 GB and
-# its ECO at 39.7 GB in its first round (run engine_r38_build), so 46 GB of
+# its ECO at 40.3 GB in its first rounds (run engine_r38_build), so 46 GB of
 # memory and swap together are checked before either starts: a machine of
 # 48 GB needs no swap.
 JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2

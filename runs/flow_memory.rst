@@ -161,13 +161,18 @@ first, about 3 min):
      - 39.7 GB sampled, the router's 39,254 MB
    * - 1
      - all
+     - 68,042
+     - 39 min 00 s
+     - 40.3 GB sampled, the router's 39,550 MB
+   * - 2
+     - all
      - stopped for the landing
      -
      -
 
 Round 0 left half as many markers again as the route stage's round 0
 (78,892); the cause was not read. The ECO was stopped for the landing in
-its round 1, so this build has no ``11_eco.odb``, final stage, GDS or
+its round 2, so this build has no ``11_eco.odb``, final stage, GDS or
 views. The picture ``engine_r38_route.png`` is of the route stage.
 
 Machine check

@@ -201,7 +201,7 @@ set global_route_hold_margin 30
 # Detailed routing runs in rounds of workers 12 gcells wide (6.84 um), so
 # that the router's memory fits a machine of 48 GB without swap (see the
 # rounds in droute.tcl): the route stage's rounds peaked at 34.3 GB and the
-# ECO's first round at 39.7 GB (run engine_r38_build), against 47.7 GB with
+# ECO's first rounds at 40.3 GB (run engine_r38_build), against 47.7 GB with
 # the router's own 7 gcells.
 # The route stage's rounds 0 to 4 give the wires whose extraction the ECO
 # repairs on. The ECO then routes the block again, rounds 0 to 12, from

@@ -35,9 +35,9 @@ global route without overflow at -1,324.9 ps, with hold +32.2 ps at SS and
 -5.2 ps at FF. Its ECO repaired 907 slew misses with 944 buffers, resized
 228 cells and added 52 hold buffers, routed the changed nets globally
 without overflow, and routed the block again from the kept guides: 118,324
-markers after its round 0 (the route stage's: 78,892) at a peak of 39.7 GB.
-It was stopped for the landing in its round 1, so the RTL of record has
-no final layout, views or sign-off yet.
+markers after its round 0 (the route stage's: 78,892) and 68,042 after its
+round 1, at a peak of 40.3 GB. It was stopped for the landing in its round
+2, so the RTL of record has no final layout, views or sign-off yet.
 
 The last finished layouts, each with a whole sign-off run, are of `57188d8`
 (RTL before the block-rate mend, flow before `37c6153`): the engine
@@ -114,8 +114,9 @@ Open (each stands in signoff/pending with its figure, or below):
 
 - A layout of the RTL of record at both levels, with its whole sign-off.
   The engine of the RTL of record has its route stage (`engine_r38_build`);
-  its ECO was stopped for the landing in its detailed route (118,324
-  markers after round 0, against the route stage's 78,892, cause not read).
+  its ECO was stopped for the landing in its detailed route (118,324 and
+  68,042 markers after rounds 0 and 1, against the route stage's 78,892 and
+  33,213, cause not read).
   Its final stage and views, the top made against those views, and the
   whole sign-off of both remain.
 - The engine's hold. The last finished layout misses by -312.0 ps at SS and
@@ -255,5 +256,5 @@ module (`$PYTHON_EXE`) for the layout pictures and the GDS. The detailed
 route and the ECO need 46 GB of memory and swap together, which
 `make signoff` checks before it starts (scripts/check_machine.sh) and each
 of those stages checks again: a machine of 48 GB needs no swap. The
-engine's route stage peaked at 34.3 GB and its ECO at 39.7 GB in its
-first round (`engine_r38_build`).
+engine's route stage peaked at 34.3 GB and its ECO at 40.3 GB in its
+first two rounds (`engine_r38_build`).
