@@ -93,10 +93,15 @@ $(BUILD)/%/10_route.odb: $(BUILD)/%/9_global_route.odb $(call stamp,flow/scripts
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	@$(route_memory_check)
 	$(ROUTE_ALLOCATOR) $(call run_openroad,route)
-$(BUILD)/%/11_eco.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/droute.tcl flow/scripts/stage_report.tcl)
+# The ECO in two stages: the repair with the new guides, and the detailed
+# route with the reports. Each writes its database, so a route that is
+# stopped starts again from the repair's.
+$(BUILD)/%/11_eco_repair.odb: $(BUILD)/%/10_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl)
+	CORNERS="SS FF" $(call run_openroad,eco)
+$(BUILD)/%/11_eco.odb: $(BUILD)/%/11_eco_repair.odb $(call stamp,flow/scripts/eco_route.tcl flow/scripts/droute.tcl flow/scripts/extract.tcl flow/scripts/stage_report.tcl)
 	@test -e $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt-get install libjemalloc2)"; exit 1; }
 	@$(route_memory_check)
-	$(ROUTE_ALLOCATOR) CORNERS="SS FF" $(call run_openroad,eco)
+	$(ROUTE_ALLOCATOR) CORNERS="SS FF" $(call run_openroad,eco_route)
 $(BUILD)/%/final.odb: $(BUILD)/%/11_eco.odb $(call stamp,flow/scripts/final.tcl)
 	CORNERS="SS TT FF" $(call run_openroad,final)
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(call stamp,scripts/stream_gds.py)

@@ -25,8 +25,8 @@
 # by up to 18 gcells after a congested round.
 #
 # last_round counts as detailed_route's -droute_end_iter does: rounds 0 to
-# last_round run.
-proc route_in_rounds {drc_report last_round clip_size} {
+# last_round run, but for the rounds that skip_rounds names.
+proc route_in_rounds {drc_report last_round clip_size {skip_rounds {}}} {
   set shape 8
   set marker 32
   # size offset maze_rounds drc_cost marker_cost fixed_shape_cost decay
@@ -77,6 +77,11 @@ proc route_in_rounds {drc_report last_round clip_size} {
   foreach step $schedule {
     if {$round > $last_round} {
       break
+    }
+    if {$round in $skip_rounds} {
+      puts "route_in_rounds: round $round left out"
+      incr round
+      continue
     }
     lassign $step size offset maze drc_cost marker_cost fixed_cost decay ripup follow
     set offset [expr {-((-$offset) % $clip_size)}]

@@ -1,8 +1,15 @@
-# POST-ROUTE REPAIR (ECO)
+# POST-ROUTE REPAIR (ECO), FIRST STAGE
 # Slew, capacitance, hold and, where the design asks, setup are repaired on
 # the routed database with extracted parasitics, at the slow and the fast
-# corner together. The block is then routed again from new guides.
+# corner together. The block's new guides are then made and every signal
+# wire that is to be routed again is removed. The database is written
+# before the detailed route, which is a stage of its own (eco_route.tcl):
+# the engine's route from guides takes longer than a session of work
+# (about 40 minutes a round in its first rounds, run engine_r38_build), and
+# in a process of its own the router does not share memory with the
+# timing data (12 GB beside the router in this stage's process).
 source flow/scripts/load.tcl
+source flow/scripts/extract.tcl
 read_db $out_dir/10_route.odb
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
@@ -13,23 +20,6 @@ set block [ord::get_db_block]
 # The fillers leave first, so that new cells find room in the rows.
 remove_fillers
 
-# PARASITICS
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-# The placement estimate comes first and the SPEF over it: every routed net
-# is then timed on its extraction, and a net that the repair makes or
-# changes is estimated from placement. Without the estimate the repair took
-# such nets as wires without load (EST-0027) and drove 41 to 49 fF of wire
-# over an engine with x2 buffers (release top; the estimate first gave
-# -234.8 ps after the slew repair, against -269.2 ps on the route).
-proc read_extracted {name} {
-  global out_dir corners platform
-  estimate_parasitics -placement
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/$name.spef
-  foreach corner $corners {
-    read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $out_dir/$name.spef
-  }
-}
 # eco_reroute names how the block is routed after the repair:
 #   changed  the unchanged nets keep their guides and wires, and only the
 #            changed nets and their neighbours are routed again;
@@ -236,31 +226,4 @@ if {[check_antennas -report_file $out_dir/11_antenna_global.txt]} {
   utl::error FLW 53 "antenna violations after the ECO's global route, see 11_antenna_global.txt"
 }
 
-# ROUTE
-# The router stops after eco_route_iterations rounds (the design's
-# setting), or after DETAILED_ROUTE_ITERATIONS where that is set.
-set rounds $eco_route_iterations
-if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
-  set rounds $::env(DETAILED_ROUTE_ITERATIONS)
-}
-if {[info exists detailed_route_clip_size]} {
-  source flow/scripts/droute.tcl
-  route_in_rounds $out_dir/11_eco_drc.rpt $rounds $detailed_route_clip_size
-} else {
-  detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $rounds -drc_report_iter_step 5 -verbose 1
-}
-write_db $out_dir/11_eco_routed.odb
-if {[check_antennas -report_file $out_dir/11_antenna.txt]} {
-  utl::error FLW 52 "antenna violations after the ECO route, see 11_antenna.txt"
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-# REPORTS
-# The database is written first, since extraction drops the router's
-# patches from it. The report is on extracted parasitics of the new route.
-write_db $out_dir/11_eco.odb
-read_extracted 11_eco
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-stage_report 11_eco
+write_db $out_dir/11_eco_repair.odb

@@ -217,6 +217,12 @@ set detailed_route_clip_size 12
 set detailed_route_iterations 4
 set eco_reroute guides
 set eco_route_iterations 12
+# Round 2 of the router's schedule (all wires ripped up, offset 5) took
+# 32 min 07 s in the route stage for 33,213 to 31,066 markers, and
+# 43 min 11 s in the ECO for 68,042 to 65,012, while round 3 (rip-up near
+# markers) took the route stage from 31,066 to 4,047 (run
+# engine_r38_build). The ECO's route leaves it out.
+set eco_route_skip_rounds {2}
 # Setup is not repaired after routing: the engine misses the clock by far
 # more than a repair pass can mend.
 set eco_setup_passes 0
