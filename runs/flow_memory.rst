@@ -207,3 +207,106 @@ the engine in ``make signoff``, with the top's ECO set to
 The top therefore keeps the whole new global route in its ECO
 (``a287e39``), as in ``top_pbfix_build``; with the engine's final views
 that route overflowed once (``top_final_build``), which stays open.
+
+The ECO run again at 14 threads
+-------------------------------
+
+Run ``engine_r38_eco14``: ``make THREADS=14 views`` from the route stage of
+``engine_r38_build`` (the flow of ``2313676``; ``make -t`` took the stages
+up to the route stage as made, since only comments of the settings had
+changed), started at 22:48 on an otherwise idle machine. The repair gave
+the same figures as at 12 threads (907 slew and 3 capacitance misses, 944
+buffers, 228 resized, 43 and 9 hold buffers, 1,228 cells changed, the
+wires of 8,555 of 9,555 nets removed before the incremental global route).
+The detailed route from the guides began at 23:39:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - rip-up
+     - markers after it
+     - time at 14 threads
+     - time at 12 threads (``engine_r38_build``)
+   * - 0
+     - all
+     - 118,324
+     - 41 min 00 s
+     - 36 min 41 s
+   * - 1
+     - all
+     - 68,042
+     - 42 min 40 s
+     - 39 min 00 s
+   * - 2
+     - all
+     - 65,012
+     - 43 min 11 s
+     -
+   * - 3
+     - near markers
+     - 51,112 at 70% of its work, after 59 min 18 s
+     -
+     -
+
+- The markers equal those at 12 threads, so the route repeats across
+  thread counts; each round took 3 to 4 minutes longer at 14 threads than
+  at 12 on this machine of 15 cores (round 0: 8 h 55 min of processor
+  time).
+- The router's peak was 40,358.84 MB; the process sampled at 41.0 GB.
+- Round 2, which rips up every wire again, removed 3,030 markers in
+  43 min; the route stage's round 2 removed 2,147 in 32 min. Round 3, which
+  rips up only near markers, took the route stage from 31,066 to 4,047 in
+  18 min, and here, from 65,012, had not ended after 77 min.
+- The run was stopped at 03:03 in round 3, with the repair stage of the
+  split ECO (below) beside it and 14.8 GB of the two processes in swap.
+  It left no database.
+
+The ECO in two stages
+---------------------
+
+At these rates the ECO's route alone takes longer than a session of work,
+and as one stage a stop anywhere lost the repair and its global route too.
+Since ``7cf8bc3`` the ECO is two stages:
+
+- ``11_eco_repair.odb`` (``flow/scripts/eco.tcl``): the repair, the
+  placement of the new cells, the global route (incremental for
+  ``changed`` and ``guides``, whole for ``all``) and the removal of the
+  wires to be routed again; the database keeps the guides.
+- ``11_eco.odb`` (``flow/scripts/eco_route.tcl``): the detailed route in
+  rounds, the antenna check, fillers, extraction and the stage report.
+  The timing data is loaded only after the route, so the router has the
+  process to itself (the one-stage ECO's process held about 12 GB after
+  each round, against 3.4 GB in the route stage's).
+- ``route_in_rounds`` takes a list of rounds to leave out, and the
+  engine's ECO leaves out round 2 (the figures above). The route stage is
+  unchanged.
+
+Tried on the kit's ``gcd`` (ORFS's own build of it, through global route),
+with a scratch settings file outside the repository and 4-gcell workers:
+
+- ``route_in_rounds`` with rounds 1 and 2 left out: round 0 left 130
+  markers and round 3 left 17.
+- ``eco_route.tcl`` on that database as ``11_eco_repair.odb``, two corners:
+  the same rounds, fillers, extraction and the report at SS and FF.
+- A route started again on a database written after round 0 (130 markers):
+  the new route's first round, incremental since nets have wires, found
+  71 markers, rounds 1 and 2 changed nothing, and round 3 (rip-up near
+  markers) left 0. A route stopped between rounds can therefore start
+  again from its database; no stage does so yet.
+
+The repair stage of the engine
+------------------------------
+
+Run ``engine_r38_eco_repair``: ``make THREADS=4
+build/intra_engine/11_eco_repair.odb`` from the route stage of
+``engine_r38_build`` (``make -t`` up to the route stage, whose scripts and
+settings were unchanged but for the ECO's). It began at 03:04 and wrote its
+database at 03:49 (45 min), peaking at 9.0 GB sampled. The repair equals
+the one-stage ECO's (944 slew buffers, 228 resized, 43 and 9 hold buffers;
+hold on the route stage's extraction from -19.2 ps before the hold repair
+to +10.2 ps after it, at the 10 ps margin), and the incremental global
+route and the removal of the wires of 8,555 and then 189,083 more nets
+followed, with no antenna violation. A first run of this stage, started
+at 02:36 beside ``engine_r38_eco14``, was stopped 27 min in by the same
+command that stopped that run, since both processes ran ``eco.tcl``.

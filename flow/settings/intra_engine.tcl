@@ -204,8 +204,8 @@ set global_route_hold_margin 30
 # ECO's first rounds at 40.3 GB (run engine_r38_build), against 47.7 GB with
 # the router's own 7 gcells.
 # The route stage's rounds 0 to 4 give the wires whose extraction the ECO
-# repairs on. The ECO then routes the block again, rounds 0 to 12, from
-# the guides that the route stage followed, with only the changed nets
+# repairs on. The ECO then routes the block again, rounds 0 to 12 but
+# round 2, from the guides that the route stage followed, with only the changed nets
 # guided anew, so the clock nets take the paths that the repair was timed
 # on. An ECO that routed from a new global route took the clock nets round
 # the crowded spot west of the first luma store, and hold fell from -29.8

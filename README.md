@@ -34,10 +34,17 @@ global route without overflow at -1,324.9 ps, with hold +32.2 ps at SS and
 34.3 GB, and reads -1,559.4 ps extracted, with hold +38.7 ps at SS and
 -5.2 ps at FF. Its ECO repaired 907 slew misses with 944 buffers, resized
 228 cells and added 52 hold buffers, routed the changed nets globally
-without overflow, and routed the block again from the kept guides: 118,324
-markers after its round 0 (the route stage's: 78,892) and 68,042 after its
-round 1, at a peak of 40.3 GB. It was stopped for the landing in its round
-2, so the RTL of record has no final layout, views or sign-off yet.
+without overflow, and routed the block again from the kept guides. Run
+again at 14 threads (`engine_r38_eco14`), its route gave the same markers
+as at 12 threads, 118,324, 68,042 and 65,012 after rounds 0 to 2 (the
+route stage's round 0: 78,892), at 41 to 43 min a round, and its round 3
+was at 70% of its work after 59 min (51,112 markers) when it was stopped.
+The ECO is now two stages, the repair with its new guides and the
+detailed route with the reports, each writing its database, and the
+engine's ECO route leaves out round 2 (`7cf8bc3`). The repair stage ran
+from the route stage in 45 min at 4 threads with the same repair
+(`engine_r38_eco_repair`).
+The RTL of record has no final layout, views or sign-off yet.
 
 The last finished layouts, each with a whole sign-off run, are of `57188d8`
 (RTL before the block-rate mend, flow before `37c6153`): the engine
@@ -101,8 +108,9 @@ Closed:
   floorplan and grid, port buffers, placement with a repair, clock tree with
   the engine's port branch balanced, hold repaired after the tree and with
   slew and capacitance on the global route, global and detailed route, a
-  post-route ECO, final reports, GDS, and views written one session a
-  corner. The detailed route runs in rounds of a worker size that the
+  post-route ECO in two stages (the repair with its new guides, then the
+  detailed route with the reports, each writing its database), final
+  reports, GDS, and views written one session a corner. The detailed route runs in rounds of a worker size that the
   design sets, which bounds the router's memory (34.3 GB at the engine's
   route stage, `engine_r38_build`), and the ECO routes the block again from
   the route stage's guides.
@@ -113,12 +121,13 @@ Closed:
 Open (each stands in signoff/pending with its figure, or below):
 
 - A layout of the RTL of record at both levels, with its whole sign-off.
-  The engine of the RTL of record has its route stage (`engine_r38_build`);
-  its ECO was stopped for the landing in its detailed route (118,324 and
-  68,042 markers after rounds 0 and 1, against the route stage's 78,892 and
-  33,213, cause not read).
-  Its final stage and views, the top made against those views, and the
-  whole sign-off of both remain.
+  The engine of the RTL of record has its route stage (`engine_r38_build`).
+  Its ECO's route was stopped twice in its detailed route, the last time in
+  round 3 (`engine_r38_eco14`; 118,324, 68,042 and 65,012 markers after
+  rounds 0 to 2, against the route stage's 78,892, 33,213 and 31,066, cause
+  not read). Its repair stage has run in the two-stage ECO
+  (`engine_r38_eco_repair`). The ECO's route, the final stage and views,
+  the top made against those views, and the whole sign-off of both remain.
 - The engine's hold. The last finished layout misses by -312.0 ps at SS and
   -289.0 ps at FF, since its ECO routed the clock nets again from a new
   global route after the hold repair (run record of the revision A mends,
@@ -186,11 +195,14 @@ Open (each stands in signoff/pending with its figure, or below):
   ASAP7 platform and the memory) and stops at once if anything is missing.
   The engine took 57 min from an empty folder to global route and 2 h 16 min
   for its route stage at 12 threads (`engine_r38_build`); its ECO routes the
-  block again from guides and takes at least as long as the route stage.
-  Its round 0 took 36 min 41 s (the route stage's 30 min 44 s), so the
-  engine alone takes over 6 h. The top's build took about 3.5 h at 3 threads, the
-  engine's whole sign-off 2 h at 8 threads and the top's 1 h at 14 threads
-  (earlier runs), so the whole run is over 10 h.
+  block again from guides and takes longer than the route stage: 37 to
+  43 min for each of its first rounds, and over 77 min for round 3, which
+  the route stage ran in 18 min (`engine_r38_eco14`). By these rates the
+  ECO's route alone takes over 3 h and the engine over 7 h. The top's build
+  took about 3.5 h at 3 threads, the engine's whole sign-off 2 h at 8
+  threads and the top's 1 h at 14 threads (earlier runs), so the whole run
+  is over 12 h. Each stage writes its database, and make starts again from
+  the last one written.
 - Bench time: 45.0 s for both benches together in `ci_c5aa22b`, over the
   target of 40 s, with 16 threads of work on the machine's 15 cores beside
   CI; 27.6 s in `ci_827610b` beside two layout builds. No CI run on an idle
@@ -228,10 +240,8 @@ on their figures; the engine's flow from synthesis to placement in
 floorplan and SLVT checks of the placed engine; and the reset check of both
 levels' control outputs. A step that fails fails the run, except misses
 listed in signoff/pending, which signoff and the project checks report as
-open. It took 3,894 s on 3 threads beside the engine's route and ECO and a
-build of the top (run `ci_c5aa22b`, CI PASS). Later commits change the top's
-ECO setting, the route stages' memory check, documents and records; none
-of them changes what CI's steps judge.
+open. It took 4,192 s on 3 threads beside the engine's ECO runs (run
+`ci_7cf8bc3`, CI PASS).
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
 (the engine's hand-off views: LEF, a timing model for each corner written in
@@ -257,4 +267,6 @@ route and the ECO need 46 GB of memory and swap together, which
 `make signoff` checks before it starts (scripts/check_machine.sh) and each
 of those stages checks again: a machine of 48 GB needs no swap. The
 engine's route stage peaked at 34.3 GB and its ECO at 40.3 GB in its
-first two rounds (`engine_r38_build`).
+first two rounds (`engine_r38_build`), with the timing data in the
+router's process; the ECO's route has run in a process of its own since
+`7cf8bc3`, which no engine run has measured yet.
