@@ -97,3 +97,30 @@ proc route_in_rounds {drc_report last_round clip_size {skip_rounds {}}} {
   }
   drt::step_end
 }
+
+# DETAILED ROUTE AND FILL
+# Routes the block in detail, in rounds of the design's worker size where
+# it sets detailed_route_clip_size and in the router's own loop otherwise,
+# up to last_round and without the rounds that skip_rounds names. The
+# routed database is written before the checks, so that a check that stops
+# the stage leaves the route to read. Then the antenna check, and fillers
+# and decaps of every flavour in the rows; they carry only the rails, which
+# join the grid by abutment.
+proc route_and_fill {drc_report last_round routed_db antenna_report {skip_rounds {}}} {
+  global detailed_route_clip_size filler_cells
+  if {[info exists detailed_route_clip_size]} {
+    route_in_rounds $drc_report $last_round $detailed_route_clip_size $skip_rounds
+  } else {
+    if {[llength $skip_rounds] > 0} {
+      utl::error FLW 62 "the router's own loop leaves out no round; skip_rounds needs detailed_route_clip_size"
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter $last_round -drc_report_iter_step 5 -verbose 1
+  }
+  write_db $routed_db
+  if {[check_antennas -report_file $antenna_report]} {
+    utl::error FLW 51 "antenna violations after detailed routing, see $antenna_report"
+  }
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+}

@@ -7,7 +7,6 @@ source flow/scripts/load.tcl
 source flow/scripts/extract.tcl
 read_db $out_dir/11_eco_repair.odb
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_layers -]
-set block [ord::get_db_block]
 
 # ROUTE
 # The router stops after eco_route_iterations rounds (the design's
@@ -17,20 +16,9 @@ set rounds $eco_route_iterations
 if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
   set rounds $::env(DETAILED_ROUTE_ITERATIONS)
 }
-if {[info exists detailed_route_clip_size]} {
-  source flow/scripts/droute.tcl
-  set skip [expr {[info exists eco_route_skip_rounds] ? $eco_route_skip_rounds : {}}]
-  route_in_rounds $out_dir/11_eco_drc.rpt $rounds $detailed_route_clip_size $skip
-} else {
-  detailed_route -output_drc $out_dir/11_eco_drc.rpt -droute_end_iter $rounds -drc_report_iter_step 5 -verbose 1
-}
-write_db $out_dir/11_eco_routed.odb
-if {[check_antennas -report_file $out_dir/11_antenna.txt]} {
-  utl::error FLW 52 "antenna violations after the ECO route, see 11_antenna.txt"
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+source flow/scripts/droute.tcl
+set skip [expr {[info exists eco_route_skip_rounds] ? $eco_route_skip_rounds : {}}]
+route_and_fill $out_dir/11_eco_drc.rpt $rounds $out_dir/11_eco_routed.odb $out_dir/11_antenna.txt $skip
 
 # REPORTS
 # The database is written first, since extraction drops the router's

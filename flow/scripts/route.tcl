@@ -13,25 +13,8 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_routing_
 if {[info exists ::env(DETAILED_ROUTE_ITERATIONS)]} {
   set detailed_route_iterations $::env(DETAILED_ROUTE_ITERATIONS)
 }
-if {[info exists detailed_route_clip_size]} {
-  source flow/scripts/droute.tcl
-  route_in_rounds $out_dir/10_route_drc.rpt $detailed_route_iterations $detailed_route_clip_size
-} else {
-  detailed_route -output_drc $out_dir/10_route_drc.rpt -droute_end_iter $detailed_route_iterations -drc_report_iter_step 5 -verbose 1
-}
-# The routed database is kept before the checks below, so that a check
-# that stops the stage leaves the route to read.
-write_db $out_dir/10_detailed_route.odb
-
-if {[check_antennas -report_file $out_dir/10_antenna.txt]} {
-  utl::error FLW 51 "antenna violations after detailed routing, see 10_antenna.txt"
-}
-# FILL
-# Fillers and decaps of every flavour fill the rows after routing; they
-# carry only the rails, which join the grid by abutment.
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+source flow/scripts/droute.tcl
+route_and_fill $out_dir/10_route_drc.rpt $detailed_route_iterations $out_dir/10_detailed_route.odb $out_dir/10_antenna.txt
 write_db $out_dir/10_route.odb
 
 # EXTRACTION
