@@ -310,3 +310,23 @@ route and the removal of the wires of 8,555 and then 189,083 more nets
 followed, with no antenna violation. A first run of this stage, started
 at 02:36 beside ``engine_r38_eco14``, was stopped 27 min in by the same
 command that stopped that run, since both processes ran ``eco.tcl``.
+
+The ECO's route stage, first run
+--------------------------------
+
+Run ``engine_r38_eco_route``: ``make THREADS=12 build/intra_engine/11_eco.odb``
+from the database of ``engine_r38_eco_repair``, started at 03:51. Pin
+access and track assignment took about 7 min, and round 0 began at 03:59.
+Its progress lines gave the same markers as the one-stage ECO's round 0
+(29,394 at 30% and 58,506 at 60% of its work), so the route from the
+written database is the same route. It reached 60% after 29 min 20 s
+(the one-stage run at 14 threads reached 50% after 18 min 49 s and ended
+the round in 41 min; the cause of the slower pace was not read). Memory:
+
+- the router's own figure at its progress lines, up to 22.6 GB, where the
+  one-stage ECO's process printed up to 30.0 GB at the same points;
+- 26.2 GB sampled, where the one-stage process sampled 38 to 41 GB in
+  its round 0.
+
+It was stopped at 04:31 for the landing and left no database; the next
+run of ``make`` starts from ``11_eco_repair.odb``.

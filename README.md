@@ -43,7 +43,10 @@ The ECO is now two stages, the repair with its new guides and the
 detailed route with the reports, each writing its database, and the
 engine's ECO route leaves out round 2 (`7cf8bc3`). The repair stage ran
 from the route stage in 45 min at 4 threads with the same repair
-(`engine_r38_eco_repair`).
+(`engine_r38_eco_repair`). The route stage that follows it gave the same
+markers at 30% and 60% of its round 0 and 26.2 GB of memory there, where
+the one-stage ECO's process had 38 to 40 GB; it was stopped for the
+landing (`engine_r38_eco_route`).
 The RTL of record has no final layout, views or sign-off yet.
 
 The last finished layouts, each with a whole sign-off run, are of `57188d8`
@@ -241,7 +244,9 @@ floorplan and SLVT checks of the placed engine; and the reset check of both
 levels' control outputs. A step that fails fails the run, except misses
 listed in signoff/pending, which signoff and the project checks report as
 open. It took 4,192 s on 3 threads beside the engine's ECO runs (run
-`ci_7cf8bc3`, CI PASS).
+`ci_7cf8bc3`, CI PASS). Later commits change a comment of the engine's
+settings, the route scripts' shared procedure, documents and records; none
+of them changes what CI's steps judge.
 
 Other targets: `make engine` and `make top` (each level to GDS), `make views`
 (the engine's hand-off views: LEF, a timing model for each corner written in
@@ -268,5 +273,5 @@ route and the ECO need 46 GB of memory and swap together, which
 of those stages checks again: a machine of 48 GB needs no swap. The
 engine's route stage peaked at 34.3 GB and its ECO at 40.3 GB in its
 first two rounds (`engine_r38_build`), with the timing data in the
-router's process; the ECO's route has run in a process of its own since
-`7cf8bc3`, which no engine run has measured yet.
+router's process. The ECO's route has run in a process of its own since
+`7cf8bc3`: 26.2 GB through 60% of its round 0 (`engine_r38_eco_route`).
