@@ -43,7 +43,7 @@ The ECO is now two stages, the repair with its new guides and the
 detailed route with the reports, each writing its database, and the
 engine's ECO route leaves out round 2 (`7cf8bc3`). The repair stage ran
 from the route stage in 45 min at 4 threads with the same repair
-(`engine_r38_eco_repair`). The route stage that follows it gave the same
+(`engine_r38_eco_repair`). The ECO's route stage after it gave the same
 markers at 30% and 60% of its round 0 and 26.2 GB of memory there, where
 the one-stage ECO's process had 38 to 40 GB; it was stopped for the
 landing (`engine_r38_eco_route`).
